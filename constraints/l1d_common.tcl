@@ -19,7 +19,11 @@ if {$l1d_scan_enable ne "free"} {
 }
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+# The timing views leave the driving cell out (l1d_driving_cell 0), because
+# write_timing_model would count it into every arc from an input.
+if {![info exists l1d_driving_cell] || $l1d_driving_cell} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 if {$l1d_scan_enable == 1} {
     set_load 2 [all_outputs]
 } else {

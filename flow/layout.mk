@@ -35,15 +35,28 @@ export MAX_ROUTING_LAYER     = M7
 # Standard cells fill about a third of the area that the macros leave free.
 # A target density of 0.55 keeps each unit's logic together, which the long
 # compare and crossbar paths need, and leaves room for the repair and hold
-# buffers. Timing-driven placement pulls the critical nets short, and
-# routability-driven placement inflates cells where the crossbar wiring
-# crowds, since the block is bound by wires rather than by cell area.
+# buffers. Timing-driven placement pulls the critical nets short and buffers
+# the wide nets (scan_en reaches 11,000 pins) where the placer can still
+# spread the buffers.
 export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1
-export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = flow/scan_stitch.tcl
 export POST_RESIZE_TCL        = flow/place_repair.tcl
 export POST_DETAIL_PLACE_TCL  = flow/global_connect.tcl
+
+# Place without the routability mode. It never reached its congestion target
+# here: 26 rounds of cell inflation took 2,300 of 2,700 iterations, and once
+# the timing-driven pass at 19% overflow rebuffered some 7,000 nets, the
+# placement diverged and fell back to that unfinished snapshot (GPL-0999).
+# Without it the placer converges at 10% overflow in about 400 iterations,
+# and the global route of that placement has no overflow (28% of the M2 to
+# M7 resources used, M2 the fullest at 37%).
+export GPL_ROUTABILITY_DRIVEN = 0
+
+# The stage reports of ORFS time every path again at each step; the flow's
+# own checks and reports give the figures (3_check_place, 4_clock_latency,
+# 6_final_timing).
+export SKIP_REPORT_METRICS = 1
 
 # timing repair
 # Hold is repaired 10 ps beyond the SDC's 8 ps of uncertainty, to cover the
@@ -56,6 +69,11 @@ export TNS_END_PERCENT    = 100
 export PRE_CTS_TCL            = flow/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = flow/post_cts.tcl
+
+# global route, with the repair in a hook of the flow's own
+export PRE_GLOBAL_ROUTE_TCL    = flow/global_route_layers.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = flow/global_route_repair.tcl
 
 # final report
 export PRE_FINAL_REPORT_TCL = flow/final_rc.tcl

@@ -2,6 +2,10 @@
 
 set block [ord::get_db_block]
 set chain_count 16
+set latch_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_L]
+if {$latch_master eq "NULL"} {
+    error "scan_stitch: no DLLx1_ASAP7_75t_L in the libraries"
+}
 
 # Return the net on an instance pin, creating one if the pin is open.
 proc pin_net {inst pin} {
@@ -52,46 +56,110 @@ proc set_scan_out {bterm net} {
     }
 }
 
-# collect the scan flops with their locations
-set flops {}
-foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
-        set box [$inst getBBox]
-        lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2000.0}] \
-            [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+# Order the flops of one branch into a path, each followed by the nearest one
+# left, starting from the flop nearest to (x, y).
+proc nearest_path {flops x y} {
+    set path {}
+    while {[llength $flops]} {
+        set best 0
+        set best_distance Inf
+        set index 0
+        foreach flop $flops {
+            set distance [expr {abs([lindex $flop 1] - $x) + abs([lindex $flop 2] - $y)}]
+            if {$distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+            incr index
+        }
+        set flop [lindex $flops $best]
+        set flops [lreplace $flops $best $best]
+        lappend path $flop
+        set x [lindex $flop 1]
+        set y [lindex $flop 2]
     }
+    return $path
 }
-set flop_count [llength $flops]
+
+# Group the scan flops by the net on their clock pin, which before the tree
+# is either clk itself or the output of one clock gate.
+array unset branch
+set flop_count 0
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {$clock_net eq "NULL"} {
+        error "scan_stitch: [$inst getName] has no clock"
+    }
+    set box [$inst getBBox]
+    lappend branch([$clock_net getName]) [list $inst [expr {([$box xMin] + [$box xMax]) / 2000.0}] \
+        [expr {([$box yMin] + [$box yMax]) / 2000.0}] $clock_net]
+    incr flop_count
+}
 if {$flop_count < $chain_count} {
     error "scan_stitch: only $flop_count scan flops"
 }
-puts "scan_stitch: $flop_count scan flops into $chain_count chains"
+puts "scan_stitch: $flop_count scan flops on [array size branch] clock branches into $chain_count chains"
 
-# Cut the die into 16 vertical strips with equal flop counts; chain i takes
-# strip i, west to east. Within a strip the chain runs down the west half and
-# back up the east half, so that it starts and ends near the north edge, where
-# scan_in[i] and scan_out[i] are. SDFH has only QN, so the data is inverted
-# at every stage of a chain.
-set flops [lsort -real -index 1 $flops]
+# Take the branches west to east by their centre, and each branch as one
+# nearest-neighbour path, so that the flops of one clock gate stay together.
+set centres {}
+foreach name [array names branch] {
+    set sum 0.0
+    foreach flop $branch($name) {
+        set sum [expr {$sum + [lindex $flop 1]}]
+    }
+    lappend centres [list $name [expr {$sum / [llength $branch($name)]}]]
+}
+set sequence {}
+set x 0.0
+set y [expr {[[$block getCoreArea] yMax] / 1000.0}]
+foreach centre [lsort -real -index 1 $centres] {
+    set path [nearest_path $branch([lindex $centre 0]) $x $y]
+    lappend sequence {*}$path
+    set x [lindex $path end 1]
+    set y [lindex $path end 2]
+}
+
+# Cut the sequence into chains of equal length. Where a chain passes from one
+# branch to another, a lockup latch clocked by the launching branch (DLLx1,
+# open while its clock is low) holds the data for half a cycle, so that the
+# skew between the two branches cannot break hold on the shift path. SDFH has
+# only QN, so the data is inverted at every stage of a chain.
+set latch_count 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set first [expr {$chain * $flop_count / $chain_count}]
     set last [expr {($chain + 1) * $flop_count / $chain_count - 1}]
-    set strip [lrange $flops $first $last]
 
-    # order by location
-    set half [expr {[llength $strip] / 2}]
-    set west [lsort -real -decreasing -index 2 [lrange $strip 0 [expr {$half - 1}]]]
-    set east [lsort -real -increasing -index 2 [lrange $strip $half end]]
-    set order [lmap flop [concat $west $east] {lindex $flop 0}]
-
-    # scan_in -> SI ... QN -> SI ... QN -> scan_out
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
     set previous [$scan_in getNet]
-    foreach inst $order {
+    set previous_clock ""
+    set previous_x 0
+    set previous_y 0
+    set chain_latches 0
+    foreach flop [lrange $sequence $first $last] {
+        lassign $flop inst x y clock_net
+        if {$previous_clock ne "" && $previous_clock ne $clock_net} {
+            set latch [odb::dbInst_create $block $latch_master "scan_lockup_${chain}_$chain_latches"]
+            [$latch findITerm CLK] connect $previous_clock
+            [$latch findITerm D] connect $previous
+            set previous [pin_net $latch Q]
+            $latch setLocation [expr {round($previous_x * 1000)}] [expr {round($previous_y * 1000)}]
+            $latch setPlacementStatus PLACED
+            incr chain_latches
+        }
         [$inst findITerm SI] connect $previous
         set previous [pin_net $inst QN]
+        set previous_clock $clock_net
+        set previous_x $x
+        set previous_y $y
     }
     set_scan_out $scan_out $previous
-    puts [format "scan_stitch: chain %2d has %d flops" $chain [llength $order]]
+    incr latch_count $chain_latches
+    puts [format "scan_stitch: chain %2d has %d flops and %d lockup latches" \
+        $chain [expr {$last - $first + 1}] $chain_latches]
 }
+puts "scan_stitch: $latch_count lockup latches in all"

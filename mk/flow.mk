@@ -6,8 +6,14 @@ FLOW_STAMP := $(FLOW_DIR)/stamps
 FLOW_CORES := 8
 
 # The platform sets DONT_USE_CELLS with '=', so the list is given on make's
-# command line: the platform's own list, and DFFHQx4, which has no scan twin.
-FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
+# command line. It holds the platform's weak cells (x1p and xp) except the
+# HB delay cells, and DFFHQx4, which has no scan twin. The HB cells are freed
+# for hold repair, where one HB4xp67 (29 ps at the fast corner) does the work
+# of almost three BUFx2: hold after the tree took 4,540 of them, against
+# 10,651 BUFx2 (3,800 of those on the input ports).
+FLOW_KIT_LEF  := $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef
+FLOW_XP_CELLS := $(filter-out HB%,$(shell sed -n 's/^MACRO \(.*x1*p[0-9]*\)_ASAP7_75t_L *$$/\1/p' $(FLOW_KIT_LEF)))
+FLOW_DONT_USE := $(addsuffix _ASAP7*,$(FLOW_XP_CELLS)) SDF* ICG* DFFHQx4_*
 
 FLOW_SETTINGS := DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_DIR) \
     NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)'
@@ -31,8 +37,8 @@ FLOORPLAN_INPUTS := flow/layout.mk flow/pins.tcl flow/macros.tcl flow/scan_repla
 PLACE_INPUTS     := flow/scan_stitch.tcl flow/place_repair.tcl flow/global_connect.tcl \
                     flow/check_place.tcl
 CTS_INPUTS       := flow/pre_cts.tcl flow/post_cts.tcl
-ROUTE_INPUTS     :=
-FINAL_INPUTS     := flow/final_rc.tcl
+ROUTE_INPUTS     := flow/global_route_layers.tcl flow/global_route_repair.tcl
+FINAL_INPUTS     := flow/final_rc.tcl flow/final_timing.tcl
 
 # A stage is redone when the content of its inputs changes, never for a file
 # date. Its stamp holds a hash of its input files, of the flow settings and of
@@ -103,16 +109,25 @@ $(FLOW_STAMP)/cts.done: $(FLOW_STAMP)/cts.hash $(FLOW_STAMP)/place.done
 	$(ORFS) do-cts
 	touch $@
 
+# Detailed routing starts only from a global route without overflow.
 route: $(FLOW_STAMP)/route.done
 $(FLOW_STAMP)/route.done: $(FLOW_STAMP)/route.hash $(FLOW_STAMP)/cts.done
 	rm -f $@
-	$(ORFS) do-route
+	$(ORFS) do-5_1_grt
+	@awk '/Final congestion report/ { report = 1 } report && $$1 == "Total" { total = $$NF } \
+	    END { if (total == "") { print "flow: no congestion report in 5_1_grt.log"; exit 1 } \
+	          if (total + 0 != 0) { print "flow: global route overflow " total; exit 1 } \
+	          print "flow: global route without overflow" }' $(FLOW_LOGS)/5_1_grt.log
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
+# fill, final report, GDS, and the timing of both corners
 final: $(FLOW_STAMP)/final.done
 $(FLOW_STAMP)/final.done: $(FLOW_STAMP)/final.hash $(FLOW_STAMP)/route.done
 	rm -f $@
 	$(ORFS) do-finish do-gds
+	$(ORFS) run RUN_SCRIPT=flow/final_timing.tcl RUN_LOG_NAME_STEM=6_final_timing > /dev/null
+	grep "^final_timing:" $(FLOW_LOGS)/6_final_timing.log
 	touch $@
 
 flow-clean:
@@ -137,4 +152,9 @@ check-floorplan-bad: $(FLOW_STAMP)/place.done
 	! $(FLOORPLAN_CHECK) --db $(FLOW_DIR)/floorplan_bad/turn_bank.odb --config flow/config.mk \
 	    >> $(FLOW_DIR)/floorplan_bad/turn_bank.log 2>&1
 	grep "column 4 faces its pair .*FAIL" $(FLOW_DIR)/floorplan_bad/turn_bank.log
-	@echo "check-floorplan-bad: the check failed on both bad inputs, as it must"
+	L1D_GOOD_DB=$(PLACED_ODB) L1D_BAD_DB=$(FLOW_DIR)/floorplan_bad/no_lockup.odb \
+	    openroad -exit -no_init $(FLOORPLAN_BAD)/no_lockup.tcl > $(FLOW_DIR)/floorplan_bad/no_lockup.log 2>&1
+	! $(FLOORPLAN_CHECK) --db $(FLOW_DIR)/floorplan_bad/no_lockup.odb --config flow/config.mk \
+	    >> $(FLOW_DIR)/floorplan_bad/no_lockup.log 2>&1
+	grep "lockup latch at each change of clock branch .*FAIL" $(FLOW_DIR)/floorplan_bad/no_lockup.log
+	@echo "check-floorplan-bad: the check failed on every bad input, as it must"

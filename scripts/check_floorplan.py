@@ -269,8 +269,8 @@ def check_layers(block):
 
 
 def follow(block, net, pin_name):
-    """Input pins named pin_name and ports reached from net through buffers and inverters."""
-    found, ports, stack, seen = [], [], [net], set()
+    """Input pins named pin_name, lockup latches and ports reached from net through buffers and inverters."""
+    found, latches, ports, stack, seen = [], [], [], [net], set()
     while stack:
         net = stack.pop()
         if net is None or net.getId() in seen:
@@ -282,9 +282,32 @@ def follow(block, net, pin_name):
             master = inst.getMaster().getName()
             if name == pin_name and master.startswith("SDFH"):
                 found.append(inst)
+            elif name == "D" and master.startswith("DLL"):
+                latches.append(inst)
+                stack += [out.getNet() for out in inst.getITerms() if out.isOutputSignal()]
             elif iterm.isInputSignal() and re.match(r"(BUF|INV|HB)", master):
                 stack += [out.getNet() for out in inst.getITerms() if out.isOutputSignal()]
-    return found, ports
+    return found, latches, ports
+
+
+def clock_branch(inst):
+    """The clock gate (or clock port) that drives an instance's CLK pin, through tree buffers."""
+    iterm = inst.findITerm("CLK")
+    net = iterm.getNet() if iterm else None
+    while net is not None:
+        if any(bterm.getIoType() == "INPUT" for bterm in net.getBTerms()):
+            return net.getBTerms()[0].getName()
+        drivers = [it for it in net.getITerms() if it.isOutputSignal()]
+        if len(drivers) != 1:
+            return None
+        driver = drivers[0].getInst()
+        master = driver.getMaster().getName()
+        if master.startswith("ICG"):
+            return driver.getName()
+        if not re.match(r"(BUF|INV|CKINV|HB)", master):
+            return None
+        net = driver.findITerm("A").getNet() if driver.findITerm("A") else None
+    return None
 
 
 def check_scan(block, chain_count=16):
@@ -294,12 +317,13 @@ def check_scan(block, chain_count=16):
     check("scan: every flop a scan flop", not plain, f"({len(plain)} plain) {plain[:3]}")
     on_chain = set()
     lengths = []
+    unlatched, wrong_latch, latch_count = [], [], 0
     for chain in range(chain_count):
         scan_in = block.findBTerm(f"scan_in[{chain}]")
         net = scan_in.getNet() if scan_in else None
-        length, end = 0, None
+        length, end, previous = 0, None, None
         while True:
-            loads, ports = follow(block, net, "SI")
+            loads, latches, ports = follow(block, net, "SI")
             if len(loads) > 1:
                 end = f"branches at {net.getName()}"
                 break
@@ -312,8 +336,18 @@ def check_scan(block, chain_count=16):
             if flop.getName() in on_chain:
                 end = f"loops at {flop.getName()}"
                 break
+            # A step between clock branches needs a lockup latch on the
+            # launching branch; a step within one branch needs none.
+            latch_count += len(latches)
+            if previous is not None:
+                launch, capture = clock_branch(previous), clock_branch(flop)
+                if launch != capture and len(latches) != 1:
+                    unlatched.append(f"{previous.getName()} -> {flop.getName()}")
+                elif latches and clock_branch(latches[0]) != launch:
+                    wrong_latch.append(latches[0].getName())
             on_chain.add(flop.getName())
             length += 1
+            previous = flop
             qn = flop.findITerm("QN")
             net = qn.getNet() if qn else None
         lengths.append(length)
@@ -324,6 +358,9 @@ def check_scan(block, chain_count=16):
     if lengths and min(lengths):
         check("scan: chains balanced", max(lengths) - min(lengths) <= max(2, max(lengths) // 20),
               f"({min(lengths)} to {max(lengths)} flops)")
+    check("scan: lockup latch at each change of clock branch", not unlatched,
+          f"({latch_count} latches, {len(unlatched)} changes without one) {unlatched[:2]}")
+    check("scan: lockup latches on the launching branch", not wrong_latch, f"{wrong_latch[:3]}")
 
 
 def main():
