@@ -1,18 +1,19 @@
 # L1D layout settings
 
 # floorplan
-# The core holds the macros (14,348 um2) and the standard cells at 48%
-# utilisation, with a width of twice the height:
-#   width = sqrt(2 * (14348 + cell area) / 0.48), height = width / 2,
-# each rounded up to the site (0.054 um) and row (0.27 um) grid. The cell area
-# is the synthesised one (synth_stat.txt) plus 0.073 um2 a flop for the scan
-# flops that replace the plain ones. The first estimate of 7,500 um2 gave a
-# core of 302.4 x 151.2 um; the first synthesis gave 9,870 um2 and 11,622
-# flops, hence 10,718 um2 and the core below. The outline is frozen with the RTL.
-# The core sits 2.16 um inside the die on every side, so that rows and M4
-# tracks share one origin with the macros.
-export DIE_AREA  = 0 0 327.456 166.32
-export CORE_AREA = 2.16 2.16 325.296 164.16
+# The outline is derived from the netlist of the RTL freeze. The core holds
+# the macros and the standard cells at 48% utilisation, with a width of twice
+# the height:
+#   width = sqrt(2 * (macro area + cell area) / 0.48), height = width / 2,
+# each rounded up to the site (0.054 um) and row (0.27 um) grid. The macros
+# take 14,348.04 um2 (16 of 16.72 x 42.0 um, 2 of 33.25 x 46.8 um). The cell
+# area is the synthesised one, 9,515.33 um2, plus 0.073 um2 for each of the
+# 11,225 flops, which the scan flops replace: 10,334.76 um2. This gives a core
+# of 320.706 x 160.38 um (51,434.8 um2, 47.99% filled). The core sits 2.16 um
+# inside the die on every side, so that rows and M4 tracks share one origin
+# with the macros: the die is 325.026 x 164.70 um, 53,531.8 um2.
+export DIE_AREA  = 0 0 325.026 164.70
+export CORE_AREA = 2.16 2.16 322.866 162.54
 
 export FOOTPRINT_TCL       = flow/pins.tcl
 export MACRO_PLACEMENT_TCL = flow/macros.tcl

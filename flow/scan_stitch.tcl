@@ -1,5 +1,8 @@
 # L1D scan chain stitching
 
+# split the large clock gates ahead of the chain order
+source flow/clock_gate_split.tcl
+
 set block [ord::get_db_block]
 set chain_count 16
 set latch_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_L]

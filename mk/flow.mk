@@ -34,7 +34,7 @@ SYNTH_INPUTS     := $(sort $(wildcard rtl/*.sv)) flow/config.mk \
                     $(wildcard constraints/*.sdc constraints/*.tcl)
 FLOORPLAN_INPUTS := flow/layout.mk flow/pins.tcl flow/macros.tcl flow/scan_replace.tcl \
                     flow/tapcell.tcl flow/pdn.tcl
-PLACE_INPUTS     := flow/scan_stitch.tcl flow/place_repair.tcl flow/global_connect.tcl \
+PLACE_INPUTS     := flow/clock_gate_split.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/global_connect.tcl \
                     flow/check_place.tcl
 CTS_INPUTS       := flow/pre_cts.tcl flow/post_cts.tcl
 ROUTE_INPUTS     := flow/global_route_layers.tcl flow/global_route_repair.tcl
