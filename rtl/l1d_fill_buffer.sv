@@ -95,15 +95,25 @@ module l1d_fill_buffer #(
         end
     end
 
-    // Register the valid and beat of the next head. The slot choice and the
-    // clock-gate enables behind it then start from flops.
+    // Register the fields of the next head, all but its data. The slot choice
+    // and the compares and clock-gate enables behind it then start from
+    // flops. A slot that takes a beat in this cycle is the next head when the
+    // tail points at it, and its fields are then the incoming ones.
+    logic head_from_pin;
+    assign head_from_pin = pin_valid && tail == head_next;
+
     always_ff @(posedge clk) begin
         if (rst) begin
             head_valid <= 1'b0;
         end else begin
             head_valid <= count_next != '0;
         end
-        head_beat <= (pin_valid && tail == head_next) ? pin_beat : slot_beat[head_next];
+        head_beat  <= head_from_pin ? pin_beat : slot_beat[head_next];
+        head_id    <= head_from_pin ? pin_id : slot_id[head_next];
+        head_perm  <= head_from_pin ? pin_perm : slot_perm[head_next];
+        head_mtype <= head_from_pin ? pin_mtype : slot_mtype[head_next];
+        head_line  <= head_from_pin ? lookup_line : slot_line[head_next];
+        head_vmid  <= head_from_pin ? lookup_vmid : slot_vmid[head_next];
     end
 
     for (genvar s = 0; s < 2; s++) begin : g_slot
@@ -158,11 +168,6 @@ module l1d_fill_buffer #(
         end
     end
 
-    assign head_id    = slot_id[head];
-    assign head_perm  = slot_perm[head];
-    assign head_mtype = slot_mtype[head];
-    assign head_line  = slot_line[head];
-    assign head_vmid  = slot_vmid[head];
-    assign head_data  = slot_data[head];
+    assign head_data = slot_data[head];
 
 endmodule
