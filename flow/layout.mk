@@ -7,13 +7,13 @@
 #   width = sqrt(2 * (macro area + cell area) / 0.48), height = width / 2,
 # each rounded up to the site (0.054 um) and row (0.27 um) grid. The macros
 # take 14,348.04 um2 (16 of 16.72 x 42.0 um, 2 of 33.25 x 46.8 um). The cell
-# area is the synthesised one, 9,515.33 um2, plus 0.073 um2 for each of the
-# 11,225 flops, which the scan flops replace: 10,334.76 um2. This gives a core
-# of 320.706 x 160.38 um (51,434.8 um2, 47.99% filled). The core sits 2.16 um
+# area is the synthesised one, 9,597.29 um2, plus 0.073 um2 for each of the
+# 11,277 flops, which the scan flops replace: 10,420.51 um2. This gives a core
+# of 321.30 x 160.65 um (51,616.8 um2, 47.99% filled). The core sits 2.16 um
 # inside the die on every side, so that rows and M4 tracks share one origin
-# with the macros: the die is 325.026 x 164.70 um, 53,531.8 um2.
-export DIE_AREA  = 0 0 325.026 164.70
-export CORE_AREA = 2.16 2.16 322.866 162.54
+# with the macros: the die is 325.62 x 164.97 um, 53,717.5 um2.
+export DIE_AREA  = 0 0 325.62 164.97
+export CORE_AREA = 2.16 2.16 323.46 162.81
 
 export FOOTPRINT_TCL       = flow/pins.tcl
 export MACRO_PLACEMENT_TCL = flow/macros.tcl
