@@ -6,10 +6,14 @@
 
 import argparse
 import math
+import os
 import re
 import sys
 
 import odb
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from flow_settings import read_settings  # noqa: E402
 
 SPINE_COMMON = ["req_valid", "req_ready", "req_store", "req_vaddr", "req_vmid", "req_half",
                 "rsp_valid", "rsp_miss", "rsp_in_reset", "rst_n"]
@@ -35,21 +39,6 @@ def check(name, ok, detail=""):
     print(f"check_floorplan: {name:<34} {'ok' if ok else 'FAIL'} {detail}".rstrip())
     if not ok:
         failures.append(name)
-
-
-def read_settings(path, settings=None):
-    """Return the variables that a make file and its includes set, continuation lines joined."""
-    settings = {} if settings is None else settings
-    text = re.sub(r"\\\n", " ", open(path).read())
-    for line in text.splitlines():
-        include = re.match(r"\s*include\s+(\S+)", line)
-        if include:
-            read_settings(include.group(1), settings)
-            continue
-        match = re.match(r"\s*(?:export\s+)?([A-Z0-9_]+)\s*:?=\s*(.*?)\s*(?:#.*)?$", line)
-        if match:
-            settings[match.group(1)] = " ".join(match.group(2).split())
-    return settings
 
 
 def spine_order(names):

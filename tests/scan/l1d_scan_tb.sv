@@ -70,6 +70,28 @@ module l1d_scan_tb;
     integer flops;
     integer total;
     integer failures;
+    integer lockups;
+
+    // Watch every lockup latch. Each must hold while its clock is high, the
+    // half cycle in which the launching flop changes, and pass data while it
+    // is low. The list of latches is written from the netlist.
+    localparam int MAX_LOCKUPS = 4096;
+    integer lockup_opens [MAX_LOCKUPS];
+    integer lockup_open_changes = 0;
+    integer lockup_closed_changes = 0;
+    integer lockups_unchanged;
+
+    task automatic lockup_change(input integer index, input string name, input logic clock);
+        if (clock === 1'b0) begin
+            lockup_opens[index] = lockup_opens[index] + 1;
+            lockup_open_changes = lockup_open_changes + 1;
+        end else begin
+            if (lockup_closed_changes < 4) $display("lockup latch %s changed while its clock was %b", name, clock);
+            lockup_closed_changes = lockup_closed_changes + 1;
+        end
+    endtask
+
+    `include "l1d_scan_lockups.svh"
 
     // Find the delay and polarity at which a chain returns what was sent,
     // as 2 * delay + polarity, or -1
@@ -94,6 +116,9 @@ module l1d_scan_tb;
     initial begin
         if (!$value$plusargs("cycles=%d", cycles)) cycles = 2000;
         if (!$value$plusargs("flops=%d", flops)) flops = -1;
+        if (!$value$plusargs("lockups=%d", lockups)) lockups = 0;
+        if (lockups > MAX_LOCKUPS) $fatal(1, "SCAN FAIL: %0d lockup latches, the testbench watches %0d", lockups, MAX_LOCKUPS);
+        for (int i = 0; i < MAX_LOCKUPS; i++) lockup_opens[i] = 0;
         if (cycles > MAX_CYCLES) cycles = MAX_CYCLES;
         $display("shifting %0d cycles through %0d chains", cycles, CHAINS);
 
@@ -105,6 +130,7 @@ module l1d_scan_tb;
             sent[t] = scan_in;
             @(posedge clk);
             #1 seen[t] = scan_out;
+            if (t % 256 == 255) $display("shifted %0d cycles", t + 1);
         end
 
         // Compare each chain's output with its input
@@ -127,6 +153,16 @@ module l1d_scan_tb;
         end
         if (flops >= 0 && total != flops) begin
             $display("the chains hold %0d flops, the netlist %0d", total, flops);
+            failures = failures + 1;
+        end
+        lockups_unchanged = 0;
+        for (int i = 0; i < lockups; i++) begin
+            if (lockup_opens[i] == 0) lockups_unchanged = lockups_unchanged + 1;
+        end
+        $display("lockup latches: %0d, %0d output changes while open, %0d while closed, %0d never changed",
+                 lockups, lockup_open_changes, lockup_closed_changes, lockups_unchanged);
+        if (lockup_closed_changes > 0 || lockups_unchanged > 0) begin
+            $display("the lockup latches do not all hold while their clock is high and pass data while it is low");
             failures = failures + 1;
         end
         if (failures == 0) $display("SCAN PASS: %0d flops on %0d chains", total, CHAINS);
