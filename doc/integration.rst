@@ -18,15 +18,17 @@ Views
    * - ``l1d.lef``
      - Abstract: outline, pins on M5 and M7 along the north edge, supply pins on M9, obstructions on M1 to M9
    * - ``l1d_slow.lib``, ``l1d_typical.lib``, ``l1d_fast.lib``
-     - Timing models, one per corner, each written in an OpenROAD session of its own from constraints without a driving cell
+     - Timing models of functional mode, one per corner, each written in an OpenROAD session of its own from constraints without a driving cell
    * - ``l1d.v``
      - Final netlist, with the scan chains
-   * - ``l1d_slow.spef``, ``l1d_typical.spef``, ``l1d_fast.spef``
-     - Extracted parasitics
-   * - ``l1d.sdc``
-     - Functional constraints as used for sign-off
+   * - ``l1d.spef``
+     - Parasitics extracted from the routed layout (the kit has one set of extraction rules, so one file serves all corners)
+   * - ``l1d_func.sdc``, ``l1d_shift.sdc``
+     - Constraints of both modes as used for sign-off, with the port budgets of the final clock tree
 
 The SRAM views are the kit's fakeram abstracts with typical-only Liberty. Every timing figure that involves them is an estimate, and the constraints derate them by 10%.
+
+The timing models carry no derates, since ``write_timing_model`` leaves out the 5% on-chip variation and the 10% on the SRAMs, so you must apply your own. Each clock-to-output arc holds only the latest path. The ``views:`` line of each model's log gives the gap to the earliest arrival, which you must allow for when you check hold at the ports. The models have no arcs for ``scan_en`` and the scan ports. Time scan shift with the netlist, the SPEF and ``l1d_shift.sdc``. The port budgets of the two SDC files refer to a register pin inside the block, so they fit the flat netlist and not the models.
 
 Placement in the compute unit
 -----------------------------

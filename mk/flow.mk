@@ -31,14 +31,14 @@ FINAL_GDS     := $(FLOW_RESULTS)/6_final.gds
 
 # inputs of each stage
 SYNTH_INPUTS     := $(sort $(wildcard rtl/*.sv)) flow/config.mk \
-                    $(wildcard constraints/*.sdc constraints/*.tcl)
+                    constraints/l1d_flow.sdc constraints/l1d_common.tcl
 FLOORPLAN_INPUTS := flow/layout.mk flow/pins.tcl flow/macros.tcl flow/scan_replace.tcl \
                     flow/tapcell.tcl flow/pdn.tcl
 PLACE_INPUTS     := flow/clock_gate_split.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/global_connect.tcl \
                     flow/check_place.tcl
 CTS_INPUTS       := flow/pre_cts.tcl flow/post_cts.tcl
 ROUTE_INPUTS     := flow/global_route_layers.tcl flow/global_route_repair.tcl
-FINAL_INPUTS     := flow/final_rc.tcl flow/final_timing.tcl
+FINAL_INPUTS     := flow/final_rc.tcl flow/final_timing.tcl constraints/l1d_func.sdc
 
 # A stage is redone when the content of its inputs changes, never for a file
 # date. Its stamp holds a hash of its input files, of the flow settings and of
