@@ -96,6 +96,16 @@ Each row is one run of the flow. WNS and TNS are setup slack at the slow corner 
      - -
      - 81,858 + 18,391 hold buffers
      - 327.5 x 166.3
+   * - route-8
+     - 0c7d4a0, flow of 1342a12 (gate-ordered chains, SRAM clocks hung after the tree)
+     - global route, stopped in hold repair
+     - -51.9 (global route, after repair of the worst tenth)
+     - -29,552
+     - -61.1 before repair, -33.2 stalled
+     - 0
+     - -
+     - 81,854 placed, 3,711 hold buffers after the tree
+     - 327.5 x 166.3
 
 Records
 -------
@@ -106,3 +116,4 @@ Records
    trial-placement
    placement-miss-depth-8
    clock-tree-trial
+   route-8

@@ -28,7 +28,7 @@ step() {
 }
 
 # Function checks on the RTL
-step function signoff run signoff/l1d.toml --only lock,design,bench,mutants --out build/signoff/ci-function
+step function signoff run signoff/l1d.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
 # Flow through global placement
 step place make place
