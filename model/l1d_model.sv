@@ -554,7 +554,9 @@ package l1d_model_pkg;
             if (index < 0) return -1;
             invs[index].ack = cycle;
 
-            // A store taken just before the acknowledge may have compared after the entry retired
+            // Accept either value for a store taken up to three cycles before the acknowledge, where the RTL may
+            // compare it after the entry retired. The interface keeps the entry pending until inv_ack, so this is
+            // wider than it allows; the directed walk-end case checks those cycles exactly.
             foreach (stores[i]) begin
                 if (stores[i].cycle >= cycle - 3 && stores[i].pending_blocked &&
                     inv_matches(stores[i].key, invs[index].vmid, invs[index].page, invs[index].count)) begin

@@ -1341,9 +1341,635 @@ module l1d_tb;
         wait_idle();
     endtask
 
+    // Protocol cases: helpers
+    task automatic wait_until(int at);
+        while (env.cycle < at) @(posedge clk);
+    endtask
+
+    // Reset the block, so that every way is invalid and every replacement pointer names way 0
+    task automatic reset_block();
+        env.start_reset(2);
+        while (!env.reset_done()) @(posedge clk);
+        @(posedge clk);
+    endtask
+
+    function automatic int take_cycle(key_t key, bit is_store);
+        for (int i = env.take_log.size() - 1; i >= 0; i--)
+            if (env.take_log[i].key == key && env.take_log[i].store == is_store) return env.take_log[i].cycle;
+        return -1;
+    endfunction
+
+    function automatic int beat_cycle(key_t key, bit beat);
+        for (int i = env.beat_log.size() - 1; i >= 0; i--)
+            if (env.beat_log[i].key == key && env.beat_log[i].beat == beat) return env.beat_log[i].cycle;
+        return -1;
+    endfunction
+
+    function automatic int read_cycle(key_t key);
+        for (int i = env.read_log.size() - 1; i >= 0; i--)
+            if (env.read_log[i].key == key) return env.read_log[i].cycle;
+        return -1;
+    endfunction
+
+    function automatic int sent_cycle(key_t key);
+        for (int i = env.sent_stores.size() - 1; i >= 0; i--)
+            if (env.sent_stores[i].key == key) return env.sent_stores[i].cycle;
+        return -1;
+    endfunction
+
+    function automatic bit ready_in(int at);
+        return env.ready_ring[at % 256];
+    endfunction
+
+    task automatic load_fields(key_t key, bit half, bit [63:0] offset, expect_e expect_hit, int not_before = 0);
+        request_t r;
+        r = env.new_load(key, half, offset);
+        r.expect_hit = expect_hit;
+        r.not_before = not_before;
+        env.push(r);
+    endtask
+
+    // Send a load that misses, and hold its fill until the case releases it
+    task automatic hold_miss(key_t key);
+        int reads;
+        env.fill_hold = 1;
+        reads = env.reads_taken;
+        load(key, EXPECT_MISS);
+        wait_requests();
+        wait_reads(reads + 1);
+
+        // Let the L2's latency pass, so that a release takes effect in its own cycle
+        cycles(env.fill_latency_spread);
+    endtask
+
+    task automatic release_held();
+        env.release_all(env.cycle + 1);
+        wait_fills();
+        env.fill_hold = 0;
+    endtask
+
+    // R1: the acknowledge waits for a store that the L2 holds back
+    task automatic case_stalled_store_ack();
+        key_t x;
+        int at, acks, inv_at;
+        phase("case R1: invalidation while a store waits for a stalled L2");
+        for (int delay = 1; delay <= 3; delay++) begin
+            x = fresh(3);
+            fill(x);
+            at = env.cycle + 3;
+            inv_at = at + delay;
+            acks = env.inv_ack_count;
+            store(x, 0, 0, at);
+            env.push_inv(vmid_of(x), page_of(x), 1, 2'b00, inv_at);
+            env.l2_low_from = at + 3;
+            env.l2_low_until = at + 3 + 79;
+            wait_until(at + 3);
+            env.check(take_cycle(x, 1) == at && env.last_inv_take == inv_at,
+                      $sformatf("case R1: store taken in cycle %0d and invalidation in %0d, planned %0d and %0d",
+                                take_cycle(x, 1), env.last_inv_take, at, inv_at));
+            env.check(sent_cycle(x) < 0, "case R1: the L2 took the store before the stall began");
+            wait_until(env.l2_low_until);
+            env.check(env.inv_ack_count == acks, "case R1: inv_ack while the store waited for the L2");
+            wait_inv_acks();
+            wait_idle();
+            env.check(sent_cycle(x) >= 0 && sent_cycle(x) < env.last_ack,
+                      $sformatf("case R1: L2 took the store in cycle %0d, inv_ack came in cycle %0d", sent_cycle(x),
+                                env.last_ack));
+
+            // The store two or more cycles ahead of the entry has fast permission, the one just before it has not
+            expect_store_check(x, delay == 1, $sformatf("case R1: store %0d cycles before the invalidation", delay));
+            $display("  invalidation %0d cycles after the store: store sent %0d and inv_ack %0d cycles after it", delay,
+                     sent_cycle(x) - at, env.last_ack - at);
+            env.l2_low_from = NEVER;
+            env.l2_low_until = NEVER;
+        end
+    endtask
+
+    // R2: a store taken with beat 0 of its own line's fill keeps that fill invalid
+    task automatic case_store_with_beat0();
+        key_t x;
+        int f;
+        phase("case R2: store to a line in the cycle of its fill's beat 0");
+        for (int variant = 0; variant < 3; variant++) begin
+            x = fresh(4);
+            hold_miss(x);
+            f = env.cycle + 3;
+            env.release_fill(x, f);
+            case (variant)
+                0: store(x, 0, 0, f);
+                1: store_fields(x, 0, 64'h0, 16'h0, 64'h0, f);
+                default: store_fields(x, 1, 64'h0, 16'h0001, 64'h1, f);
+            endcase
+
+            // The first load falls in the window after beat 1 whose order the interface leaves free, but a fill that
+            // a later store made stale is never valid, so both loads miss
+            load(x, EXPECT_MISS, 0, f + 3);
+            load(x, EXPECT_MISS, 1, f + 10);
+            wait_requests();
+            env.check(beat_cycle(x, 0) == f && take_cycle(x, 1) == f,
+                      $sformatf("case R2: beat 0 in cycle %0d and store in %0d, planned %0d", beat_cycle(x, 0),
+                                take_cycle(x, 1), f));
+            env.check(env.last_answer(x).cycle == f + 10, "case R2: the second load was not taken in cycle f + 10");
+            release_held();
+            wait_idle();
+            expect_store_check(x, 1, $sformatf("case R2: store %0d in the cycle of beat 0", variant));
+        end
+    endtask
+
+    // R3: stores queue behind a read that the L2 holds back
+    task automatic case_stores_behind_read();
+        key_t x;
+        key_t lines [10];
+        int at, taken, first_low, read_at;
+        phase("case R3: stores every cycle behind a read while the L2 is stalled");
+        x = fresh(6);
+        foreach (lines[i]) lines[i] = i % 3 == 2 ? x : fresh(7 + i % 3);
+        at = env.cycle + 3;
+        taken = env.stores_taken;
+        env.l2_stall_on_read = 20;
+        load(x, EXPECT_MISS, 0, at);
+        foreach (lines[i]) store(lines[i], i % 5, i % 2, at + 1);
+        wait_until(at + 1);
+        while (env.l2_low_until == NEVER && env.cycle < at + 40) @(posedge clk);
+        wait_until(env.l2_low_until);
+        first_low = -1;
+        for (int c = at + 1; c <= env.l2_low_until; c++) begin
+            if (first_low < 0 && !ready_in(c)) first_low = c;
+        end
+        // The interface fixes the number of stores taken, not the cycle in which req_ready falls
+        $display("  read offered in cycle c%0d, req_ready low from c%0d, %0d stores taken by the end of the stall",
+                 env.l2_low_from - at, first_low - at, env.stores_taken - taken);
+        env.check(env.stores_taken - taken == 4,
+                  $sformatf("case R3: %0d stores taken while the L2 stalled, expected 4", env.stores_taken - taken));
+        wait_idle();
+        read_at = read_cycle(x);
+        env.check(read_at > env.l2_low_until, "case R3: read taken during the stall");
+        foreach (lines[i]) begin
+            if (i % 3 != 2) env.check(sent_cycle(lines[i]) > read_at, $sformatf("case R3: store %0d overtook the read", i));
+        end
+        env.l2_low_from = NEVER;
+        env.l2_low_until = NEVER;
+    endtask
+
+    // R4: two fills to one set with their beats in four consecutive cycles
+    task automatic case_fills_back_to_back();
+        key_t a, b, old [4];
+        int reads, f;
+        phase("case R4: fills of two lines of one set in four consecutive cycles");
+        for (int full = 0; full < 2; full++) begin
+            wait_idle();
+            reset_block();
+            foreach (old[i]) old[i] = fresh(9);
+            if (full) foreach (old[i]) fill(old[i]);
+            b = fresh(9);
+            a = fresh(9);
+            env.fill_hold = 1;
+            reads = env.reads_taken;
+            load(b, EXPECT_MISS);
+            load(a, EXPECT_MISS);
+            wait_requests();
+            wait_reads(reads + 2);
+            cycles(12);
+            f = env.cycle + 2;
+            env.release_all(f);
+            wait_fills();
+            env.fill_hold = 0;
+            env.check(beat_cycle(b, 0) == f && beat_cycle(b, 1) == f + 1 && beat_cycle(a, 0) == f + 2 &&
+                      beat_cycle(a, 1) == f + 3, "case R4: beats not in four consecutive cycles B0 B1 A0 A1");
+
+            // Both lines are present, so they took different ways. In a full set they replaced ways 0 and 1.
+            load(a, EXPECT_HIT);
+            load(b, EXPECT_HIT, 1);
+            if (full) foreach (old[i]) load(old[i], i < 2 ? EXPECT_MISS : EXPECT_HIT, i % 2);
+            wait_idle();
+        end
+    endtask
+
+    // R8: a beat taken while req_ready is high, and a load in the cycle of beat 1
+    task automatic case_beat_with_load();
+        key_t a, b, c;
+        int at;
+        phase("case R8: load taken in the cycle of beat 1");
+        c = fresh(10);
+        fill(c);
+        a = fresh(11);
+        b = fresh(12);
+        at = env.cycle + 3;
+        env.fill_hold = 1;
+        env.fill_early = 1;
+        load(b, EXPECT_MISS, 0, at);
+        load(a, EXPECT_MISS, 0, at + 1);
+        env.release_fill(b, at + 6);
+        load(c, EXPECT_HIT, 0, at + 7);
+        wait_until(at + 16);
+        env.check(beat_cycle(b, 0) == at + 6 && beat_cycle(b, 1) == at + 7,
+                  $sformatf("case R8: beats in c%0d and c%0d, planned c6 and c7", beat_cycle(b, 0) - at,
+                            beat_cycle(b, 1) - at));
+        env.check(take_cycle(c, 0) == at + 7, $sformatf("case R8: load taken in c%0d, planned c7", take_cycle(c, 0) - at));
+        env.check(env.last_answer(c).cycle == at + 7 && !env.last_answer(c).missed, "case R8: no hit for the load of c7");
+        env.check(ready_in(at + 6), "case R8: req_ready low in the cycle of beat 0");
+        env.check(!ready_in(at + 8) && !ready_in(at + 9), "case R8: req_ready high in c8 or c9");
+        env.fill_early = 0;
+        release_held();
+        load(b, EXPECT_HIT);
+        load(a, EXPECT_HIT, 1);
+        wait_idle();
+    endtask
+
+    // R10: a store one cycle ahead of an invalidation of its page
+    task automatic case_store_before_inv();
+        bit [1:0] perms [2] = '{2'b10, 2'b00};
+        key_t x;
+        int at;
+        phase("case R10: invalidation taken one cycle after a store to its page");
+        foreach (perms[i]) begin
+            x = fresh(13);
+            fill(x);
+            at = env.cycle + 3;
+            store(x, 0, 0, at);
+            env.push_inv(vmid_of(x), page_of(x), 1, perms[i], at + 1);
+            wait_inv_acks();
+            wait_idle();
+            env.check(take_cycle(x, 1) == at && env.last_inv_take == at + 1, "case R10: store and invalidation not adjacent");
+            expect_store_check(x, 1, $sformatf("case R10: store before an invalidation to %b", perms[i]));
+        end
+    endtask
+
+    // A store one cycle behind the load that allocates the entry
+    task automatic case_store_behind_miss();
+        key_t x;
+        int at, reads;
+        phase("case: store one cycle behind a missing load of its line");
+        x = fresh(14);
+        env.fill_hold = 1;
+        reads = env.reads_taken;
+        at = env.cycle + 3;
+        load(x, EXPECT_MISS, 0, at);
+        store(x, 0, 1, at + 1);
+        wait_requests();
+        wait_reads(reads + 1);
+        env.check(take_cycle(x, 0) == at && take_cycle(x, 1) == at + 1, "case: load and store not adjacent");
+        release_held();
+        load(x, EXPECT_MISS);
+        wait_idle();
+        expect_store_check(x, 1, "case: store behind a missing load");
+    endtask
+
+    // A store around the acknowledge of an invalidation of its line, read-only and then with no change
+    task automatic case_store_at_walk_end();
+        bit [1:0] perms [3] = '{2'b10, 2'b00, 2'b11};
+        key_t x;
+        int at, walk, offset;
+        bit seen [int];
+        phase("case: store to a line around the inv_ack of an invalidation of its page");
+        foreach (perms[p]) begin
+            // Measure the walk without a store
+            x = fresh(15);
+            fill(x);
+            env.push_inv(vmid_of(x), page_of(x), 1, perms[p]);
+            wait_inv_acks();
+            walk = env.last_ack - env.last_inv_take;
+            wait_idle();
+            seen.delete();
+
+            for (int k = -4; k <= 1; k++) begin
+                x = fresh(15);
+                fill(x);
+                at = env.cycle + 3;
+                env.push_inv(vmid_of(x), page_of(x), 1, perms[p], at);
+                store(x, 0, 0, at + walk + k);
+                wait_inv_acks();
+                wait_idle();
+                offset = take_cycle(x, 1) - env.last_ack;
+                seen[offset] = 1;
+                $display("  invalidation to %b: store taken %0d cycles from inv_ack, l2_req_check %0b", perms[p],
+                         offset, env.sent_stores[env.sent_stores.size() - 1].check);
+
+                // Before the acknowledge the entry is pending, after it only a read-only line stops a fast store.
+                // The interface does not say whether the entry is still pending in the cycle of inv_ack.
+                if (perms[p] != 2'b11 || offset < 0)
+                    expect_store_check(x, 1, $sformatf("case: store %0d cycles from inv_ack", offset));
+                else if (offset > 0)
+                    expect_store_check(x, 0, $sformatf("case: store %0d cycles after inv_ack of a writable range", offset));
+            end
+            for (int k = -4; k <= 1; k++) env.check(seen.exists(k), $sformatf("case: no store %0d cycles from inv_ack", k));
+        end
+    endtask
+
+    // A load right behind a store that invalidates its line
+    task automatic case_load_behind_partial_store();
+        key_t x;
+        int at;
+        phase("case: load of the bytes of a partial store in the next cycle");
+        x = fresh(16);
+        fill(x);
+        at = env.cycle + 3;
+
+        // Lane 0 writes bytes 0 and 1 of dword 5, half of bank word 2
+        store_fields(x, 0, {16{4'd5}}, 16'h0001, 64'h3, at);
+        load_fields(x, 0, {16{4'd5}}, EXPECT_MISS, at + 1);
+        wait_idle();
+        env.check(take_cycle(x, 0) == take_cycle(x, 1) + 1, "case: load not taken right after the store");
+        expect_store_check(x, 0, "case: partial store to a present writable line");
+    endtask
+
+    // A flush written in any of the cycles around the allocation of a miss
+    task automatic case_flush_at_allocation();
+        key_t x;
+        int at, reads;
+        phase("case: FLUSH write in the cycles around a missing load");
+        for (int k = 0; k <= 5; k++) begin
+            x = fresh(17);
+            env.fill_hold = 1;
+            reads = env.reads_taken;
+            at = env.cycle + 3;
+            load(x, EXPECT_MISS, 0, at);
+            env.reg_q.push_back('{write: 1, addr: REG_FLUSH, wdata: 32'b1, not_before: at + k});
+            wait_requests();
+            wait_reads(reads + 1);
+            wait_flush_end();
+            release_held();
+            load(x, EXPECT_MISS);
+            wait_idle();
+        end
+    endtask
+
+    // A partial store followed by a store to the same line
+    task automatic case_store_behind_partial_store();
+        key_t x;
+        int at;
+        phase("case: store in the cycle after a partial store");
+        x = fresh(18);
+        fill(x);
+        at = env.cycle + 3;
+        store_fields(x, 0, 64'h0, 16'h0001, 64'h1, at);
+        store(x, 0, 0, at + 1);
+        wait_idle();
+        env.check(env.sent_stores[env.sent_stores.size() - 1].taken == at + 1 &&
+                  env.sent_stores[env.sent_stores.size() - 2].taken == at, "case: stores not adjacent");
+        expect_store_check(x, 1, "case: store behind a partial store");
+    endtask
+
+    // Loads every cycle from two cycles after beat 0, with none in the cycle of beat 1
+    task automatic case_loads_after_beats();
+        key_t b, c;
+        int f, count;
+        phase("case: loads every cycle behind a fill");
+        c = fresh(19);
+        fill(c);
+        b = fresh(22);
+        hold_miss(b);
+        f = env.cycle + 3;
+        env.release_fill(b, f);
+        for (int i = 0; i < 12; i++) load(i % 2 ? b : c, i % 2 ? EXPECT_ANY : EXPECT_HIT, i % 2, f + 2);
+        wait_until(f + 20);
+        env.check(beat_cycle(b, 0) == f && beat_cycle(b, 1) == f + 1, "case: beats not in cycles f and f + 1");
+        env.check(!ready_in(f + 2) && !ready_in(f + 3), "case: req_ready high in the second cycle after a beat");
+        env.check(ready_in(f + 4), "case: req_ready low three cycles after beat 1");
+        count = 0;
+        foreach (env.take_log[i]) if (env.take_log[i].cycle >= f + 2 && env.take_log[i].cycle <= f + 15) count++;
+        env.check(count == 12, $sformatf("case: %0d of 12 loads taken by f + 15", count));
+        env.fill_hold = 0;
+        wait_idle();
+        load(b, EXPECT_HIT);
+        wait_idle();
+    endtask
+
+    // A miss queued while its page is writable, capped by a read-only invalidation before the fill
+    task automatic case_queued_miss_capped();
+        key_t x;
+        phase("case: queued miss capped by a read-only invalidation");
+        x = fresh(23);
+        hold_miss(x);
+        env.push_inv(vmid_of(x), page_of(x), 1, 2'b10);
+        wait_inv_acks();
+        release_held();
+        env.check(env.beat_log[env.beat_log.size() - 1].key == x && env.beat_log[env.beat_log.size() - 1].perm == 2'b11,
+                  "case: the fill did not carry l2_fill_perm 11");
+        load(x, EXPECT_HIT);
+        store(x, 0, 0);
+        wait_idle();
+        expect_store_check(x, 1, "case: store to a line filled after a read-only invalidation");
+    endtask
+
+    // A flush started while a read is outstanding, of the fill's memory type and of another
+    task automatic case_flush_read_out();
+        key_t x;
+        phase("case: flush while a read is outstanding");
+        for (int variant = 0; variant < 3; variant++) begin
+            x = fresh(30);
+            env.mtype_override[{vmid_of(x), page_of(x)}] = 2'd2;
+            hold_miss(x);
+            case (variant)
+                0: write_reg(REG_FLUSH, 32'b0001);
+                1: write_reg(REG_FLUSH, 32'b1011);
+                default: write_reg(REG_FLUSH, 32'b0111);
+            endcase
+            wait_flush_end();
+            release_held();
+            load(x, variant == 2 ? EXPECT_HIT : EXPECT_MISS);
+            wait_idle();
+        end
+    endtask
+
+    // R7: reset with a read outstanding; a new read reuses its identifier
+    task automatic case_reset_read_out();
+        key_t b, c [MISS_DEPTH];
+        int id, reads, found, beats;
+        phase("case R7: reset with a read outstanding");
+        wait_idle();
+        b = fresh(31);
+        hold_miss(b);
+        id = env.read_log[env.read_log.size() - 1].id;
+        beats = env.beats_sent;
+        reset_block();
+        env.check(env.beats_sent == beats && beat_cycle(b, 0) < 0, "case R7: a beat of the dropped fill was sent");
+
+        // Every identifier is free after reset, so one of these misses takes the dropped fill's
+        reads = env.reads_taken;
+        foreach (c[i]) begin
+            c[i] = fresh(32 + i);
+            load(c[i], EXPECT_MISS);
+        end
+        wait_requests();
+        wait_reads(reads + MISS_DEPTH);
+        found = 0;
+        foreach (c[i]) if (env.read_log[env.read_log.size() - MISS_DEPTH + i].id == id) found++;
+        env.check(found == 1, $sformatf("case R7: %0d new reads use id %0d", found, id));
+        release_held();
+        foreach (c[i]) load(c[i], EXPECT_HIT, i % 2);
+        load(b, EXPECT_MISS);
+        wait_idle();
+    endtask
+
+    // Order on the L2 channel: a store, then a read of the same line, with the L2 stalled
+    task automatic case_store_then_read_order();
+        key_t x;
+        int at;
+        phase("case: store and a missing load of its line while the L2 is stalled");
+        x = fresh(33);
+        at = env.cycle + 3;
+        env.l2_low_from = at;
+        env.l2_low_until = at + 20;
+        store(x, 0, 0, at);
+        load(x, EXPECT_MISS, 0, at + 1);
+        wait_idle();
+        env.check(sent_cycle(x) > at + 20 && sent_cycle(x) < read_cycle(x),
+                  $sformatf("case: L2 took the store in cycle %0d and the read in %0d", sent_cycle(x), read_cycle(x)));
+        env.l2_low_from = NEVER;
+        env.l2_low_until = NEVER;
+        load(x, EXPECT_HIT);
+        wait_idle();
+    endtask
+
+    // A request to a set in the cycle after beat 0 of a fill into that set
+    task automatic case_request_after_beat0();
+        key_t lines [4];
+        key_t n;
+        int f;
+        phase("case: request to a set in the cycle after beat 0 of a fill into it");
+        for (int trial = 0; trial < 6; trial++) begin
+            // Trials 0 and 1 use a set with one line and a free way; the others a full set, whose way 0 is the victim
+            wait_idle();
+            reset_block();
+            foreach (lines[i]) lines[i] = fresh(34);
+            if (trial < 2) fill(lines[1]);
+            else foreach (lines[i]) fill(lines[i]);
+            n = fresh(34);
+            hold_miss(n);
+            f = env.cycle + 3;
+            env.release_fill(n, f);
+            case (trial)
+                0: load(lines[1], EXPECT_HIT, 0, f + 1);
+                1: store(lines[1], 0, 0, f + 1);
+                2: load(lines[1], EXPECT_HIT, 0, f + 1);
+                3: store(lines[1], 0, 1, f + 1);
+                4: load(lines[0], EXPECT_ANY, 0, f + 1);
+                default: store(lines[0], 0, 0, f + 1);
+            endcase
+            wait_requests();
+            env.check(beat_cycle(n, 0) == f && env.last_take == f + 1, "case: request not in the cycle after beat 0");
+            env.fill_hold = 0;
+            wait_idle();
+            if (trial == 1 || trial == 3) expect_store_check(lines[1], 0, "case: store to a present line after beat 0");
+            load(n, EXPECT_HIT, 1);
+            load(lines[1], EXPECT_HIT, 1);
+            if (trial >= 2) begin
+                load(lines[0], EXPECT_MISS);
+                load(lines[2], EXPECT_HIT);
+                load(lines[3], EXPECT_HIT, 1);
+            end
+            wait_idle();
+        end
+    endtask
+
+    // A fill that replaces a line of a page while the walk of an invalidation of that page passes its set
+    task automatic case_walk_meets_victim();
+        localparam int SET = 20;
+        key_t lines [4];
+        key_t n;
+        int t, tag;
+        bit in_range;
+        bit [1:0] perm;
+        phase("case: walk over a set while a fill replaces a line of the walked range");
+        tag = 3000;
+        for (int variant = 0; variant < 4; variant++) begin
+            perm = variant[0] ? 2'b10 : 2'b00;
+            in_range = variant[1];
+            for (int k = -4; k <= 20; k++) begin
+                // Four lines of pages P, P + 2, P + 4 and P + 6 fill ways 0 to 3, and the fill of n replaces way 0
+                wait_idle();
+                reset_block();
+                foreach (lines[i]) begin
+                    lines[i] = line_key(6, tag + i, SET);
+                    fill(lines[i]);
+                end
+                n = line_key(6, tag + 4, SET);
+                tag += 5;
+                hold_miss(n);
+                t = env.cycle + 3;
+                env.push_inv(6, page_of(lines[0]), in_range ? 16'd9 : 16'd7, perm, t);
+                env.release_fill(n, t + SET + k);
+                wait_fills();
+                env.fill_hold = 0;
+                wait_inv_acks();
+                env.check(env.last_inv_take == t && beat_cycle(n, 0) == t + SET + k,
+                          $sformatf("case: invalidation in cycle %0d and beat 0 in %0d, planned %0d and %0d",
+                                    env.last_inv_take, beat_cycle(n, 0), t, t + SET + k));
+
+                // The victim is gone, the others keep the new permission, and n is capped only inside the range
+                load(lines[0], EXPECT_MISS);
+                for (int i = 1; i < 4; i++) load(lines[i], perm[1] ? EXPECT_HIT : EXPECT_MISS, i % 2);
+                load(n, in_range && !perm[1] ? EXPECT_MISS : EXPECT_HIT);
+                wait_requests();
+                for (int i = 1; i < 4; i++) probe(lines[i]);
+                probe(n);
+                wait_idle();
+                for (int i = 1; i < 4; i++)
+                    expect_store_check(lines[i], 1, $sformatf("case: line %0d of the range, beat 0 at set + %0d", i, k));
+                expect_store_check(n, in_range, $sformatf("case: filled line %s the range, beat 0 at set + %0d",
+                                                         in_range ? "inside" : "outside", k));
+            end
+        end
+    endtask
+
+    task automatic protocol_cases();
+        case_stalled_store_ack();
+        case_store_with_beat0();
+        case_stores_behind_read();
+        case_beat_with_load();
+        case_store_before_inv();
+        case_store_behind_miss();
+        case_load_behind_partial_store();
+        case_flush_at_allocation();
+        case_store_behind_partial_store();
+        case_loads_after_beats();
+        case_queued_miss_capped();
+        case_flush_read_out();
+        case_store_then_read_order();
+        case_fills_back_to_back();
+        case_reset_read_out();
+        case_request_after_beat0();
+        case_walk_meets_victim();
+
+        // Last, because the RTL fails it (fast permission two cycles before inv_ack) and a failure ends the run
+        case_store_at_walk_end();
+    endtask
+
+    // Run one protocol case by name
+    task automatic run_case(string name);
+        case (name)
+            "r1": case_stalled_store_ack();
+            "r2": case_store_with_beat0();
+            "r3": case_stores_behind_read();
+            "r4": case_fills_back_to_back();
+            "r7": case_reset_read_out();
+            "r8": case_beat_with_load();
+            "r10": case_store_before_inv();
+            "store_behind_miss": case_store_behind_miss();
+            "walk_end": case_store_at_walk_end();
+            "load_bypass": case_load_behind_partial_store();
+            "flush_alloc": case_flush_at_allocation();
+            "store_bypass": case_store_behind_partial_store();
+            "beat_adjacency": case_loads_after_beats();
+            "queued_cap": case_queued_miss_capped();
+            "flush_read": case_flush_read_out();
+            "order": case_store_then_read_order();
+            "after_beat0": case_request_after_beat0();
+            "walk_victim": case_walk_meets_victim();
+            "protocol": protocol_cases();
+            default: env.fail($sformatf("unknown case %s", name));
+        endcase
+    endtask
+
     task automatic test_directed();
+        string name;
         env.fill_latency_min = 8;
         env.fill_latency_spread = 6;
+        if ($value$plusargs("case=%s", name)) begin
+            run_case(name);
+            return;
+        end
         case_adjacent();
         case_behind_fill();
         case_fills_one_set();
@@ -1365,6 +1991,7 @@ module l1d_tb;
         case_walk_all_sets();
         case_fills_during_walks();
         case_flush_all_sets();
+        protocol_cases();
     endtask
 
     // Fill one line into every set, as many at a time as the miss queue holds

@@ -99,7 +99,30 @@ package l1d_tb_pkg;
     } channel_t;
 
     typedef struct {
+        int       cycle;
+        int       id;
+        bit       beat;
+        key_t     key;
+        bit [1:0] perm;
+        bit [1:0] mtype;
+    } beat_t;
+
+    typedef struct {
+        int   cycle;
+        int   id;
+        key_t key;
+    } read_t;
+
+    typedef struct {
+        int   seq;
+        int   cycle;
+        key_t key;
+        bit   store;
+    } take_t;
+
+    typedef struct {
         int         cycle;
+        int         taken;
         key_t       key;
         bit         half;
         bit         check;
@@ -243,6 +266,16 @@ package l1d_tb_pkg;
         int       places_ring [4];
         int       last_beat1 [MISS_DEPTH];
         int       beats_sent;
+        beat_t    beat_log [$];
+        beat_t    deferred [$];
+        bit       fill_early;
+        int       release_plan [key_t];
+        read_t    read_log [$];
+        take_t    take_log [$];
+        int       l2_low_from;
+        int       l2_low_until;
+        int       l2_stall_on_read;
+        bit       ready_ring [256];
         channel_t stream [$];
         int       cursor;
         int       reads_taken;
@@ -320,6 +353,11 @@ package l1d_tb_pkg;
             last_hit_rsp = 0;
             last_rsp_data = '0;
             beats_sent = 0;
+            fill_early = 0;
+            l2_low_from = NEVER;
+            l2_low_until = NEVER;
+            l2_stall_on_read = 0;
+            foreach (ready_ring[i]) ready_ring[i] = 0;
             reads_taken = 0;
             reads_required = 0;
             store_bytes_sent = 0;
@@ -434,6 +472,7 @@ package l1d_tb_pkg;
             check_reg(o);
             check_l2_offer(o, in_reset);
             check_ready(o, in_reset);
+            ready_ring[cycle % 256] = o.req_ready === 1'b1;
 
             drive_reset(in);
             drive_reg(in);
@@ -448,6 +487,8 @@ package l1d_tb_pkg;
             // Fail early on an offer that is never taken
             if (offer_valid && cycle - offer_first > 3000) fail("request offered for 3000 cycles and not taken");
             if (inv_offer_valid && cycle - inv_offer_first > 6000) fail("invalidation offered for 6000 cycles and not taken");
+            if (deferred.size() > 0 && cycle - deferred[0].cycle > 40)
+                fail($sformatf("bench: fill beat for id %0d in cycle %0d matches no read", deferred[0].id, deferred[0].cycle));
 
             if (cycle >= cycle_limit) begin
                 fail($sformatf("watchdog: run passed %0d cycles", cycle_limit));
@@ -498,6 +539,7 @@ package l1d_tb_pkg;
             foreach (take_ring[i]) take_ring[i] = 0;
             foreach (ack_ring[i]) ack_ring[i] = 0;
             foreach (last_beat1[i]) last_beat1[i] = LONG_AGO;
+            deferred.delete();
         endfunction
 
         function void check_reset(outs_t o, bit in_reset);
@@ -785,6 +827,8 @@ package l1d_tb_pkg;
             offer.seq = seq;
             offer.cycle = cycle;
             requests_taken++;
+            take_log.push_back('{seq: seq, cycle: cycle, key: offer.key, store: offer.store});
+            if (take_log.size() > 256) void'(take_log.pop_front());
             if (first_take < 0) first_take = cycle;
             last_take = cycle;
             if (trace) $display("trace %0d: take %s seq %0d %s half %0d", cycle, offer.store ? "store" : "load", seq,
@@ -877,6 +921,7 @@ package l1d_tb_pkg;
         endfunction
 
         function bit l2_ready_now();
+            if (cycle >= l2_low_from && cycle <= l2_low_until) return 0;
             if (l2_mode == 2) return 0;
             if (l2_mode == 0) return 1;
             if (l2_stall_left > 0) begin
@@ -896,6 +941,13 @@ package l1d_tb_pkg;
             store_t store;
             owed_t fill;
 
+            // Stall from the first cycle in which a read is offered, when a case asks for it
+            if (l2_stall_on_read > 0 && !in_reset && o.l2_req_valid === 1'b1 && o.l2_req_store !== 1'b1) begin
+                l2_low_from = cycle;
+                l2_low_until = cycle + l2_stall_on_read - 1;
+                l2_stall_on_read = 0;
+            end
+
             ready = l2_ready_now();
             in.l2_req_ready = ready;
             if (!ready) last_l2_low = cycle;
@@ -906,8 +958,8 @@ package l1d_tb_pkg;
             if (o.l2_req_store === 1'b1) begin
                 if (model.stores.size() == 0) return;
                 store = model.store_sent();
-                sent_stores.push_back('{cycle: cycle, key: store.key, half: store.half, check: o.l2_req_check,
-                                        mask: store.mask, data: store.data});
+                sent_stores.push_back('{cycle: cycle, taken: store.cycle, key: store.key, half: store.half,
+                                        check: o.l2_req_check, mask: store.mask, data: store.data});
                 if (sent_stores.size() > 1024) void'(sent_stores.pop_front());
                 store_bytes_sent += $countones(store.mask);
                 if (first_store_sent < 0) first_store_sent = cycle;
@@ -921,10 +973,16 @@ package l1d_tb_pkg;
                 fill.take = cycle;
                 fill.ready_at = cycle + fill_latency_min + rng.below(fill_latency_spread + 1);
                 fill.release_at = fill_hold ? NEVER : 0;
+                if (release_plan.exists(key)) begin
+                    fill.release_at = release_plan[key];
+                    release_plan.delete(key);
+                end
                 fill.data = model.l2_line(key);
                 fill.perm = fill_perm(key) & page_perm(key);
                 fill.mtype = mtype_of(key);
                 owed.push_back(fill);
+                read_log.push_back('{cycle: cycle, id: fill.id, key: key});
+                if (read_log.size() > 256) void'(read_log.pop_front());
                 reads_taken++;
                 if (trace) $display("trace %0d: L2 takes read id %0d %s", cycle, fill.id, key_text(key));
                 if (reads_for.exists(key)) reads_for[key]++;
@@ -1078,6 +1136,11 @@ package l1d_tb_pkg;
                 advance_cursor(model.history[chosen].seq);
                 model.read_matched(event_.key, event_.id, model.history[chosen].cycle, model.history[last].cycle,
                                    event_.offer, event_.take, model.history[chosen].hit_en_sure);
+                while (deferred.size() > 0 && model.entry_index(deferred[0].id) >= 0) begin
+                    beat_t b;
+                    b = deferred.pop_front();
+                    model.fill_beat(b.cycle, b.id, b.beat, b.perm, b.mtype);
+                end
             end
 
             while (model.history.size() > 0 &&
@@ -1089,9 +1152,17 @@ package l1d_tb_pkg;
 
         // Send fills
         function void release_fill(key_t key, int at);
+            bit found;
+            found = 0;
             foreach (owed[i]) begin
-                if (owed[i].key == key) owed[i].release_at = at;
+                if (owed[i].key == key) begin
+                    owed[i].release_at = at;
+                    found = 1;
+                end
             end
+
+            // Keep the release for a read that the L2 has not taken yet
+            if (!found) release_plan[key] = at;
         endfunction
 
         function void release_all(int at);
@@ -1137,7 +1208,8 @@ package l1d_tb_pkg;
             index = -1;
             count = 0;
             foreach (owed[i]) begin
-                if (owed[i].ready_at <= cycle && owed[i].release_at <= cycle && owed[i].take + 8 <= cycle) begin
+                if (owed[i].release_at <= cycle &&
+                    (fill_early || (owed[i].ready_at <= cycle && owed[i].take + 8 <= cycle))) begin
                     count++;
                     if (index < 0 || (cu_random && rng.below(count) == 0)) index = i;
                 end
@@ -1157,8 +1229,15 @@ package l1d_tb_pkg;
             in.l2_fill_data = fill.data[512*beat +: 512];
             in.l2_fill_perm = fill.perm;
             in.l2_fill_mtype = fill.mtype;
-            model.fill_beat(cycle, fill.id, beat, fill.perm, fill.mtype);
             last_beat = cycle;
+            beat_log.push_back('{cycle: cycle, id: fill.id, beat: beat, key: fill.key, perm: fill.perm, mtype: fill.mtype});
+            if (beat_log.size() > 256) void'(beat_log.pop_front());
+
+            // A beat that comes before its read is matched to a load reaches the model after the match. Loads
+            // and stores of its line taken before the match are then judged without the fill, so cases that
+            // send fills that early keep other requests off the line.
+            if (deferred.size() > 0 || model.entry_index(fill.id) < 0) deferred.push_back(beat_log[$]);
+            else model.fill_beat(cycle, fill.id, beat, fill.perm, fill.mtype);
 
             // A beat offered while rst_n is low is ignored and takes no slot
             if (in.rst_n === 1'b1) beat_ring[cycle % 4] = 1;
@@ -1426,7 +1505,7 @@ package l1d_tb_pkg;
         function bit idle();
             return !offer_valid && req_q.size() == 0 && model.loads.size() == 0 && model.stores.size() == 0 &&
                    owed.size() == 0 && !fill_busy && stream.size() == 0 && !inv_offer_valid && inv_q.size() == 0 &&
-                   model.inv_pending() == 0 && reg_q.size() == 0 && !reg_prev_valid;
+                   model.inv_pending() == 0 && reg_q.size() == 0 && !reg_prev_valid && deferred.size() == 0;
         endfunction
 
         function bit requests_done();
