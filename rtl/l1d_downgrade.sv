@@ -302,11 +302,43 @@ module l1d_downgrade (
             && distance[35:16] == '0 && distance[15:0] < taken_count;
     endfunction
 
+    // Keep the two ranges acknowledged last. A store reaches S2 two cycles
+    // after it is taken, so the stores taken in the two cycles before inv_ack
+    // are checked after their entry has left the list.
+    logic [1:0]   done_valid;
+    logic [47:12] done_first [2];
+    logic [47:12] done_last [2];
+    logic [3:0]   done_vmid [2];
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            done_valid <= '0;
+        end else begin
+            done_valid <= {done_valid[0], acknowledge && !slot_empty[slot_head]};
+        end
+        if (acknowledge) begin
+            done_first[0] <= slot_first[slot_head];
+            done_last[0]  <= slot_last[slot_head];
+            done_vmid[0]  <= slot_vmid[slot_head];
+        end
+        if (done_valid[0]) begin
+            done_first[1] <= done_first[0];
+            done_last[1]  <= done_last[0];
+            done_vmid[1]  <= done_vmid[0];
+        end
+    end
+
     // Check the S2 store against every pending range
     always_comb begin
         store_range_hit = taken_match(store_page, store_vmid);
         for (int i = 0; i < 8; i++) begin
             if (slot_match(store_page, store_vmid, 3'(i))) begin
+                store_range_hit = 1'b1;
+            end
+        end
+        for (int i = 0; i < 2; i++) begin
+            if (done_valid[i] && done_vmid[i] == store_vmid
+                    && store_page >= done_first[i] && store_page <= done_last[i]) begin
                 store_range_hit = 1'b1;
             end
         end
