@@ -119,7 +119,7 @@ The SRAM clock pins are hung on the register tree after it is built, so that the
 Floorplan
 ---------
 
-The die is a rectangle of 2:1 with the long edge north, sized at RTL freeze so that standard cells and macros fill 48% of the core. The frozen netlist gives the outline below. Each scan flop is counted at its own area, 0.073 um\ :sup:`2` more than the plain flop that synthesis maps. Width and height are rounded up to the site (0.054 um) and row (0.27 um) grid, and the core sits 2.16 um inside the die on every side.
+The die is a rectangle of 2:1 with the long edge north, sized at RTL freeze so that standard cells and macros fill 48% of the core. The netlist of the frozen RTL (commit 41d2c80) gives the outline below. Each scan flop is counted at its own area, 0.073 um\ :sup:`2` more than the plain flop that synthesis maps. Width and height are rounded up to the site (0.054 um) and row (0.27 um) grid, and the core sits 2.16 um inside the die on every side.
 
 .. list-table::
    :header-rows: 1
@@ -129,14 +129,14 @@ The die is a rectangle of 2:1 with the long edge north, sized at RTL freeze so t
      - Figure
    * - Macros (16 of 16.72 x 42.0 um, 2 of 33.25 x 46.8 um)
      - 14,348.04 um\ :sup:`2`
-   * - Standard cells, synthesised (82,483 cells, 11,277 of them flops)
-     - 9,597.29 um\ :sup:`2`
+   * - Standard cells, synthesised (84,217 cells, 11,431 of them flops)
+     - 9,759.81 um\ :sup:`2`
    * - Standard cells with scan flops
-     - 10,420.51 um\ :sup:`2`
+     - 10,594.27 um\ :sup:`2`
    * - Core (width = sqrt(2 x area / 0.48))
-     - 321.30 x 160.65 um, 51,616.8 um\ :sup:`2`, 47.99% filled
+     - 322.38 x 161.19 um, 51,964.4 um\ :sup:`2`, 48.00% filled
    * - Die
-     - 325.62 x 164.97 um, 53,717.5 um\ :sup:`2`
+     - 326.70 x 165.51 um, 54,072.1 um\ :sup:`2`
 
 - Pins: about 2,540 on the north edge, alternating M5 on every fourth track and M7 on every third, both at 0.192 um. That is 10.4 pins per um, so the row needs about 245 um. From west to east: lanes 0 to 15 (each lane's request and response bits together), the common request group, the L2 request channel, the fill channel, the invalidation channel, the register port and scan.
 - Banks: eight columns along the south edge. Column k holds bank k (half 0) above bank k + 8 (half 1), since both feed dword slots 2k and 2k + 1. Columns face each other in pairs (R0 and MY), so each pair shares one pin channel of about 12 um for the bank data registers and the hold buffers of the macro inputs.

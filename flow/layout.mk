@@ -1,19 +1,19 @@
 # L1D layout settings
 
 # floorplan
-# The outline is derived from the netlist of the RTL freeze. The core holds
+# The outline is derived from the netlist of the RTL freeze (41d2c80). The core holds
 # the macros and the standard cells at 48% utilisation, with a width of twice
 # the height:
 #   width = sqrt(2 * (macro area + cell area) / 0.48), height = width / 2,
 # each rounded up to the site (0.054 um) and row (0.27 um) grid. The macros
 # take 14,348.04 um2 (16 of 16.72 x 42.0 um, 2 of 33.25 x 46.8 um). The cell
-# area is the synthesised one, 9,597.29 um2, plus 0.073 um2 for each of the
-# 11,277 flops, which the scan flops replace: 10,420.51 um2. This gives a core
-# of 321.30 x 160.65 um (51,616.8 um2, 47.99% filled). The core sits 2.16 um
+# area is the synthesised one, 9,759.81 um2, plus 0.073 um2 for each of the
+# 11,431 flops, which the scan flops replace: 10,594.27 um2. This gives a core
+# of 322.38 x 161.19 um (51,964.4 um2, 48.00% filled). The core sits 2.16 um
 # inside the die on every side, so that rows and M4 tracks share one origin
-# with the macros: the die is 325.62 x 164.97 um, 53,717.5 um2.
-export DIE_AREA  = 0 0 325.62 164.97
-export CORE_AREA = 2.16 2.16 323.46 162.81
+# with the macros: the die is 326.70 x 165.51 um, 54,072.1 um2.
+export DIE_AREA  = 0 0 326.70 165.51
+export CORE_AREA = 2.16 2.16 324.54 163.35
 
 export FOOTPRINT_TCL       = flow/pins.tcl
 export MACRO_PLACEMENT_TCL = flow/macros.tcl
