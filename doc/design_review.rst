@@ -16,7 +16,7 @@ The plan was reviewed before design work by reading it against the requirements 
      - high
      - A store with fast permission waits in the write-through buffer while ``l2_req_ready`` is low. An invalidation of its page is taken, the walk ends and ``inv_ack`` is sent. The store then reaches the L2 unchecked on a page that is already read-only.
      - An entry is acknowledged only after the walk and after the L2 has taken every store taken before the entry. ``l2_req_ready`` never waits for ``inv_ack``.
-     - Bench ``test=directed``; message model
+     - Bench ``test=directed`` (``+case=r1``); message model
    * - R2
      - high
      - A fill makes line A valid in the cycles in which a store to A, which read the old tags and missed, goes to the L2. A stays valid with data from before the store. A load in that slot takes a second entry and can put A in two ways.
@@ -31,7 +31,7 @@ The plan was reviewed before design work by reading it against the requirements 
      - high
      - Fills A and B to one set interleave their beats. B0 reads the tag row before A1 writes it, so B1 writes back a row without A, or both take the same way.
      - Beat 1 follows beat 0 in the next cycle, and beat 1 writes the tag row and sets the valid bit in the same cycle.
-     - Bench ``test=directed`` (back-to-back fills to one set); bench assertion on the beat order
+     - Bench ``test=directed`` (back-to-back fills to one set, ``+case=r4``); bench assertion on the beat order
    * - R5
      - high
      - A wavefront loads X (miss) and then stores X. The reissued load returns the new value.
@@ -46,12 +46,12 @@ The plan was reviewed before design work by reading it against the requirements 
      - high
      - A read is sent as id 0, and a reset clears the miss queue. A new read is sent as id 0, and the old fill is installed under the new line. An invalidation taken before the reset is never acknowledged.
      - Output ``l2_in_reset``. The L2 TLB discards owed fills, and the invalidation source counts outstanding invalidations as acknowledged.
-     - Bench ``test=reset``
+     - Bench ``test=reset`` and ``test=directed`` (``+case=r7``)
    * - R8
      - high
      - A load is captured in the cycle in which fill beat 0 arrives. The beats take the next two slots and the load is answered late. ``l2_fill_valid`` arrives too late to lower ``req_ready`` in time.
      - A three-beat fill buffer. ``req_ready`` falls the cycle after a beat is registered, and each beat takes the first empty slot.
-     - Latency assertion on every load in every bench run
+     - Latency assertion on every load in every bench run; bench ``test=directed`` (``+case=r8``, ``+case=beat_adjacency``)
    * - R9
      - medium
      - Pins on every fourth track of both layers give 7.8 pins per um, so 2,540 pins need 325 um of a 300 um edge.
@@ -121,9 +121,19 @@ The plan was reviewed before design work by reading it against the requirements 
      - medium
      - After the clock tree, a clock-gate enable computed by deep logic misses setup by 105 ps, because the gate is clocked earlier than its registers.
      - Clock-gate enables come from registers or short paths.
-     - Open: the shortened enables have not yet been timed after a clock tree
+     - Run route-8 in ``runs/``: setup met within 10.3 ps after the tree, and the enables no longer among the worst paths
    * - R23
      - medium
      - Scan chains stitched only by location cross 147 gated clock branches. Hold repair in shift mode needed over 13,500 buffers and still missed by 70.9 ps.
      - Chains keep each clock gate's flops together, with lockup latches where a chain changes branch, and the gated branches and the macro net are balanced to the register latency.
-     - Open: run cts-7 in ``runs/`` shows the fault (9,597 hold endpoints, mostly data between gated branches); the fix has not been run
+     - Runs route-8 and route-9 in ``runs/``: hold after the tree met with 3,711 buffers where cts-7 ran out at 18,391; the scan shift simulation and the floorplan check trace every latch
+   * - R24
+     - medium
+     - An invalidation that keeps write permission is acknowledged. A store to its range, taken one or two cycles before ``inv_ack``, reaches S2 after the range has left the pending list and goes to the L2 with ``l2_req_check`` low.
+     - The downgrade unit keeps the two ranges acknowledged last and checks S2 stores against them too.
+     - Bench ``test=directed`` (``+case=walk_end``)
+   * - R25
+     - medium
+     - A clock gate drives up to 833 registers spread over all 16 banks. Its subtree is four levels deep, the tree builder balances it against shallow gated branches only coarsely, and on global-route parasitics data between the two kinds misses hold by 61 ps.
+     - Every clock gate with more than 64 registers is cloned after global placement, one copy for each group of nearby registers.
+     - Run route-9 in ``runs/``

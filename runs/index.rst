@@ -106,6 +106,16 @@ Each row is one run of the flow. WNS and TNS are setup slack at the slow corner 
      - -
      - 81,854 placed, 3,711 hold buffers after the tree
      - 327.5 x 166.3
+   * - route-9
+     - 207ac38, flow of 2d6e783 (clock gates split, outline of 207ac38)
+     - detailed routing, stopped in the first pass
+     - -31.8 (global route, after repair)
+     - not read
+     - -39.1 (global route)
+     - 0
+     - 14,834 at 60% of the first pass
+     - 82,665 placed
+     - 325.6 x 165.0
 
 Records
 -------
@@ -117,3 +127,4 @@ Records
    placement-miss-depth-8
    clock-tree-trial
    route-8
+   route-9
