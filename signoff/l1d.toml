@@ -2,10 +2,10 @@ include = "signoff/l1d.limits.toml"
 design = "design.json"
 
 [vars]
-flow = "build/flow/results/asap7/l1d/base"
+flow = "build/flow/results/asap7/l1d/eco"
 
 [files]
-synth = "$flow/1_2_yosys.v"
+synth = "build/flow/results/asap7/l1d/base/1_2_yosys.v"
 odb = "$flow/6_final.odb"
 gds = "$flow/6_final.gds"
 
