@@ -29,13 +29,13 @@ mutants:
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out $(SIGNOFF_OUT)/early
 
-# Run the whole sign-off on the routed design after its ECO, then the
-# project's own checks with the slow corner's parasitics of that run
-signoff: eco views
+# Run the whole sign-off on the routed design, then the project's own checks
+# with the slow corner's parasitics of that run
+signoff: final views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full || status=1; \
 	spef=$$(ls $(SIGNOFF_OUT)/full/parasitics/SS*.spef 2>/dev/null | head -n 1); \
-	bash scripts/own_checks.sh $(SIGNED_ODB) $$spef || status=1; \
+	bash scripts/own_checks.sh $(FINAL_ODB) $$spef || status=1; \
 	exit $$status
 
 clean:

@@ -4,10 +4,6 @@ ECO_VARIANT := eco
 ECO_RESULTS := $(FLOW_DIR)/results/asap7/l1d/$(ECO_VARIANT)
 ECO_INPUTS  := flow/eco.tcl constraints/l1d_flow.sdc
 
-# databases that sign-off and the hand-off read
-SIGNED_ODB := $(ECO_RESULTS)/6_final.odb
-SIGNED_GDS := $(ECO_RESULTS)/6_final.gds
-
 .PHONY: eco
 
 $(FLOW_STAMP)/eco.hash: $(FLOW_STAMP)/final.hash FORCE
@@ -15,7 +11,8 @@ $(FLOW_STAMP)/eco.hash: $(FLOW_STAMP)/final.hash FORCE
 
 # Repair what is left on the final database with its extracted parasitics,
 # route the touched nets, and write the final database and GDS of the eco
-# variant.
+# variant. Sign-off reads the base variant until an ECO run has been judged;
+# run it on this one with -D flow=build/flow/results/asap7/l1d/eco.
 eco: $(FLOW_STAMP)/eco.done
 $(FLOW_STAMP)/eco.done: $(FLOW_STAMP)/eco.hash $(FLOW_STAMP)/final.done
 	rm -f $@

@@ -8,7 +8,7 @@ VIEW_STAGES := parasitics netlist func shift slow typical fast
 # $(1) view
 define views_write
 	$(ORFS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=7_views_$(1) L1D_VIEW=$(1) \
-	    L1D_VIEWS_DIR=$(VIEWS_DIR) L1D_FINAL_ODB=$(SIGNED_ODB) L1D_VIEWS_ESTIMATE_UNROUTED=0 > /dev/null \
+	    L1D_VIEWS_DIR=$(VIEWS_DIR) L1D_FINAL_ODB=$(FINAL_ODB) L1D_VIEWS_ESTIMATE_UNROUTED=0 > /dev/null \
 	    || { grep -E "^(Error|views:)" $(FLOW_LOGS)/7_views_$(1).log; exit 1; }
 	grep "^views:" $(FLOW_LOGS)/7_views_$(1).log
 
@@ -18,12 +18,12 @@ endef
 
 # GDS, netlist, LEF abstract, SPEF, constraints of both modes, and Liberty
 # for each corner, from the final database
-views: $(FLOW_STAMP)/eco.done
+views: $(FLOW_STAMP)/final.done
 	$(MAKE) --no-print-directory write-views
 
 write-views:
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)
-	cp $(SIGNED_GDS) $(VIEWS_DIR)/l1d.gds
+	cp $(FINAL_GDS) $(VIEWS_DIR)/l1d.gds
 	$(foreach view,$(VIEW_STAGES),$(call views_write,$(view)))
 	ls -l $(VIEWS_DIR)

@@ -2,7 +2,7 @@ include = "signoff/l1d.limits.toml"
 design = "design.json"
 
 [vars]
-flow = "build/flow/results/asap7/l1d/eco"
+flow = "build/flow/results/asap7/l1d/base"
 
 [files]
 synth = "build/flow/results/asap7/l1d/base/1_2_yosys.v"
