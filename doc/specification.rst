@@ -221,4 +221,4 @@ Size
 
 Placement adds 5,000 to 9,000 hold, clock and repair buffers. ``MISS_DEPTH`` was to be set within 8 to 32 from the first synthesis and placement counts, to come nearest 50,000 placed cells (taps, fill and decap aside).
 
-The estimate above proved far too low. The first full-size synthesis gave 86,076 cells with 11,648 flops at ``MISS_DEPTH`` 16, and placement 86,384. ``MISS_DEPTH`` moves the count by about 600 cells an entry, so no value in the accepted range comes near 50,000. It is set to 8, the nearest, which gives 81,258 synthesized and 81,858 placed cells (run place-6 in ``runs/``). The planned size is corrected to 82,000 placed cells, within the specification's ceiling of 100,000. No function was cut. Most of the difference lies in the wide data registers of the pipeline, the write-through path and the fill buffer (about 3,200 flops in the L2 request path alone) and in the two 16 x 16 crossbars.
+The estimate above proved far too low. The first full-size synthesis gave 86,076 cells with 11,648 flops at ``MISS_DEPTH`` 16, and placement 86,384. ``MISS_DEPTH`` moves the count by about 600 cells an entry, so no value in the accepted range comes near 50,000. It is set to 8, the nearest, which gives 81,258 synthesized and 81,858 placed cells (run place-6 in ``runs/``). The planned size is corrected to 82,000 placed cells, within the specification's ceiling of 100,000. The frozen RTL, with the registered fill head and the two acknowledged ranges, places 84,415 cells (run signoff-10). No function was cut. Most of the difference lies in the wide data registers of the pipeline, the write-through path and the fill buffer (about 3,200 flops in the L2 request path alone) and in the two 16 x 16 crossbars.

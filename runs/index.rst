@@ -116,6 +116,16 @@ Each row is one run of the flow. WNS and TNS are setup slack at the slow corner 
      - 14,834 at 60% of the first pass
      - 82,665 placed
      - 325.6 x 165.0
+   * - signoff-10
+     - 41d2c80 (RTL freeze), flow of 0b32f13 (frozen outline)
+     - detailed routing, stopped in the second pass
+     - -89.9 (global route, after repair)
+     - not read
+     - +3.7 (global route)
+     - 0
+     - 36,545 after the first pass
+     - 84,415 placed
+     - 326.7 x 165.5
 
 Records
 -------
@@ -128,3 +138,4 @@ Records
    clock-tree-trial
    route-8
    route-9
+   signoff-10
