@@ -47,7 +47,14 @@ The netlist of the global-route database differs from a final one only by fill a
 Diagnosis
 ---------
 
-The violations sit mostly on M2 (end-of-line keep-outs, rechecks and shorts), where the cell pins are reached. The picture after the tree (``doc/images/l1d_clock_tree.png``) shows the logic packed into the middle of the band under the pins, at the placer's target density of 0.55, while the corners above the outer bank columns stay empty. The global route averages its resources over the die (32% used, no overflow), so it does not see the local pin density. The next run should spread the cells, by a lower target density or by cell padding, and be judged at global route by its densest region before detailed routing starts.
+The violations sit mostly on M2 (end-of-line keep-outs, rechecks and shorts), where the cell pins are reached. The picture after the tree (``doc/images/l1d_clock_tree.png``) shows the logic packed into the middle of the band under the pins, at the placer's target density of 0.55, while the corners above the outer bank columns stay empty. The global route averages its resources over the die (32% used, no overflow), so it does not see the local pin density. ``scripts/cell_density.py`` gives the spread in tiles of 10 um:
+
+.. code-block:: text
+
+   3_place.odb  cell_density: 292 tiles of 10 um clear of macros, 91 under 5% cells, median 0.43, 90th percentile 0.56, densest 0.64
+   4_cts.odb    cell_density: 292 tiles of 10 um clear of macros, 91 under 5% cells, median 0.44, 90th percentile 0.65, densest 0.80
+
+A third of the free tiles is nearly empty, while the clock tree and the repair after it fill the densest to 80%. The next run should spread the cells, by a lower target density or by cell padding, and be judged at global route by its densest region before detailed routing starts.
 
 .. list-table::
    :header-rows: 1

@@ -53,6 +53,7 @@ It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` 
 | `make model` | the protocol models (about nine minutes, outside CI) |
 | `make signoff` | the flow, the views, the whole sign-off on the routed design and the project's own checks (hours, outside CI) |
 | `scripts/own_checks.sh DB [SPEF]` | the project's own checks of a database, listed below |
+| `scripts/cell_density.py DB` | cell density of a database in tiles of 10 um, to judge a placement before routing |
 
 The project's own checks, each seen to fail on the bad inputs under `tests/cases/`, are:
 
@@ -86,7 +87,7 @@ The block is flat, so no timing script across levels is needed.
 
 ## Open items
 
-- The whole sign-off has not run. Detailed routing of signoff-10 had 36,545 violations after its first pass, 10,815 of them end-of-line keep-outs on M2, and was stopped halfway through its second pass. The picture above shows why this is likely: the placer packed the logic into the middle of the band under the pins at its target density of 0.55 and left the corners above the outer bank columns empty. The next run should spread the cells (a lower target density or cell padding) and be judged at global route by its local density.
+- The whole sign-off has not run. Detailed routing of signoff-10 had 36,545 violations after its first pass, 10,815 of them end-of-line keep-outs on M2, and was stopped halfway through its second pass. The picture above shows why this is likely: the placer packed the logic into the middle of the band under the pins at its target density of 0.55 and left the corners above the outer bank columns empty. After the tree, 91 of the 292 tiles of 10 um clear of macros hold under 5% cells, while the densest holds 80% (`scripts/cell_density.py`). The next run should spread the cells (a lower target density or cell padding) and be judged at global route by its local density.
 - Timing on global-route parasitics misses setup by 89.9 ps after repair, from long nets on M2 and M3 (126 to 206 ps each on the store-invalidate and L2-check paths) that the placement estimate undervalues. Post-route extraction has not been read yet.
 - Each item of `signoff/pending` is open, with its figure or the reason why it has none. The project's own checks (table above) passed on the route-8 tree database, and have not run on a routed one.
 - The ECO stage (`make eco`) and the hand-off views (`make views`) have been tried only on unrouted databases. The views' timing models carry no derates and cover functional mode only (`doc/integration.rst`).
