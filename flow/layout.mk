@@ -34,12 +34,14 @@ export MAX_ROUTING_LAYER     = M7
 
 # placement
 # Standard cells fill about a third of the area that the macros leave free.
-# A target density of 0.55 keeps each unit's logic together, which the long
-# compare and crossbar paths need, and leaves room for the repair and hold
-# buffers. Timing-driven placement pulls the critical nets short and buffers
+# At a target density of 0.55 the placer packed the logic under the pins and
+# left the corners empty; after the tree the densest 10 um tile held 80%
+# cells, and detailed routing met 36,545 violations, mostly on M2. At 0.40
+# the densest tile holds 62% after the tree, with setup and hold still met
+# there. Timing-driven placement pulls the critical nets short and buffers
 # the wide nets (scan_en reaches 11,000 pins) where the placer can still
 # spread the buffers.
-export PLACE_DENSITY          = 0.55
+export PLACE_DENSITY          = 0.40
 export GPL_TIMING_DRIVEN      = 1
 export POST_GLOBAL_PLACE_TCL  = flow/scan_stitch.tcl
 export POST_RESIZE_TCL        = flow/place_repair.tcl

@@ -126,6 +126,26 @@ Each row is one run of the flow. WNS and TNS are setup slack at the slow corner 
      - 36,545 after the first pass
      - 84,415 placed
      - 326.7 x 165.5
+   * - ci-dry-2
+     - db2e0a3, 8 threads, fresh clone, empty HOME
+     - detailed placement (CI, 4 of 4 steps pass in about 18 minutes)
+     - not read
+     - not read
+     - not read
+     - -
+     - -
+     - not read
+     - 326.7 x 165.5
+   * - place-11
+     - 41d2c80, flow of 16477ed with ``PLACE_DENSITY`` 0.40, 4 threads
+     - clock tree
+     - +0.41 (after the tree)
+     - 0
+     - met with the 10 ps margin (after the tree)
+     - -
+     - -
+     - 85,279 placed, 697 hold buffers after the tree
+     - 326.7 x 165.5
 
 Records
 -------
@@ -139,3 +159,4 @@ Records
    route-8
    route-9
    signoff-10
+   place-11

@@ -41,7 +41,7 @@ The test command, which CI runs, is:
 make test
 ```
 
-It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` on the RTL, the flow through placement (`make place`), `signoff run --early` on the placed database, and the floorplan and scan check. Each step logs to `build/ci/`, and the last line counts the steps that passed and failed. It took about 32 minutes on 8 threads before coverage was added (run ci-dry in `runs/`), most of it in placement, which is over the 20-minute aim.
+It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` on the RTL, the flow through placement (`make place`), `signoff run --early` on the placed database, and the floorplan and scan check. Each step logs to `build/ci/`, and the last line counts the steps that passed and failed. It took about 18 minutes on 8 threads on a fresh clone with an empty HOME (run ci-dry-2 in `runs/`, at a target density of 0.55), most of it in placement.
 
 | Target | What it does |
 |---|---|
@@ -87,11 +87,10 @@ The block is flat, so no timing script across levels is needed.
 
 ## Open items
 
-- The whole sign-off has not run. Detailed routing of signoff-10 had 36,545 violations after its first pass, 10,815 of them end-of-line keep-outs on M2, and was stopped halfway through its second pass. The picture above shows why this is likely: the placer packed the logic into the middle of the band under the pins at its target density of 0.55 and left the corners above the outer bank columns empty. After the tree, 91 of the 292 tiles of 10 um clear of macros hold under 5% cells, while the densest holds 80% (`scripts/cell_density.py`). The next run should spread the cells (a lower target density or cell padding) and be judged at global route by its local density.
+- The whole sign-off has not run. Detailed routing of signoff-10 had 36,545 violations after its first pass, 10,815 of them end-of-line keep-outs on M2, and was stopped halfway through its second pass. The picture above shows why this is likely: the placer packed the logic into the middle of the band under the pins at its target density of 0.55 and left the corners above the outer bank columns empty. After the tree, 91 of the 292 tiles of 10 um clear of macros hold under 5% cells, while the densest holds 80% (`scripts/cell_density.py`). The flow now places at a target density of 0.40, which after the tree leaves 36 tiles nearly empty and the densest at 62% with setup and hold still met (trial place-11, on 4 threads). Whether detailed routing converges at that density has not been tried.
 - Timing on global-route parasitics misses setup by 89.9 ps after repair, from long nets on M2 and M3 (126 to 206 ps each on the store-invalidate and L2-check paths) that the placement estimate undervalues. Post-route extraction has not been read yet.
 - Each item of `signoff/pending` is open, with its figure or the reason why it has none. The project's own checks (table above) passed on the route-8 tree database, and have not run on a routed one.
 - The ECO stage (`make eco`) has not run yet. The hand-off views (`make views`) have been tried only on the unrouted tree database of route-8, with estimated parasitics in place of extraction. The views' timing models carry no derates and cover functional mode only (`doc/integration.rst`).
 - Mutants: 29 of 30 and 19 of 20 are caught. The two survivors force one line-state clock gate open (its test enable inverted, or its update enable stuck at 1), which changes power and no output that the bench can see. Sign-off's proof of that did not finish.
 - The bench's reference model accepts either value of `l2_req_check` for stores in the three cycles before `inv_ack`, which the interface fixes; only the directed cases check those cycles exactly.
 - The placed cell count is far above the planned 50,000 at every `MISS_DEPTH` in the accepted range, so `MISS_DEPTH` is set to 8 and the specification's planned size was corrected to 82,000 (run place-6). The frozen RTL places 84,415 cells, still within the ceiling of 100,000.
-- CI took about 32 minutes before coverage was added, over the 20-minute aim.
