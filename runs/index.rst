@@ -146,6 +146,16 @@ Each row is one run of the flow. WNS and TNS are setup slack at the slow corner 
      - -
      - 85,279 placed, 697 hold buffers after the tree
      - 326.7 x 165.5
+   * - ci-dry-3
+     - f3360ba (target density 0.40), 8 threads, fresh clone, empty HOME
+     - detailed placement (CI, 4 of 4 steps pass in about 16 minutes)
+     - not read
+     - not read
+     - not read
+     - -
+     - -
+     - not read
+     - 326.7 x 165.5
 
 Records
 -------
