@@ -21,9 +21,55 @@ proc pin_net {inst pin} {
     return $net
 }
 
-# Drive a scan_out port from a chain's last QN. The RTL ties the port low, and
-# the flow may have put a port buffer behind it: the tie is cut off, the
-# buffer kept, and a tie cell left without loads is removed.
+# Port buffers. Every scan port has a buffer of its own beside it, as the
+# flow gives the functional ports (sign-off's electrical check asks for a
+# buffer at each port that switches). In signoff-12 seven scan ports had none:
+# scan_in[8] drove its first flop directly, and scan_out[10] to [15] were
+# joined to the QN net of their chain's last flop, which also feeds logic.
+set ::port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+if {$::port_buffer_master eq "NULL"} {
+    error "scan_stitch: no BUFx2_ASAP7_75t_L in the libraries"
+}
+
+# Create a buffer at the pin of a port, inside the core; detailed placement
+# legalises it.
+proc port_buffer {bterm} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block $::port_buffer_master "scan_port_[string map {[ _ ] {}} [$bterm getName]]"]
+    set core [$block getCoreArea]
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 1000)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 1000)}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+# Return the net that a chain's first flop reads from a scan_in port: the
+# output of the port's buffer, which is created if the port has none.
+proc scan_in_net {bterm} {
+    set port_net [$bterm getNet]
+    set iterms [$port_net getITerms]
+    if {[llength $iterms] == 1} {
+        set inst [[lindex $iterms 0] getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            return [[$inst findITerm Y] getNet]
+        }
+    }
+    if {[llength $iterms] != 0} {
+        error "scan_stitch: [$bterm getName] already has loads"
+    }
+    set inst [port_buffer $bterm]
+    [$inst findITerm A] connect $port_net
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_y"]
+    [$inst findITerm Y] connect $net
+    return $net
+}
+
+# Drive a scan_out port from a chain's last QN through a buffer of its own.
+# The RTL ties the port low, and the flow may have put a port buffer behind
+# it: the tie is cut off, the buffer kept, and a tie cell left without loads
+# is removed.
 proc set_scan_out {bterm net} {
     set port_net [$bterm getNet]
     set driver ""
@@ -32,29 +78,39 @@ proc set_scan_out {bterm net} {
             set driver $iterm
         }
     }
-    if {$driver eq ""} {
-        $bterm connect $net
-        return
-    }
-    set inst [$driver getInst]
-    set master_name [[$inst getMaster] getName]
-    if {[string match BUF* $master_name]} {
-        set input [$inst findITerm A]
+    set tie_net ""
+    if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        set input [[$driver getInst] findITerm A]
         set tie_net [$input getNet]
         $input connect $net
-    } elseif {[string match TIE* $master_name]} {
-        set tie_net $port_net
-        $bterm connect $net
     } else {
-        error "scan_stitch: [$bterm getName] is driven by [$inst getName] ($master_name)"
+        if {$driver ne ""} {
+            set inst [$driver getInst]
+            set master_name [[$inst getMaster] getName]
+            if {![string match TIE* $master_name]} {
+                error "scan_stitch: [$bterm getName] is driven by [$inst getName] ($master_name)"
+            }
+            set tie_net $port_net
+            $bterm disconnect
+        }
+        set inst [port_buffer $bterm]
+        [$inst findITerm A] connect $net
+        set out_net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_y"]
+        [$inst findITerm Y] connect $out_net
+        $bterm connect $out_net
+        if {$driver eq "" && [llength [$port_net getITerms]] == 0 && [llength [$port_net getBTerms]] == 0} {
+            odb::dbNet_destroy $port_net
+        }
     }
-    foreach iterm [$tie_net getITerms] {
-        set tie [$iterm getInst]
-        if {[string match TIE* [[$tie getMaster] getName]] && [llength [$tie_net getITerms]] == 1 &&
-            [llength [$tie_net getBTerms]] == 0} {
-            odb::dbInst_destroy $tie
-            odb::dbNet_destroy $tie_net
-            break
+    if {$tie_net ne ""} {
+        foreach iterm [$tie_net getITerms] {
+            set tie [$iterm getInst]
+            if {[string match TIE* [[$tie getMaster] getName]] && [llength [$tie_net getITerms]] == 1 &&
+                [llength [$tie_net getBTerms]] == 0} {
+                odb::dbInst_destroy $tie
+                odb::dbNet_destroy $tie_net
+                break
+            }
         }
     }
 }
@@ -138,7 +194,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
-    set previous [$scan_in getNet]
+    set previous [scan_in_net $scan_in]
     set previous_clock ""
     set previous_x 0
     set previous_y 0
