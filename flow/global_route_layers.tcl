@@ -8,3 +8,14 @@
 # wiring up to M4 to M7, which the global route left 20 to 34% used (M7 4%).
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.4
+
+# Route the clock tree's nets on M5 to M7, above the bank macros, which block
+# M1 to M4. With the tree on M4 and up (the floorplan's setting), its nets
+# detoured round the bank columns through channels already full on M4 and M5:
+# on the global route of signoff-12's clock tree, banks 12 and 13 were
+# clocked 363 ps after clk at the fast corner against 234 to 250 ps for the
+# other banks, and hold at bank 12 missed by 45.7 ps after repair. With this
+# line, on the same clock tree, they were clocked at 275 ps against 230 to
+# 240 ps, and after repair setup read -16.3 ps against -95.2 ps and hold
+# +8.7 ps against -45.7 ps. The leaf nets' guides still use M4 and below.
+set_routing_layers -clock M5-M7

@@ -7,13 +7,22 @@
 # without moving the worst or total slack, about 2 s an iteration. Setup
 # repair is held to the worst tenth of the failing endpoints, and hold repair
 # to 400 endpoints and 2% more buffers; what is left is judged on extracted
-# parasitics after detailed routing (flow/eco.tcl).
+# parasitics after detailed routing (flow/eco.tcl). A last repair_design
+# mends the slews that hold repair leaves.
 estimate_parasitics -global_routing
 puts [format "global_route_repair: before repair, setup %.1f ps (slow), hold %.1f ps (fast)" \
     [worst_slack -corner slow -max] [worst_slack -corner fast -min]]
 repair_design_helper
 repair_timing_helper -setup -repair_tns 10
 repair_timing_helper -hold -max_buffer_percent 2 -max_iterations 400
+
+# Hold repair resizes and adds delay cells, some on long nets: in signoff-12
+# the output port buffers became HB1xp67 cells 55 um from their ports, with
+# slews of up to 417 ps at sign-off. repair_design runs again after it.
+estimate_parasitics -global_routing
+puts [format "global_route_repair: after hold repair, setup %.1f ps (slow), hold %.1f ps (fast)" \
+    [worst_slack -corner slow -max] [worst_slack -corner fast -min]]
+repair_design_helper
 
 # legalise the new cells and route their nets
 global_route -start_incremental

@@ -29,7 +29,9 @@ export MACRO_PLACE_HALO  = 1.08 1.08
 
 # routing layers
 export MIN_ROUTING_LAYER     = M2
-export MIN_CLK_ROUTING_LAYER = M4
+# The clock tree routes on M5 to M7 (flow/global_route_layers.tcl sets it for
+# the global route, where it takes effect).
+export MIN_CLK_ROUTING_LAYER = M5
 export MAX_ROUTING_LAYER     = M7
 
 # placement
@@ -71,6 +73,11 @@ export SKIP_REPORT_METRICS = 1
 # Hold is repaired 10 ps beyond the SDC's 8 ps of uncertainty, to cover the
 # gap between estimated and extracted parasitics.
 export SETUP_SLACK_MARGIN = 0
+# Every repair_design aims 20% under Liberty's slew limit of 320 ps. With no
+# margin, the last repair on global-route parasitics left 18 pins over, and
+# sign-off found 125 over at the slow corner on extracted parasitics
+# (signoff-12).
+export SLEW_MARGIN        = 20
 export HOLD_SLACK_MARGIN  = 10
 export TNS_END_PERCENT    = 100
 
