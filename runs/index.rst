@@ -178,6 +178,46 @@ Each row is one run of the flow. WNS and TNS are setup slack at the slow corner 
      - -
      - not read
      - 326.7 x 165.5
+   * - signoff-13
+     - 41d2c80, flow of b2523f3, one ``make signoff`` in a fresh clone with an empty build folder, 8 threads (detailed routing 14)
+     - final database, GDS, views, the whole sign-off and the own checks (2 hours 38 minutes)
+     - -83.7 (sign-off, SS)
+     - -7,484 (sign-off, 280 endpoints)
+     - -44.9 (FF), -10.9 (TT)
+     - 0 (global route, 34.9%)
+     - 1 router violation against the trunk rule; sign-off routing and drc 0
+     - 91,913 (final)
+     - 326.7 x 165.5
+   * - grt-14a
+     - 41d2c80, signoff-12's clock-tree database, clock nets on M5 to M7, 4 threads
+     - global route and repair
+     - -16.3 (global route, after repair)
+     - not read
+     - +8.7 (global route)
+     - 0 (35.6%)
+     - -
+     - not read
+     - 326.7 x 165.5
+   * - grt-14b
+     - 41d2c80, signoff-12's clock-tree database, slew margin 20% and repair_design after hold repair, 4 threads
+     - global route and repair
+     - -78.6 (global route, after repair)
+     - not read
+     - -6.8 (global route)
+     - 0
+     - -
+     - not read
+     - 326.7 x 165.5
+   * - grt-14c
+     - 41d2c80, signoff-12's clock-tree database, both changes, 4 threads
+     - global route, stopped in repair (memory, beside signoff-13's detailed routing)
+     - -343.7 (before repair)
+     - not read
+     - -49.5 (before repair)
+     - 0 (35.6%)
+     - -
+     - not read
+     - 326.7 x 165.5
 
 Records
 -------
@@ -193,3 +233,5 @@ Records
    signoff-10
    place-11
    signoff-12
+   signoff-13
+   grt-14

@@ -6,13 +6,13 @@ PORCUPINE-L1D is the virtually tagged vector L1 data cache of one GPU compute un
 
 *Run signoff-12, final database (flow of commit 3a5ef5f), 326.7 x 165.5 um, M2 to M7 drawn (`scripts/layout_picture.py`).*
 
-**Status: not signed off.** Run signoff-12 produced the first routed database, GDS and views, and ran the whole sign-off in both modes at the three corners (`runs/signoff-12.rst`). Every check passed except three that stay open in `signoff/pending`: `slack` (setup -83.7 ps at SS, hold -44.9 ps at FF), `clocks` (clock slew and port skew at a few pins) and `electrical` (data slew at 125 pins, seven scan ports without a buffer). That run ended in SIGNOFF FAIL only because the pending list still held rows for checks that then passed; those rows are removed. A first ECO trial did not improve on it (Open items).
+**Status: not signed off.** Run signoff-13, one `make signoff` from a clean checkout of b2523f3, built the routed database, GDS and views, ran the whole sign-off in both modes at the three corners and the project's own checks, in 2 hours 38 minutes (`runs/signoff-13.rst`). It repeated signoff-12, the first routed run (`runs/signoff-12.rst`), to the last figure. Its verdict is SIGNOFF OPEN: every check passed except three that stand in `signoff/pending`, `slack` (setup -83.7 ps at SS, hold -44.9 ps at FF), `clocks` (clock slew and port skew at a few pins) and `electrical` (data slew at 125 pins, seven scan ports without a buffer). The flow has changed since, on global-route trials (`runs/grt-14.rst`); see Open items.
 
 **RTL freeze: commit 41d2c80.** At that commit the bench passes all 12 runs, coverage is 100% of lines and branches, 29 of 30 and 19 of 20 mutants are caught, and its netlist routes: signoff-10 placed and globally routed it without overflow, and signoff-12 routed it in detail and ran the whole sign-off on it. Every later RTL change needs a reason from a report, a review row or a failing test. The outline is derived from the frozen netlist in `doc/specification.rst` (Floorplan) and used from commit 0b32f13: core 322.38 x 161.19 um, die 326.70 x 165.51 um (54,072.1 um2).
 
 ## Targets and results
 
-Figures of signoff-12 are the sign-off command's (`build/signoff/full/report.json` of that run) unless the row says otherwise.
+Figures are the sign-off command's (`build/signoff/full/report.json`) unless the row says otherwise. Signoff-12 and signoff-13 (one `make signoff` from a clean checkout of b2523f3) gave the same figures in every row.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -58,7 +58,7 @@ It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` 
 | `make check-floorplan` | holds the placed design and the flow settings to the floorplan and scan targets |
 | `make check-floorplan-bad`, `check-floorplan-routed-bad` | run the floorplan check on its bad inputs, placed and routed, and fail unless it fails on each |
 | `make model` | the protocol models (about nine minutes, outside CI) |
-| `make signoff` | the flow, the views, the whole sign-off on the routed design (recorded in `runs/signoff.csv`) and the project's own checks; about 2 hours 30 minutes from an empty folder (signoff-12), outside CI |
+| `make signoff` | the flow, the views, the whole sign-off on the routed design (recorded in `runs/signoff.csv`) and the project's own checks; 2 hours 38 minutes from a clean checkout (signoff-13), outside CI |
 | `scripts/own_checks.sh DB [SPEF]` | the project's own checks of a database, listed below |
 | `scripts/cell_density.py DB` | cell density of a database in tiles of 10 um, to judge a placement before routing |
 
@@ -73,7 +73,7 @@ The project's own checks, each seen to fail on the bad inputs under `tests/cases
 | Scan shift | `scripts/scan_shift.sh DB` | a pattern shifts through all 16 chains of the netlist, lockup latches included |
 | Floorplan note | `scripts/bank_note.tcl` | every bank has its distance from the read crossbar and its worst read-path setup slack; the note of signoff-12 is `doc/floorplan_note.rst` |
 
-On the final database of signoff-12 all eight own checks pass (the floorplan check after its fix in edc19b0). The block is flat, so no timing script across levels is needed.
+On the final database of signoff-13 all eight own checks pass. The block is flat, so no timing script across levels is needed.
 
 `build/` holds every result and is not kept in git.
 
@@ -96,7 +96,7 @@ On the final database of signoff-12 all eight own checks pass (the floorplan che
 
 - Three sign-off checks are open, each a row of `signoff/pending` with its figures and cause as far as traced (`runs/signoff-12.rst`, Diagnosis): `slack` (setup -83.7 ps at SS on a 12-stage path with 54 ps of clock skew against it; hold -44.9 ps at bank 12, whose clock net detours round the bank columns), `clocks` (clock slew up to 162.7 ps at 63 pins, on leaf nets by the bank columns with long wires; port skew 52.8 ps at two registers, not traced yet) and `electrical` (data slew at 125 pins; seven scan ports meet a flop, since the chains are stitched after the port buffers are placed).
 - The ECO stage (`make eco`) adds the missing port buffers and repairs slew, setup and hold on the final report's parasitics, then routes every net again from its global route. Its trial on signoff-12 (`runs/signoff-12.rst`, ECO trial) brought hold to -0.4 ps at one endpoint and buffered every port, but left setup at -88.9 ps, 11 overlapping cells and 7 shorts, so sign-off keeps reading the base variant and `make signoff` does not run the ECO. Its next version should let resized cells move in legalisation and route only the touched nets.
-- The clock tree's leaf nets route on M4 and M5, which the bank columns block over each macro, and the channels between the columns are full on those layers. A route of the tree's nets on M5 and above, or wider channels, is the next change to judge at global route.
+- Changes since signoff-13, judged at global route on signoff-12's clock tree (`runs/grt-14.rst`) and not yet through a whole sign-off run: the clock tree's nets route on M5 to M7 above the macros (bank 12's clock 88 ps earlier, setup -16.3 ps and hold +8.7 ps after the global route's repair, against -95.2 and -45.7 ps); every repair_design aims 20% under the slew limit and runs again after hold repair; every scan port gets a buffer of its own in the scan stitch. The leaf nets still route on M4 and below, and leaf buffers that stand across a bank column from their registers give the worst clock slews; moving them (trial grt-14d) halved the pins over the limit but left the worst above 200 ps, and is not in the flow.
 - Detailed routing is bounded to six passes (`flow/route.mk`). Signoff-12 ended with one violation that the router measures against the clock trunk's non-default rule; sign-off's routing and drc checks find none.
 - The hand-off views were written from the base variant of signoff-12 (`make views`); their timing models carry no derates and cover functional mode only (`doc/integration.rst`).
 - Mutants: 29 of 30 and 19 of 20 are caught. The two survivors force one line-state clock gate open (its test enable inverted, or its update enable stuck at 1), which changes power and no output that the bench can see. Sign-off's proof of that did not finish.
