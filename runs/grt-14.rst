@@ -1,5 +1,5 @@
-Grt-14: global-route trials on signoff-12's clock tree
-=====================================================
+Grt-14: trials of the clock tree and its routing at global route
+================================================================
 
 Signoff-12 missed hold at bank 12 by 44.9 ps (FF), setup by 83.7 ps (SS), the data slew limit at 125 pins and the clock slew limit at 63 pins. Its clock nets detour round the bank columns (review item R26). Three trials (grt-14a to c) reran only the global route and its repair (``do-5_1_grt``, 4 threads) on signoff-12's clock-tree database (``4_cts.odb``), each with one change, and read the result on global-route parasitics with a script of the same settings as the flow's (``estimate_parasitics -global_routing``, slow and fast corners).
 
@@ -90,3 +90,16 @@ Most of the worst clock slews sit on leaf nets whose buffer stands across a bank
 On global-route parasitics at the slow corner, 62 register clock pins were over 60 ps (grt-14a: 115, signoff-12: 104), but the worst was still 240.9 ps, on ``u_downgrade.g_slot[3]``, whose loads stand on both sides of the column, and on ``u_pipe.fill_way_clk`` (215.9 ps). Setup lost 81 ps between the end of hold repair and the end of the stage. The worst path then starts at a register whose leaf buffer takes 173.5 ps: it is fed by ``clknet_2_0_0_clk_regs``, a net of the register tree with nine BUFx24 loads (70.2 fF) spread over 151 um, which signoff-12 has too (164 ps at sign-off on the second-worst path). The step was not taken into the flow: it halves the pins over the limit but leaves the worst slew above 200 ps, and the setup loss at the end of the stage is not explained.
 
 Signoff-14 took grt-14a and b into the whole flow; its global route read setup -530.2 ps and hold -73.7 ps before repair, -29.0 ps and +10.0 ps after hold repair, and -64.8 ps and +7.6 ps at the end of the stage (36 ps lost in the last repair_design, legalisation and the incremental route).
+
+Grt-14e
+-------
+
+After signoff-14, one more trial built the clock tree again from signoff-14's placement with two options of the tree builder that act on the causes above: ``-obstruction_aware``, which keeps tree buffers off the macros, and ``-distance_between_buffers 60``, which puts a buffer at least every 60 um along the tree's branches (the register tree's nets ``clknet_2_*_0_clk_regs`` span up to 173 um with nine to eighteen BUFx24 loads; a leaf buffer behind one of them took 135.0 ps at sign-off in signoff-13, on the clock path of ``u_l2_request.place_head[1]``, the register of that run's port-skew miss, and 173.5 ps on grt-14d's global route). The global route and repair were signoff-14's:
+
+.. code-block:: text
+
+   global_route_repair: before repair, setup -357.2 ps (slow), hold -41.4 ps (fast)
+   global_route_repair: after hold repair, setup -37.6 ps (slow), hold 3.0 ps (fast)
+   global_route_repair: setup -46.1 ps (slow), hold -0.3 ps (fast), 32.5 ps (slow)
+
+Against signoff-14's global route (-64.8 ps and +7.6 ps), setup is 18.7 ps better and hold 7.9 ps worse. On global-route parasitics at the slow corner, 62 register clock pins were over 60 ps (signoff-14: 61), and the worst was 271.1 ps on ``u_downgrade.g_slot[6]`` (signoff-14: 396.2 ps on ``u_downgrade.g_slot[3]``). The options are not in the flow: they have not been through detailed routing and sign-off, and the slot leaves stay over the limit.

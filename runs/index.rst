@@ -3,7 +3,7 @@ Runs
 
 Each row is one run of the flow. WNS and TNS are setup slack at the slow corner (SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty) as the flow reports them, and hold is at the fast corner. A dash means the stage was not reached. The records below the table give the cause and fix of each run that decided something.
 
-``runs/signoff.csv`` is a generated file: ``signoff run --record``, which ``make signoff`` calls, writes the figures of the last whole sign-off run into it (signoff-12).
+``runs/signoff.csv`` is a generated file: ``signoff run --record``, which ``make signoff`` calls, writes the figures of the last whole sign-off run into it (signoff-14).
 
 .. list-table::
    :header-rows: 1
@@ -218,6 +218,36 @@ Each row is one run of the flow. WNS and TNS are setup slack at the slow corner 
      - -
      - not read
      - 326.7 x 165.5
+   * - grt-14e
+     - 41d2c80, signoff-14's placement, clock tree built with ``-obstruction_aware`` and ``-distance_between_buffers 60``, global route as in signoff-14, 4 threads
+     - global route and repair
+     - -46.1 (global route, after repair)
+     - not read
+     - -0.3 (global route)
+     - not read
+     - -
+     - not read
+     - 326.7 x 165.5
+   * - signoff-14
+     - 41d2c80, flow of d4c6bc6, one ``make signoff`` in a fresh clone with an empty build folder, 8 threads (detailed routing 14)
+     - final database, GDS, views, the whole sign-off and the own checks
+     - -46.1 (sign-off, SS)
+     - -1,116 (sign-off, 133 endpoints)
+     - +0.8 (FF), met at every corner
+     - 0 (global route, 35.9%)
+     - 5 router violations; sign-off routing 4 (M1, M3 spacing), drc 0
+     - 92,332 (final)
+     - 326.7 x 165.5
+   * - ci-dry-5
+     - f53af5c (scan port buffers, slew margin), 8 threads, fresh clone, empty HOME
+     - detailed placement (CI, 4 of 4 steps pass in 1,026 s, placement 739 s)
+     - not read
+     - not read
+     - not read
+     - -
+     - -
+     - not read
+     - 326.7 x 165.5
 
 Records
 -------
@@ -235,3 +265,4 @@ Records
    signoff-12
    signoff-13
    grt-14
+   signoff-14
