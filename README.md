@@ -6,7 +6,7 @@ PORCUPINE-L1D is the virtually tagged vector L1 data cache of one GPU compute un
 
 *Run signoff-14, final GDS (flow of commit d4c6bc6), 326.7 x 165.5 um, M2 to M7 drawn (`scripts/layout_picture.py`).*
 
-**Status: not signed off.** Run signoff-14, one `make signoff` from a clean checkout of d4c6bc6, is the latest whole run (`runs/signoff-14.rst`): hold is met at every corner, every port has its buffer, port skew is met, and setup misses by 46.1 ps at SS. Its verdict is SIGNOFF FAIL, for the `routing` check only (four spacing violations that detailed routing left), which then had no row in `signoff/pending`; the row is added. Open: `slack` (setup), `clocks` (clock slew at 26 pins), `electrical` (data slew at 36 pins) and `routing`. Of the project's own checks, seven pass and the floorplan check misses its utilisation item on the final database (52.0% against 48 within 4 points), which stands in `signoff/pending` as `floorplan`. The run before, signoff-13 (one `make signoff` from a clean checkout of b2523f3, `runs/signoff-13.rst`), ended SIGNOFF OPEN with `slack`, `clocks` and `electrical` open and repeated signoff-12, the first routed run, to the last figure.
+**Status: not signed off.** Run signoff-14, one `make signoff` from a clean checkout of d4c6bc6, is the latest whole run (`runs/signoff-14.rst`): hold is met at every corner, every port has its buffer, port skew is met, and setup misses by 46.1 ps at SS. Its verdict is SIGNOFF FAIL, for the `routing` check only (four spacing violations that detailed routing left), which then had no row in `signoff/pending`; the row is added, and those four checks, run again on the same database against the rewritten list, are open and none fails. Open: `slack` (setup), `clocks` (clock slew at 26 pins), `electrical` (data slew at 36 pins) and `routing`. Of the project's own checks, seven pass and the floorplan check misses its utilisation item on the final database (52.0% against 48 within 4 points), which stands in `signoff/pending` as `floorplan`. The run before, signoff-13 (one `make signoff` from a clean checkout of b2523f3, `runs/signoff-13.rst`), ended SIGNOFF OPEN with `slack`, `clocks` and `electrical` open and repeated signoff-12, the first routed run, to the last figure.
 
 **RTL freeze: commit 41d2c80.** At that commit the bench passes all 12 runs, coverage is 100% of lines and branches, 29 of 30 and 19 of 20 mutants are caught, and its netlist routes: signoff-10 placed and globally routed it without overflow, and signoff-12 routed it in detail and ran the whole sign-off on it. Every later RTL change needs a reason from a report, a review row or a failing test. The outline is derived from the frozen netlist in `doc/specification.rst` (Floorplan) and used from commit 0b32f13: core 322.38 x 161.19 um, die 326.70 x 165.51 um (54,072.1 um2).
 
