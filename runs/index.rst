@@ -248,6 +248,16 @@ Each row is one run of the flow. WNS and TNS are setup slack at the slow corner 
      - -
      - not read
      - 326.7 x 165.5
+   * - ci-dry-6
+     - e66dc32 (records of signoff-14, rewritten pending list), 8 threads, fresh clone, empty HOME
+     - detailed placement (CI, 4 of 4 steps pass in 1,033 s)
+     - not read
+     - not read
+     - not read
+     - -
+     - -
+     - not read
+     - 326.7 x 165.5
 
 Records
 -------

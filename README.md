@@ -48,7 +48,7 @@ The test command, which CI runs, is:
 make test
 ```
 
-It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` on the RTL, the flow through placement (`make place`), `signoff run --early` on the placed database, and the floorplan and scan check. Each step logs to `build/ci/`, and the last line counts the steps that passed and failed. It took about 17 minutes on 8 threads on a fresh clone of f53af5c with an empty HOME (run ci-dry-5 in `runs/`), most of it in placement.
+It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` on the RTL, the flow through placement (`make place`), `signoff run --early` on the placed database, and the floorplan and scan check. Each step logs to `build/ci/`, and the last line counts the steps that passed and failed. It took about 17 minutes on 8 threads on a fresh clone of e66dc32 with an empty HOME (run ci-dry-6 in `runs/`), most of it in placement.
 
 | Target | What it does |
 |---|---|
