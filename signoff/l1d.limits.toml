@@ -114,3 +114,9 @@ max = 6
 figure = "hit_latency_spread"
 value = "bench_hit_latency_worst - bench_hit_latency_best"
 max = 0
+
+# frozen outline: die 326.70 x 165.51 um, the 2:1 rectangle that the frozen
+# netlist (RTL freeze 41d2c80) fills to 48% of the core
+[[goal]]
+figure = "die_area_um2"
+max = 54073
