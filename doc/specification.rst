@@ -144,6 +144,23 @@ The die is a rectangle of 2:1 with the long edge north, sized at RTL freeze so t
 - Logic: the band between the pins and the macros holds the port registers under their pins, the crossbars under the lanes, and the miss queue, write-through path, fill registers and downgrade unit under the east pins.
 - Power: M1 and M2 rails, M5 and M6 straps, sparse M7 straps, and an M8/M9 mesh with the supply pins on M9. Macro grids on M5 reach the M4 rails of every SRAM. Signals stay on M1 to M7.
 
+The 48% holds at the freeze, before the flow adds cells. The clock tree, the hold and port buffers and the timing repair then add about a fifth to the standard-cell area (signoff-14 ended with 6,886 more cells and 12,697 um\ :sup:`2` of them, 52.0% of the core), so the final database is held to a bound of its own. That bound comes from placement. The placer spreads the standard cells to a target density of 40% of the area that the macros and their 1.08 um halos leave free, the density at which detailed routing of this block converges (at 55% the first routing pass left 36,545 violations). The final cells must therefore fit within 40% of that free area:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Figure
+   * - Core less macros (14,348.0 um\ :sup:`2`) and halos (2,459 um\ :sup:`2`)
+     - 35,157 um\ :sup:`2`
+   * - Standard cells at the placement density of 40%
+     - at most 14,063 um\ :sup:`2`
+   * - Utilisation of the core at that bound
+     - 54.7%
+
+The floorplan check holds a database within 4 points of 48% until the clock tree is built, and to the cell bound above once it is.
+
 Budgets
 -------
 

@@ -181,4 +181,7 @@ check-floorplan-routed-bad: $(FLOW_STAMP)/final.done
 	! $(FLOORPLAN_CHECK) --db $(FLOW_DIR)/floorplan_bad/signal_on_m8.odb --config flow/config.mk \
 	    >> $(FLOW_DIR)/floorplan_bad/signal_on_m8.log 2>&1
 	grep "signal wires on M1 to M7 .*FAIL" $(FLOW_DIR)/floorplan_bad/signal_on_m8.log
-	@echo "check-floorplan-routed-bad: the check failed on the bad routed input, as it must"
+	! $(FLOORPLAN_CHECK) --db $(FINAL_ODB) --config $(FLOORPLAN_BAD)/sparse.mk \
+	    > $(FLOW_DIR)/floorplan_bad/sparse.log 2>&1
+	grep "outline: cells within 30% of the free core .*FAIL" $(FLOW_DIR)/floorplan_bad/sparse.log
+	@echo "check-floorplan-routed-bad: the check failed on every bad routed input, as it must"

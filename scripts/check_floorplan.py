@@ -87,7 +87,7 @@ def check_settings(settings):
           f"(DIE_AREA {width:.2f} x {height:.2f} um, {ratio:.2f}:1)")
 
 
-def check_outline(block):
+def check_outline(block, settings):
     print("check_floorplan: outline and utilisation")
     die = box_um(block, block.getDieArea())
     core = box_um(block, block.getCoreArea())
@@ -95,17 +95,31 @@ def check_outline(block):
     check("outline: 2:1, long edge north", 1.8 <= width / height <= 2.2,
           f"(die {width:.2f} x {height:.2f} um)")
     core_area = (core[2] - core[0]) * (core[3] - core[1])
-    macro_area = cell_area = 0.0
+    macro_area = cell_area = halo_area = 0.0
+    tree_built = False
     for inst in block.getInsts():
         master = inst.getMaster()
-        area = um(block, master.getWidth()) * um(block, master.getHeight())
+        w, h = um(block, master.getWidth()), um(block, master.getHeight())
         if master.isBlock():
-            macro_area += area
-        elif master.getType() not in ("CORE_WELLTAP", "CORE_SPACER", "ENDCAP_PRE"):
-            cell_area += area
+            macro_area += w * h
+            halo_area += (w + 2 * HALO_UM) * (h + 2 * HALO_UM) - w * h
+        elif master.getType() not in ("CORE_WELLTAP", "CORE_SPACER", "ENDCAP_PRE") and not master.isFiller():
+            cell_area += w * h
+        if inst.getName().startswith("clkbuf_"):
+            tree_built = True
     utilization = 100 * (macro_area + cell_area) / core_area
-    check("outline: utilisation near 48%", abs(utilization - TARGET_UTILIZATION) <= 4.0,
-          f"({utilization:.1f}% of {core_area:.0f} um2: macros {macro_area:.0f}, cells {cell_area:.0f})")
+    detail = f"({utilization:.1f}% of {core_area:.0f} um2: macros {macro_area:.0f}, cells {cell_area:.0f})"
+    if not tree_built:
+        check("outline: utilisation near 48%", abs(utilization - TARGET_UTILIZATION) <= 4.0, detail)
+        return
+
+    # Once the tree is built, the cells may grow by the tree, hold and repair
+    # buffers up to the placement's target density over the free core.
+    density = float(settings.get("PLACE_DENSITY", "0"))
+    free_area = core_area - macro_area - halo_area
+    check(f"outline: cells within {100 * density:.0f}% of the free core",
+          0 < density and cell_area <= density * free_area,
+          f"({100 * cell_area / free_area:.1f}% of {free_area:.0f} um2 outside macros and halos; {detail[1:]}")
 
 
 def check_pins(block):
@@ -364,11 +378,12 @@ def main():
     args = parser.parse_args()
 
     print(f"check_floorplan: {args.db} with {args.config}")
-    check_settings(read_settings(args.config))
+    settings = read_settings(args.config)
+    check_settings(settings)
     db = odb.dbDatabase.create()
     odb.read_db(db, args.db)
     block = db.getChip().getBlock()
-    check_outline(block)
+    check_outline(block, settings)
     pins = check_pins(block)
     check_macros(block, pins)
     check_layers(block)
