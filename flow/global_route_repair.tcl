@@ -6,33 +6,96 @@
 # (u_write_xbar.s1_data[90]/D) and added buffers for 300 more iterations
 # without moving the worst or total slack, about 2 s an iteration. Setup
 # repair is held to the worst tenth of the failing endpoints, and hold repair
-# to 400 endpoints and 2% more buffers; what is left is judged on extracted
-# parasitics after detailed routing (flow/eco.tcl). A last repair_design
-# mends the slews that hold repair leaves.
-estimate_parasitics -global_routing
-puts [format "global_route_repair: before repair, setup %.1f ps (slow), hold %.1f ps (fast)" \
-    [worst_slack -corner slow -max] [worst_slack -corner fast -min]]
+# to 400 endpoints and 2% more buffers.
+proc report_repair {step} {
+    estimate_parasitics -global_routing
+    puts [format "global_route_repair: %s, setup %.1f ps (slow), hold %.1f ps (fast), %.1f ps (slow)" \
+        $step [worst_slack -corner slow -max] [worst_slack -corner fast -min] [worst_slack -corner slow -min]]
+}
+
+# Return the buffer that a port's net joins to the logic, or an empty string.
+proc port_buffer {bterm} {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getIoType] ni {INPUT OUTPUT}} {
+        return ""
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} {
+        return ""
+    }
+    set inst [[lindex $iterms 0] getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|HB)} $master]} {
+        return ""
+    }
+    return $inst
+}
+
+# Move every port buffer onto its pin, inside the core's top row.
+proc place_port_buffers {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set moved 0
+    set buffers 0
+    foreach bterm [$block getBTerms] {
+        set inst [port_buffer $bterm]
+        if {$inst eq ""} {
+            continue
+        }
+        incr buffers
+        set pin [$bterm getBBox]
+        set box [$inst getBBox]
+        set width [expr {[$box xMax] - [$box xMin]}]
+        set height [expr {[$box yMax] - [$box yMin]}]
+        set x [expr {([$pin xMin] + [$pin xMax]) / 2 - $width / 2}]
+        set x [expr {max([$core xMin], min($x, [$core xMax] - $width))}]
+        set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - $height)}]
+        if {abs($x - [$box xMin]) + abs($y - [$box yMin]) > 2000} {
+            incr moved
+        }
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+    }
+    puts "global_route_repair: $moved of $buffers port buffers moved onto their pins"
+}
+
+report_repair "before repair"
+
+# first round: slew, setup, hold
 repair_design_helper
 repair_timing_helper -setup -repair_tns 10
 repair_timing_helper -hold -max_buffer_percent 2 -max_iterations 400
+report_repair "after hold repair"
 
-# Hold repair resizes and adds delay cells, some on long nets: in signoff-12
-# the output port buffers became HB1xp67 cells 55 um from their ports, with
-# slews of up to 417 ps at sign-off. repair_design runs again after it.
-estimate_parasitics -global_routing
-puts [format "global_route_repair: after hold repair, setup %.1f ps (slow), hold %.1f ps (fast)" \
-    [worst_slack -corner slow -max] [worst_slack -corner fast -min]]
+# Hold repair resizes port buffers into delay cells, some far from their
+# pins: in signoff-12 two output ports were driven by HB1xp67 cells 55 um
+# away, with slews of up to 417 ps at sign-off. Every port buffer is put
+# back on its pin, where its wire is shortest, and the logic side takes the
+# wire, which repair_design then buffers.
+place_port_buffers
 repair_design_helper
+report_repair "after slew repair"
 
 # legalise the new cells and route their nets
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
+report_repair "after legalisation and incremental route"
 
-estimate_parasitics -global_routing
-puts [format "global_route_repair: setup %.1f ps (slow), hold %.1f ps (fast), %.1f ps (slow)" \
-    [worst_slack -corner slow -max] [worst_slack -corner fast -min] [worst_slack -corner slow -min]]
+# Until the incremental route, the new cells' nets are estimated from the
+# placement, so the first round sees them short. In signoff-14 setup lost
+# 36 ps between the end of hold repair and the end of this stage, and up to
+# 81 ps in trials. A second round repairs on the routed guides of every net.
+global_route -start_incremental
+repair_timing_helper -setup -repair_tns 10
+repair_timing_helper -hold -max_buffer_percent 1 -max_iterations 200
+place_port_buffers
+repair_design_helper
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+report_repair "after the second round"
 
 # supply connections of the new cells
 global_connect

@@ -11,6 +11,9 @@ set report [open $::env(REPORTS_DIR)/4_clock_latency.rpt w]
 # read again once the tree exists.
 set ::clock_tree_built 1
 read_sdc $::env(L1D_SDC)
+
+# keep every leaf net on one side of the macros
+source flow/clock_leaf_split.tcl
 estimate_parasitics -placement
 
 # Return the clock arrival (ps) at a pin at one corner, midway between the

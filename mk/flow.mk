@@ -23,6 +23,7 @@ FLOW_RESULTS := $(FLOW_DIR)/results/asap7/l1d/base
 FLOW_LOGS    := $(FLOW_DIR)/logs/asap7/l1d/base
 FLOW_REPORTS := $(FLOW_DIR)/reports/asap7/l1d/base
 
+include flow/cts.mk
 include flow/route.mk
 
 # databases that sign-off and the hand-off read
@@ -38,9 +39,9 @@ FLOORPLAN_INPUTS := flow/layout.mk flow/pins.tcl flow/macros.tcl flow/scan_repla
                     flow/tapcell.tcl flow/pdn.tcl
 PLACE_INPUTS     := flow/clock_gate_split.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/global_connect.tcl \
                     flow/check_place.tcl
-CTS_INPUTS       := flow/pre_cts.tcl flow/post_cts.tcl
+CTS_INPUTS       := flow/cts.mk flow/pre_cts.tcl flow/clock_leaf_split.tcl flow/post_cts.tcl
 GRT_INPUTS       := flow/global_route_layers.tcl flow/global_route_repair.tcl
-ROUTE_INPUTS     := flow/route.mk
+ROUTE_INPUTS     := flow/route.mk flow/route_repair.tcl
 FINAL_INPUTS     := flow/final_rc.tcl flow/final_timing.tcl constraints/l1d_func.sdc
 
 # A stage is redone when the content of its inputs changes, never for a file
@@ -111,7 +112,7 @@ $(FLOW_STAMP)/place.done: $(FLOW_STAMP)/place.hash $(FLOW_STAMP)/floorplan.done
 cts: $(FLOW_STAMP)/cts.done
 $(FLOW_STAMP)/cts.done: $(FLOW_STAMP)/cts.hash $(FLOW_STAMP)/place.done
 	rm -f $@
-	$(ORFS) do-cts
+	$(ORFS) $(CTS_SETTINGS) do-cts
 	touch $@
 
 # global route with its repair; detailed routing starts only from a global
@@ -130,8 +131,12 @@ $(FLOW_STAMP)/grt.done: $(FLOW_STAMP)/grt.hash $(FLOW_STAMP)/cts.done
 route: $(FLOW_STAMP)/route.done
 $(FLOW_STAMP)/route.done: $(FLOW_STAMP)/route.hash $(FLOW_STAMP)/grt.done
 	rm -f $@
-	$(ORFS) $(ROUTE_SETTINGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) $(ROUTE_SETTINGS) do-5_2_route
 	grep -A8 "DRT-0199.*Number of violations" $(FLOW_LOGS)/5_2_route.log | tail -9
+	$(ORFS) $(ROUTE_SETTINGS) run RUN_SCRIPT=flow/route_repair.tcl RUN_LOG_NAME_STEM=5_2_route_repair > /dev/null \
+	    || echo "flow: ROUTE REPAIR FAILED, the database of detailed routing is kept (5_2_route_repair.log)"
+	grep "^route_repair:\|^Error" $(FLOW_LOGS)/5_2_route_repair.log
+	$(ORFS) $(ROUTE_SETTINGS) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 # fill, final report, GDS, and the timing of both corners
