@@ -13,7 +13,7 @@ if {$::clock_tree_built} {
 }
 
 # scan enable: 0, 1 or free, as the mode's SDC sets it
-if {$l1d_scan_enable ne "free"} {
+if {$l1d_scan_enable ne "free" && (![info exists l1d_scan_case] || $l1d_scan_case)} {
     # Hold scan_en at the mode's value: 0 selects functional data, 1 shifts the chains.
     set_case_analysis $l1d_scan_enable [get_ports scan_en]
 }

@@ -6,36 +6,59 @@ This page is for the team that places ``l1d`` in the compute unit. The behaviour
 Views
 -----
 
-``make views`` builds the hand-off views from the final database into ``build/views/``:
+``make views`` writes the hand-off views from the final database into ``build/views/``. Each view is written by ``flow/views.tcl`` in an OpenROAD session of its own, and each session prints one ``views:`` line, which ``make views`` shows. The kit's corners WC, TC and BC are named SS, TT and FF in the file names.
 
 .. list-table::
    :header-rows: 1
+   :widths: 20 28 24 28
 
-   * - View
-     - Contents
+   * - File
+     - How it is made
+     - Use
+     - Left out
    * - ``l1d.gds``
-     - Layout, with the kit's cells and the SRAM abstracts as instances
-   * - ``l1d.lef``
-     - Abstract: outline, pins on M5 and M7 along the north edge, supply pins on M9, obstructions on M1 to M9
-   * - ``l1d_slow.lib``, ``l1d_typical.lib``, ``l1d_fast.lib``
-     - Timing models of functional mode, one per corner, each written in an OpenROAD session of its own from constraints without a driving cell
+     - Copy of the flow's final GDS
+     - Layout for the chip GDS, DRC and LVS
+     - The SRAM layouts, which are the kit's fakeram abstracts placed as instances
    * - ``l1d.v``
-     - Final netlist, with the scan chains
-   * - ``l1d.spef``
-     - Parasitics extracted from the routed layout (the kit has one set of extraction rules, so one file serves all corners)
+     - ``write_verilog`` from the final database
+     - Flat timing, simulation and LVS, with the scan chains
+     - Physical-only cells (taps, fill and decaps) and supply connections
+   * - ``l1d.lef``
+     - ``write_abstract_lef -bloat_occupied_layers``, with the obstructions cut back to M1 to M8 and the result read back and checked
+     - Placement and routing of the compute unit
+     - The shapes of the M8 straps, which one obstruction covers, and the threshold-voltage layers
+   * - ``l1d_ss.spef``, ``l1d_tt.spef``, ``l1d_ff.spef``
+     - OpenRCX on the routed layout with the kit's extraction rules
+     - Flat timing with ``l1d.v``
+     - RC variation between corners, because the kit has one set of extraction rules and the three files are the same
    * - ``l1d_func.sdc``, ``l1d_shift.sdc``
-     - Constraints of both modes as used for sign-off, with the port budgets of the final clock tree
+     - ``write_sdc`` after the mode's sign-off constraints are read with the slow and fast corners and their SPEF
+     - Flat timing with ``l1d.v`` and the SPEF, and the budgets, drivers and loads that you must meet at the ports
+     - Nothing, since every constraint of the mode is in it
+   * - ``l1d_func_ss.lib``, ``l1d_func_tt.lib``, ``l1d_func_ff.lib``
+     - ``write_timing_model`` in functional mode, one session for each corner with that corner's libraries and SPEF only
+     - Timing of the compute unit with ``l1d`` as a macro
+     - On-chip variation, the earliest path of each arc, and the input driving cell
+   * - ``l1d_shift_ss.lib``, ``l1d_shift_tt.lib``, ``l1d_shift_ff.lib``
+     - The same in scan shift, with ``clk`` at 10 ns and the shift mode's loads and budgets, but ``scan_en`` left free
+     - Timing of scan shift in the compute unit
+     - The same as the functional models. Since ``scan_en`` is free, each arc is the worse of the shift and the functional path at 10 ns
 
-The SRAM views are the kit's fakeram abstracts with typical-only Liberty. Every timing figure that involves them is an estimate, and the constraints derate them by 10%.
+The abstract has the signal pins on M5 and M7 along the north edge and the supply pins ``VDD`` and ``VSS`` on the M9 straps. M1 to M8 are obstructed over the whole core. M8 is obstructed because the block's mesh has M8 straps below the M9 pins (1.6 um wide, a ``VDD`` and ``VSS`` pair every 21.6 um).
 
-The timing models carry no derates, since ``write_timing_model`` leaves out the 5% on-chip variation and the 10% on the SRAMs, so you must apply your own. Each clock-to-output arc holds only the latest path. The ``views:`` line of each model's log gives the gap to the earliest arrival, which you must allow for when you check hold at the ports. The models have no arcs for ``scan_en`` and the scan ports. Time scan shift with the netlist, the SPEF and ``l1d_shift.sdc``. The port budgets of the two SDC files refer to a register pin inside the block, so they fit the flat netlist and not the models.
+The two SDC files hold the clock, the clock uncertainty of 30 ps for setup and 8 ps for hold, the case analysis on ``scan_en``, a ``BUFx2_ASAP7_75t_L`` on every input, the output loads, the port budgets, and the derates: 5% early and late on every cell and net, and 10% on the SRAMs. They are written as plain numbers and read without any other file. The port budgets refer to a register clock pin inside the block, so they fit the flat netlist and not the models.
+
+The timing models carry no on-chip variation. ``write_timing_model`` leaves out the 5% derates and the 10% on the SRAMs that the SDC applies, so you must derate the ``l1d`` instance in your own constraints. Each clock-to-output arc holds only the latest path, and the ``views:`` line of each model gives how much sooner the earliest path arrives with the derates, which you must allow for when you check hold at the ports. Each model is written from one corner's libraries alone, because with several corners loaded the fast model would get the slow corner's clock to output. The inputs are modelled without a driving cell, since ``write_timing_model`` would count it into every arc. ``scan_en`` has no arcs in the functional models, which hold it at 0. The shift models leave it free, because OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, and with the case analysis of shift mode the registers behind the 258 gates would lose their arcs (19,780 endpoints untimed, most scan ports without an arc).
+
+The SRAMs have typical-only Liberty, and the SS and FF views time them with that one view. Every figure that rests on them is an estimate, at every corner: the SRAM delays in the models and in flat timing, and any slack or arc whose path passes through an SRAM.
 
 Placement in the compute unit
 -----------------------------
 
 Every signal pin is on the north edge, in the spine order of the compute unit: lanes 0 to 15 from west to east (each lane's request and response bits side by side), then the common request group, the L2 request channel, the fill channel, the invalidation channel, the register port and scan. ``clk`` enters at the middle of the north edge. Pins alternate between M5 (every fourth track) and M7 (every third track), both at 0.192 um.
 
-Signals use M1 to M7. M8 and M9 carry the power mesh, and the supply pins ``VDD`` and ``VSS`` are on M9. You can route over the block on M8 and M9 only where the mesh leaves room, and you must connect the block's M9 straps to the parent grid.
+Signals use M1 to M7. M8 and M9 carry the power mesh, and the supply pins ``VDD`` and ``VSS`` are on M9. You can route over the block on M9 between the supply pins, but not on M8, which the abstract obstructs. You must connect the block's M9 straps to the parent grid.
 
 The sign-off limit on the static IR drop inside the block is 2.5% of the supply, with 1.2 mW for each data bank and 2.4 mW for each tag macro. Your grid's drop adds to it, so the two together must stay within the budget of the compute unit.
 

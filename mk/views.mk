@@ -2,8 +2,10 @@
 
 VIEWS_DIR := build/views
 
-# The parasitics come first, because every later view reads their SPEF.
-VIEW_STAGES := parasitics netlist func shift slow typical fast
+# The parasitics come first, because the constraints and the timing models
+# read their SPEF.
+VIEW_STAGES := parasitics netlist abstract func shift \
+               func_ss func_tt func_ff shift_ss shift_tt shift_ff
 
 # $(1) view
 define views_write
@@ -16,8 +18,8 @@ endef
 
 .PHONY: views write-views
 
-# GDS, netlist, LEF abstract, SPEF, constraints of both modes, and Liberty
-# for each corner, from the final database
+# GDS, netlist, LEF abstract, SPEF of each corner, constraints of both modes,
+# and Liberty for each mode and corner, from the final database
 views: $(FLOW_STAMP)/final.done
 	$(MAKE) --no-print-directory write-views
 
