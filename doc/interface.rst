@@ -324,6 +324,8 @@ The block acknowledges an entry with a one-cycle pulse on ``inv_ack`` once both 
 
 Acknowledgements come in the order in which the entries were taken, one for each entry. A walk takes at least 64 cycles and pauses for a cycle while a fill writes its tags. The L2 TLB does not wait for ``inv_ack`` to take requests.
 
+A store taken in the cycle of an entry's ``inv_ack`` may still find the entry pending, or may find it retired. In the first case it has no fast permission. In the second it is judged by its line after the walk, which leaves it fast permission only when the range keeps write permission (``inv_perm`` = 1, 1). A store taken in a later cycle is not affected by the entry.
+
 Register port
 -------------
 
@@ -354,7 +356,7 @@ A register access is offered for one cycle with ``reg_req`` high. The block answ
      - 
      - Read as zero; writes are ignored
 
-A write to CTRL that is acknowledged in cycle a applies to every request taken in cycle a or later. Requests taken in the two cycles before may see either value.
+A write to CTRL that is acknowledged in cycle a applies to every request taken in cycle a or later. A request taken in cycle a - 2 or a - 1 sees either the old value or the new one, with both bits taken from the same value. A store under ``HIT_EN`` = 1 and ``FAST_STORE_EN`` = 0 before the write and the reverse after it therefore never has fast permission.
 
 A flush walks all 64 sets and invalidates every line of the chosen memory type, and ends once the walk is complete. Fills of misses allocated before it ends are not made valid if they match its memory type, so a line that was fetched before the flush cannot become valid after it. Once FLUSH reads back zero, no line of that memory type that was fetched before the flush ended is present.
 

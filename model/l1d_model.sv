@@ -2,8 +2,9 @@
 
 package l1d_model_pkg;
 
-    localparam int MISS_DEPTH = 8;
-    localparam int ID_W = $clog2(MISS_DEPTH);
+    // Widest miss queue that the interface allows. The bench counts the block's own entries at the start.
+    localparam int MISS_DEPTH_MAX = 32;
+    localparam int ID_MAX_W = $clog2(MISS_DEPTH_MAX);
     localparam int NEVER = 32'h7fff_ffff;
 
     // Walk length below which a flush or invalidation cannot be complete
@@ -89,7 +90,6 @@ package l1d_model_pkg;
         bit         covered;
         tri_e       check;
         bit         perm_possible;
-        bit         pending_blocked;
         bit         prior_exists;
         line_t      prior;
     } store_t;
@@ -281,28 +281,33 @@ package l1d_model_pkg;
         endfunction
 
         // Look up CTRL by request cycle
-        function tri_e ctrl_bit_at(int cycle, int position);
-            bit value;
-            bit differs;
-            value = ctrl_hist[0].value[position];
-            differs = 0;
+        function bit [3:0] ctrl_values_at(int cycle);
+            bit [1:0] value;
+            bit [3:0] seen;
+            value = ctrl_hist[0].value;
             foreach (ctrl_hist[i]) begin
-                if (ctrl_hist[i].from <= cycle) value = ctrl_hist[i].value[position];
+                if (ctrl_hist[i].from <= cycle) value = ctrl_hist[i].value;
             end
+            seen = '0;
+            seen[value] = 1'b1;
+
+            // A request in the two cycles before a write's acknowledge sees the old or the new value, never a mix
             foreach (ctrl_hist[i]) begin
-                if (ctrl_hist[i].from > cycle && ctrl_hist[i].from <= cycle + 2 &&
-                    ctrl_hist[i].value[position] != value) differs = 1;
+                if (ctrl_hist[i].from > cycle && ctrl_hist[i].from <= cycle + 2) seen[ctrl_hist[i].value] = 1'b1;
             end
-            if (differs) return UNSURE;
-            return value ? YES : NO;
+            return seen;
         endfunction
 
         function tri_e hit_en_at(int cycle);
-            return ctrl_bit_at(cycle, 0);
+            bit [3:0] seen;
+            seen = ctrl_values_at(cycle);
+            return tri_of((seen & 4'b0101) == '0, |(seen & 4'b1010));
         endfunction
 
-        function tri_e fast_en_at(int cycle);
-            return ctrl_bit_at(cycle, 1);
+        function tri_e fast_at(int cycle);
+            bit [3:0] seen;
+            seen = ctrl_values_at(cycle);
+            return tri_of(seen == 4'b1000, seen[3]);
         endfunction
 
         function bit [1:0] ctrl_value();
@@ -435,25 +440,24 @@ package l1d_model_pkg;
 
         // Apply register writes
         function void ctrl_write(int cycle, bit [1:0] value);
-            bit [1:0] old;
-            old = ctrl_value();
             ctrl_hist.push_back('{from: cycle + 1, value: value});
-            if (old == value) return;
 
-            // Requests in the two cycles before the acknowledge may see either value
+            // Requests already taken in the two cycles before the acknowledge may see the new value
             foreach (loads[i]) begin
                 if (loads[i].cycle < cycle - 1) continue;
-                if (loads[i].hit == YES || (loads[i].hit == NO && value[0] && loads[i].line_possible))
-                    loads[i].hit = UNSURE;
+                if (!value[0] && loads[i].hit == YES) loads[i].hit = UNSURE;
+                if (value[0] && loads[i].hit == NO && loads[i].line_possible) loads[i].hit = UNSURE;
             end
             foreach (stores[i]) begin
                 if (stores[i].cycle < cycle - 1) continue;
-                if (stores[i].check == NO) stores[i].check = UNSURE;
-                weaken(stores[i].key);
+                if (value != 2'b11 && stores[i].check == NO) begin
+                    stores[i].check = UNSURE;
+                    weaken(stores[i].key);
+                end
 
                 // A store that lost its line for want of the enables may have kept it under the new value
-                if (&value && stores[i].perm_possible) begin
-                    if (stores[i].check == YES) stores[i].check = UNSURE;
+                if (value == 2'b11 && stores[i].perm_possible && stores[i].check == YES) begin
+                    stores[i].check = UNSURE;
                     if (stores[i].covered && stores[i].prior_exists && !lines.exists(stores[i].key)) begin
                         lines[stores[i].key] = stores[i].prior;
                         lines[stores[i].key].pres = UNSURE;
@@ -528,15 +532,11 @@ package l1d_model_pkg;
                 end
             end
 
-            // A store taken one cycle before has no fast permission, and one taken two cycles before may have it
+            // A store taken one cycle before has no fast permission
             foreach (stores[i]) begin
-                if (!inv_matches(stores[i].key, vmid, page, count)) continue;
-                if (stores[i].cycle == cycle - 1) begin
+                if (stores[i].cycle == cycle - 1 && inv_matches(stores[i].key, vmid, page, count)) begin
                     stores[i].check = YES;
                     store_effect(stores[i].key, stores[i].cycle, 0, 0);
-                end else if (stores[i].cycle == cycle - 2) begin
-                    if (stores[i].check == NO) stores[i].check = UNSURE;
-                    weaken(stores[i].key);
                 end
             end
         endfunction
@@ -554,19 +554,6 @@ package l1d_model_pkg;
             if (index < 0) return -1;
             invs[index].ack = cycle;
 
-            // Accept either value for a store taken up to three cycles before the acknowledge, where the RTL may
-            // compare it after the entry retired. The interface keeps the entry pending until inv_ack, so this is
-            // wider than it allows; the directed walk-end case checks those cycles exactly.
-            foreach (stores[i]) begin
-                if (stores[i].cycle >= cycle - 3 && stores[i].pending_blocked &&
-                    inv_matches(stores[i].key, invs[index].vmid, invs[index].page, invs[index].count)) begin
-                    if (stores[i].check == YES) stores[i].check = UNSURE;
-                    if (stores[i].covered && stores[i].prior_exists && !lines.exists(stores[i].key)) begin
-                        lines[stores[i].key] = stores[i].prior;
-                        lines[stores[i].key].pres = UNSURE;
-                    end
-                end
-            end
             if (trace) $display("trace %0d: inv acked, taken in cycle %0d", cycle, invs[index].take);
             foreach (lines[key]) begin
                 if (!inv_matches(key, invs[index].vmid, invs[index].page, invs[index].count)) continue;
@@ -739,27 +726,30 @@ package l1d_model_pkg;
                                      bit [15:0] lane_mask, bit [511:0] wdata, bit [63:0] byte_mask);
             store_t store;
             merged_t merged;
-            tri_e pres, wp, fast_en, hit_en;
+            tri_e pres, wp, fast_ctrl, hit_en;
             bit block_sure, block_maybe, perm_possible, fast_sure, fast_possible;
             bit [1023:0] line;
 
             merged = merge_store(offset, lane_mask, wdata, byte_mask);
             pres = pres_of(key);
             wp = lines.exists(key) ? lines[key].wp : NO;
-            fast_en = fast_en_at(cycle);
+            fast_ctrl = fast_at(cycle);
             hit_en = hit_en_at(cycle);
 
             block_sure = 0;
             block_maybe = 0;
             foreach (invs[i]) begin
                 if (!inv_matches(key, invs[i].vmid, invs[i].page, invs[i].count)) continue;
-                if (invs[i].take <= cycle && invs[i].ack < 0) block_sure = 1;
-                else if (invs[i].take <= cycle && invs[i].ack >= cycle - 1) block_maybe = 1;
+                if (invs[i].take > cycle) continue;
+
+                // In the cycle of its inv_ack the entry may or may not still be pending
+                if (invs[i].ack < 0) block_sure = 1;
+                else if (invs[i].ack == cycle) block_maybe = 1;
             end
 
-            fast_sure = pres == YES && wp == YES && fast_en == YES && hit_en == YES && !block_sure && !block_maybe;
+            fast_sure = pres == YES && wp == YES && fast_ctrl == YES && !block_sure && !block_maybe;
             perm_possible = pres != NO && wp != NO && !block_sure;
-            fast_possible = perm_possible && fast_en != NO && hit_en != NO;
+            fast_possible = perm_possible && fast_ctrl != NO;
 
             store.seq = seq;
             store.cycle = cycle;
@@ -770,7 +760,6 @@ package l1d_model_pkg;
             store.covered = covers_bank_words(merged.mask);
             store.check = fast_sure ? NO : (fast_possible ? UNSURE : YES);
             store.perm_possible = perm_possible;
-            store.pending_blocked = block_sure && pres != NO && wp != NO && fast_en != NO && hit_en != NO;
             store.prior_exists = lines.exists(key);
             if (store.prior_exists) store.prior = lines[key];
 

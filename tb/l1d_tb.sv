@@ -29,13 +29,13 @@ module l1d_tb;
     logic            l2_req_store;
     logic [47:6]     l2_req_addr;
     logic [3:0]      l2_req_vmid;
-    logic [ID_W-1:0] l2_req_id;
+    logic [ID_MAX_W-1:0] l2_req_id;
     logic            l2_req_check;
     logic [511:0]    l2_req_data;
     logic [63:0]     l2_req_mask;
     logic            l2_in_reset;
     logic            l2_fill_valid;
-    logic [ID_W-1:0] l2_fill_id;
+    logic [ID_MAX_W-1:0] l2_fill_id;
     logic            l2_fill_beat;
     logic [511:0]    l2_fill_data;
     logic [1:0]      l2_fill_perm;
@@ -57,7 +57,8 @@ module l1d_tb;
     logic [15:0]     scan_in;
     logic [15:0]     scan_out;
 
-    l1d dut (.*);
+    // The identifier ports are as wide as the block's own miss queue needs, so connect them by name
+    l1d dut (.l2_req_id(l2_req_id), .l2_fill_id(l2_fill_id), .*);
 
     l1d_env env;
     real    half_period;
@@ -348,13 +349,13 @@ module l1d_tb;
         meas_span = 0;
 
         // Fill the whole cache, one miss-queue load of misses at a time with the fills sent back to back
-        phase($sformatf("workload: fill 256 lines in bursts of %0d fills", MISS_DEPTH));
+        phase($sformatf("workload: fill 256 lines in bursts of %0d fills", env.miss_depth));
         env.fill_hold = 1;
         burst_beats = 0;
         burst_span = 0;
-        for (int first = 0; first < 256; first += MISS_DEPTH) begin
+        for (int first = 0; first < 256; first += env.miss_depth) begin
             int first_beat, beats, count;
-            count = first + MISS_DEPTH > 256 ? 256 - first : MISS_DEPTH;
+            count = first + env.miss_depth > 256 ? 256 - first : env.miss_depth;
             reads = env.reads_taken;
             for (int i = 0; i < count; i++) load(env.footprint[first + i], EXPECT_MISS);
             wait_requests();
@@ -619,7 +620,7 @@ module l1d_tb;
 
     task automatic case_miss_queue();
         key_t x;
-        key_t lines [MISS_DEPTH + 1];
+        key_t lines [MISS_DEPTH_MAX + 1];
         int reads;
         bit [31:0] status;
         phase("case: miss merging and a full miss queue");
@@ -642,48 +643,48 @@ module l1d_tb;
 
         // A store to the line of every outstanding entry leaves all their fills invalid
         reads = env.reads_taken;
-        for (int i = 0; i < MISS_DEPTH; i++) begin
+        for (int i = 0; i < env.miss_depth; i++) begin
             lines[i] = fresh(29 + i % 16);
             load(lines[i], EXPECT_MISS);
         end
         wait_requests();
-        wait_reads(reads + MISS_DEPTH);
-        for (int i = 0; i < MISS_DEPTH; i++) store(lines[i], 0, i % 2);
+        wait_reads(reads + env.miss_depth);
+        for (int i = 0; i < env.miss_depth; i++) store(lines[i], 0, i % 2);
         wait_requests();
         cycles(10);
         env.release_all(env.cycle + 1);
         wait_fills();
-        for (int i = 0; i < MISS_DEPTH; i++) probe(lines[i]);
+        for (int i = 0; i < env.miss_depth; i++) probe(lines[i]);
         wait_idle();
-        for (int i = 0; i < MISS_DEPTH; i++) expect_store_check(lines[i], 1, $sformatf("store to stale line %0d", i));
+        for (int i = 0; i < env.miss_depth; i++) expect_store_check(lines[i], 1, $sformatf("store to stale line %0d", i));
 
         // Fill the queue, so that one more miss sends nothing
         env.fill_hold = 1;
         reads = env.reads_taken;
-        for (int i = 0; i <= MISS_DEPTH; i++) begin
+        for (int i = 0; i <= env.miss_depth; i++) begin
             lines[i] = fresh(29 + i % 16);
             load(lines[i], EXPECT_MISS);
         end
         wait_requests();
         cycles(30);
-        env.check(env.reads_taken - reads == MISS_DEPTH,
-                  $sformatf("%0d reads for %0d misses", env.reads_taken - reads, MISS_DEPTH + 1));
-        env.check(env.read_count(lines[MISS_DEPTH]) == 0, "read sent with the miss queue full");
+        env.check(env.reads_taken - reads == env.miss_depth,
+                  $sformatf("%0d reads for %0d misses", env.reads_taken - reads, env.miss_depth + 1));
+        env.check(env.read_count(lines[env.miss_depth]) == 0, "read sent with the miss queue full");
         read_reg(REG_STATUS, status);
-        env.check(status[9:4] == MISS_DEPTH,
-                  $sformatf("STATUS shows %0d miss entries, expected %0d", status[9:4], MISS_DEPTH));
+        env.check(status[9:4] == env.miss_depth,
+                  $sformatf("STATUS shows %0d miss entries, expected %0d", status[9:4], env.miss_depth));
 
         // One fill frees an entry for the next miss
         env.release_fill(lines[0], env.cycle + 1);
         cycles(12);
-        load(lines[MISS_DEPTH], EXPECT_MISS);
+        load(lines[env.miss_depth], EXPECT_MISS);
         wait_requests();
         cycles(20);
-        env.check(env.read_count(lines[MISS_DEPTH]) == 1, "no read once an entry was free");
+        env.check(env.read_count(lines[env.miss_depth]) == 1, "no read once an entry was free");
         env.release_all(env.cycle + 1);
         wait_fills();
         env.fill_hold = 0;
-        for (int i = 0; i <= MISS_DEPTH; i++) load(lines[i], EXPECT_HIT, 1);
+        for (int i = 0; i <= env.miss_depth; i++) load(lines[i], EXPECT_HIT, 1);
         wait_idle();
     endtask
 
@@ -878,13 +879,14 @@ module l1d_tb;
         // Queued fills that arrive after the acknowledge keep the cap, in every miss-queue entry, and also once
         // every pending slot has been reused
         for (int round = 0; round < 2; round++) begin
-            key_t queued [MISS_DEPTH];
+            key_t queued [];
+            queued = new[env.miss_depth];
             foreach (queued[i]) queued[i] = line_key(1, 230 + round, 32 + i);
             env.fill_hold = 1;
             reads = env.reads_taken;
             foreach (queued[i]) load(queued[i], EXPECT_MISS);
             wait_requests();
-            wait_reads(reads + MISS_DEPTH);
+            wait_reads(reads + env.miss_depth);
             env.push_inv(1, page_of(queued[0]), 1, round == 0 ? 2'b10 : 2'b01);
             wait_inv_acks();
             for (int i = 0; i < 8; i++) env.push_inv(4'd7, 36'h400 + 36'(i), 1, 2'b11);
@@ -1646,7 +1648,7 @@ module l1d_tb;
                          offset, env.sent_stores[env.sent_stores.size() - 1].check);
 
                 // Before the acknowledge the entry is pending, after it only a read-only line stops a fast store.
-                // The interface does not say whether the entry is still pending in the cycle of inv_ack.
+                // In the cycle of inv_ack the interface allows either outcome.
                 if (perms[p] != 2'b11 || offset < 0)
                     expect_store_check(x, 1, $sformatf("case: store %0d cycles from inv_ack", offset));
                 else if (offset > 0)
@@ -1774,7 +1776,7 @@ module l1d_tb;
 
     // R7: reset with a read outstanding; a new read reuses its identifier
     task automatic case_reset_read_out();
-        key_t b, c [MISS_DEPTH];
+        key_t b, c [];
         int id, reads, found, beats;
         phase("case R7: reset with a read outstanding");
         wait_idle();
@@ -1787,14 +1789,15 @@ module l1d_tb;
 
         // Every identifier is free after reset, so one of these misses takes the dropped fill's
         reads = env.reads_taken;
+        c = new[env.miss_depth];
         foreach (c[i]) begin
             c[i] = fresh(32 + i);
             load(c[i], EXPECT_MISS);
         end
         wait_requests();
-        wait_reads(reads + MISS_DEPTH);
+        wait_reads(reads + env.miss_depth);
         found = 0;
-        foreach (c[i]) if (env.read_log[env.read_log.size() - MISS_DEPTH + i].id == id) found++;
+        foreach (c[i]) if (env.read_log[env.read_log.size() - env.miss_depth + i].id == id) found++;
         env.check(found == 1, $sformatf("case R7: %0d new reads use id %0d", found, id));
         release_held();
         foreach (c[i]) load(c[i], EXPECT_HIT, i % 2);
@@ -1932,7 +1935,7 @@ module l1d_tb;
         case_request_after_beat0();
         case_walk_meets_victim();
 
-        // Last, because the RTL fails it (fast permission two cycles before inv_ack) and a failure ends the run
+        // Stores around inv_ack
         case_store_at_walk_end();
     endtask
 
@@ -1996,8 +1999,8 @@ module l1d_tb;
 
     // Fill one line into every set, as many at a time as the miss queue holds
     task automatic fill_round(int vmid, int tag);
-        for (int first = 0; first < 64; first += MISS_DEPTH) begin
-            for (int set = first; set < first + MISS_DEPTH && set < 64; set++) load(line_key(vmid, tag, set), EXPECT_MISS);
+        for (int first = 0; first < 64; first += env.miss_depth) begin
+            for (int set = first; set < first + env.miss_depth && set < 64; set++) load(line_key(vmid, tag, set), EXPECT_MISS);
             wait_requests();
             wait_fills();
         end
@@ -2331,6 +2334,31 @@ module l1d_tb;
         random_stop();
     endtask
 
+    // Count the block's miss-queue entries from the reads of misses to distinct lines whose fills are held
+    task automatic count_miss_entries();
+        int reads, depth;
+        bit [31:0] status;
+        phase("setup: count the miss-queue entries");
+        env.fill_hold = 1;
+        reads = env.reads_taken;
+        for (int i = 0; i <= MISS_DEPTH_MAX; i++) load(line_key(15, 9000 + i, i), EXPECT_MISS);
+        wait_requests();
+        cycles(40);
+        depth = env.reads_taken - reads;
+        read_reg(REG_STATUS, status);
+        env.check(depth >= 8 && depth <= MISS_DEPTH_MAX,
+                  $sformatf("setup: %0d misses sent a read, outside the 8 to %0d entries of the interface", depth,
+                            MISS_DEPTH_MAX));
+        env.check(status[9:4] == depth, $sformatf("setup: STATUS shows %0d miss entries, %0d reads were sent",
+                                                  status[9:4], depth));
+        env.miss_depth = depth;
+        $display("[%0d] setup: %0d miss-queue entries", env.cycle, depth);
+
+        // Drop the held fills with a reset, so that every test starts from an empty cache
+        env.fill_hold = 0;
+        reset_block();
+    endtask
+
     // Select the test
     initial begin
         string test;
@@ -2347,6 +2375,7 @@ module l1d_tb;
         // Wait for the power-on reset, held in cycles 0 to 4
         while (!env.reset_done()) @(posedge clk);
         @(posedge clk);
+        count_miss_entries();
 
         case (test)
             "workload": test_workload();

@@ -14,7 +14,7 @@ package l1d_tb_pkg;
         logic            l2_req_store;
         logic [47:6]     l2_req_addr;
         logic [3:0]      l2_req_vmid;
-        logic [ID_W-1:0] l2_req_id;
+        logic [ID_MAX_W-1:0] l2_req_id;
         logic            l2_req_check;
         logic [511:0]    l2_req_data;
         logic [63:0]     l2_req_mask;
@@ -38,7 +38,7 @@ package l1d_tb_pkg;
         logic [63:0]     req_byte_mask;
         logic            l2_req_ready;
         logic            l2_fill_valid;
-        logic [ID_W-1:0] l2_fill_id;
+        logic [ID_MAX_W-1:0] l2_fill_id;
         logic            l2_fill_beat;
         logic [511:0]    l2_fill_data;
         logic [1:0]      l2_fill_perm;
@@ -201,6 +201,7 @@ package l1d_tb_pkg;
         rng_c     rng;
         int       cycle;
         int       cycle_limit;
+        int       miss_depth;
         int       errors;
         int       checks;
         int       stop_at;
@@ -264,7 +265,7 @@ package l1d_tb_pkg;
         int       last_beat;
         bit       beat_ring [4];
         int       places_ring [4];
-        int       last_beat1 [MISS_DEPTH];
+        int       last_beat1 [MISS_DEPTH_MAX];
         int       beats_sent;
         beat_t    beat_log [$];
         beat_t    deferred [$];
@@ -327,6 +328,7 @@ package l1d_tb_pkg;
             rng = new(seed);
             cycle = 0;
             cycle_limit = 200000;
+            miss_depth = 0;
             errors = 0;
             checks = 0;
             stop_at = NEVER;
@@ -908,6 +910,8 @@ package l1d_tb_pkg;
                 check(o.l2_req_addr[6] === 1'b0, "line read with address bit 6 high");
                 check(o.l2_req_mask === '0, "line read with a nonzero mask");
                 check(o.l2_req_check === 1'b0, "line read with l2_req_check high");
+                check(int'(o.l2_req_id) < miss_depth || miss_depth == 0,
+                      $sformatf("read with l2_req_id %0d beyond the %0d miss-queue entries", o.l2_req_id, miss_depth));
                 if (!l2_waiting) begin
                     foreach (owed[i]) begin
                         if (owed[i].id == int'(o.l2_req_id)) fail($sformatf("read reuses id %0d before its fill", o.l2_req_id));
@@ -1051,7 +1055,7 @@ package l1d_tb_pkg;
                     busy[model.history[i].key] = 1;
                 end
             end
-            if (busy.num() >= MISS_DEPTH - 1) return;
+            if (busy.num() >= miss_depth - 1) return;
             model.history[index].read_required = 1;
             reads_required++;
         endfunction
@@ -1181,7 +1185,7 @@ package l1d_tb_pkg;
             int count;
             in.l2_fill_valid = 1'b0;
             if (!quiet_inputs) begin
-                in.l2_fill_id = ID_W'(rng.next());
+                in.l2_fill_id = ID_MAX_W'(rng.next());
                 in.l2_fill_beat = 1'(rng.next());
                 in.l2_fill_data = rng.wide();
                 in.l2_fill_perm = 2'(rng.next());
@@ -1224,7 +1228,7 @@ package l1d_tb_pkg;
         function void send_beat(ref ins_t in, input owed_t fill, input bit beat);
             if (trace) $display("trace %0d: fill id %0d beat %0d %s perm %b", cycle, fill.id, beat, key_text(fill.key), fill.perm);
             in.l2_fill_valid = 1'b1;
-            in.l2_fill_id = ID_W'(fill.id);
+            in.l2_fill_id = ID_MAX_W'(fill.id);
             in.l2_fill_beat = beat;
             in.l2_fill_data = fill.data[512*beat +: 512];
             in.l2_fill_perm = fill.perm;
@@ -1440,7 +1444,7 @@ package l1d_tb_pkg;
                     in_use = owed.size() + (fill_busy ? 1 : 0);
                     if (quiet) check(int'(data[9:4]) == in_use,
                                      $sformatf("STATUS miss entries %0d, expected %0d", data[9:4], in_use));
-                    else check(int'(data[9:4]) <= MISS_DEPTH, $sformatf("STATUS miss entries %0d", data[9:4]));
+                    else check(int'(data[9:4]) <= miss_depth, $sformatf("STATUS miss entries %0d", data[9:4]));
 
                     quiet = at - last_store_take > 6 && at - last_store_sent > 3;
                     in_use = model.stores_accepted - model.stores_sent;
