@@ -52,6 +52,33 @@ set crossbar_x [expr {$xsum / $count / $dbu}]
 set crossbar_y [expr {$ysum / $count / $dbu}]
 puts [format "bank_note: read crossbar centre at (%.1f, %.1f) um over %d registers" $crossbar_x $crossbar_y $count]
 
+# Find the column registers' centre and the span of the response pins, which
+# place the crossbar between the banks and the lanes
+set xsum 0.0
+set ysum 0.0
+set columns 0
+foreach inst [$block getInsts] {
+    if {[string match "u_read_path.s4_data*" [$inst getName]]} {
+        set box [$inst getBBox]
+        set xsum [expr {$xsum + ([$box xMin] + [$box xMax]) / 2.0}]
+        set ysum [expr {$ysum + ([$box yMin] + [$box yMax]) / 2.0}]
+        incr columns
+    }
+}
+set pins {}
+foreach bterm [$block getBTerms] {
+    if {[string match "rsp_data*" [$bterm getName]]} {
+        set box [$bterm getBBox]
+        lappend pins [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    }
+}
+if {$columns == 0 || ![llength $pins]} {
+    error "bank_note: no column register u_read_path.s4_data* or no rsp_data pin in the database"
+}
+puts [format "bank_note: column registers' centre at (%.1f, %.1f) um over %d registers" \
+    [expr {$xsum / $columns / $dbu}] [expr {$ysum / $columns / $dbu}] $columns]
+puts [format "bank_note: rsp_data pins from x %.1f to %.1f um" [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins]]
+
 # Measure each bank: distance from its pin edge to the crossbar, and the worst
 # setup slack from the macro to its column register and from that register on
 set rows {}
