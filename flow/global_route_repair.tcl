@@ -87,11 +87,13 @@ report_repair "after legalisation and incremental route"
 # placement, so the first round sees them short. In signoff-14 setup lost
 # 36 ps between the end of hold repair and the end of this stage, and up to
 # 81 ps in trials. A second round repairs on the routed guides of every net.
+# Its hold repair comes last: in grt-15, with the slew repair after it, hold
+# went from +5.9 ps to -1.4 ps by the end of the stage.
 global_route -start_incremental
 repair_timing_helper -setup -repair_tns 10
-repair_timing_helper -hold -max_buffer_percent 1 -max_iterations 200
 place_port_buffers
 repair_design_helper
+repair_timing_helper -hold -max_buffer_percent 1 -max_iterations 200
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

@@ -71,3 +71,14 @@ The register clock pins were read on the stage's database, on global-route paras
      - 24
 
 All four changes go into the next whole run. The hold slack of -1.4 ps at the end of the stage is thin, since signoff-14 lost 6.8 ps of hold between its global route and sign-off. The clock slews above are at the slow corner; sign-off judges them at TT against 60 ps. The route repair stage was tried only on a small test block, where it took a 63-marker route to none.
+
+Grt-15b
+-------
+
+In grt-15 the second round's hold repair, followed by its slew repair, left +5.9 ps, and hold ended at -1.4 ps. The hold repair was moved after the slew repair in the second round, and the stage run again on the same clock tree (the flow was redone from synthesis because a constraint file changed, and repeated grt-15 to the last figure up to the second round):
+
+.. code-block:: text
+
+   global_route_repair: after the second round, setup -15.5 ps (slow), hold -1.1 ps (fast), 13.9 ps (slow)
+
+The hold repair again stopped at +5.9 ps (RSZ-0064, on ``u_pipe.s2_invalidate``, whose setup is critical too), and legalisation and the incremental route that follow took 7 ps of it. The order is kept, and the endpoint is left to sign-off. Whether its setup is what stops the repair was not traced.

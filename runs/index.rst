@@ -238,6 +238,26 @@ Each row is one run of the flow. WNS and TNS are setup slack at the slow corner 
      - 5 router violations; sign-off routing 4 (M1, M3 spacing), drc 0
      - 92,332 (final)
      - 326.7 x 165.5
+   * - grt-15
+     - 41d2c80, flow of 6c24b28 (clock leaves split at the macros, tree built obstruction-aware with a buffer every 60 um, port buffers on their pins, second repair round), placed again from 8e7e476, 8 threads
+     - global route and repair
+     - -15.5 (global route, after repair)
+     - not read
+     - -1.4 (global route)
+     - 0 (35.4%)
+     - -
+     - not read
+     - 326.7 x 165.5
+   * - grt-15b
+     - 41d2c80, grt-15 with the second round's hold repair after its slew repair, flow redone from synthesis, 8 threads
+     - global route and repair
+     - -15.5 (global route, after repair)
+     - not read
+     - -1.1 (global route)
+     - 0 (35.4%)
+     - -
+     - not read
+     - 326.7 x 165.5
    * - ci-dry-5
      - f53af5c (scan port buffers, slew margin), 8 threads, fresh clone, empty HOME
      - detailed placement (CI, 4 of 4 steps pass in 1,026 s, placement 739 s)
@@ -276,3 +296,4 @@ Records
    signoff-13
    grt-14
    signoff-14
+   grt-15
