@@ -278,6 +278,16 @@ Each row is one run of the flow. WNS and TNS are setup slack at the slow corner 
      - -
      - not read
      - 326.7 x 165.5
+   * - ci-dry-7
+     - baf4aaa (grt-15b flow, bench with the exact model, views of both modes), 8 threads, fresh clone, empty HOME, beside the clean run signoff-15
+     - detailed placement (CI, 4 of 4 steps pass in 876 s)
+     - -3.0 (placement)
+     - -60 (placement)
+     - -13.5 (placement)
+     - -
+     - -
+     - 85,446 (placed)
+     - 326.7 x 165.5
 
 Records
 -------
