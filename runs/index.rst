@@ -3,7 +3,7 @@ Runs
 
 Each row is one run of the flow. WNS and TNS are setup slack at the slow corner (SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty) as the flow reports them, and hold is at the fast corner. A dash means the stage was not reached. The records below the table give the cause and fix of each run that decided something.
 
-``runs/signoff.csv`` is a generated file: ``signoff run --record``, which ``make signoff`` calls, writes the figures of the last whole sign-off run into it (signoff-14).
+``runs/signoff.csv`` is a generated file: ``signoff run --record``, which ``make signoff`` calls, writes the figures of the last whole sign-off run into it (signoff-15).
 
 .. list-table::
    :header-rows: 1
@@ -278,6 +278,16 @@ Each row is one run of the flow. WNS and TNS are setup slack at the slow corner 
      - -
      - not read
      - 326.7 x 165.5
+   * - signoff-15
+     - 41d2c80, flow of baf4aaa, one ``make signoff`` in a fresh clone with an empty build folder, 8 threads (detailed routing 14); the route repair stage stopped by hand in its second pass
+     - final database, GDS, views, the whole sign-off and the own checks
+     - -20.5 (sign-off, SS)
+     - -1,233 (sign-off, 160 endpoints)
+     - -17.6 (FF, 100 endpoints), +13.2 (TT), +8.1 (SS)
+     - 0 (global route, 35.4%)
+     - 5 router violations (4 on M2, 1 short on M3); sign-off routing 5, drc 0
+     - 92,833 (final)
+     - 326.7 x 165.5
    * - ci-dry-7
      - baf4aaa (grt-15b flow, bench with the exact model, views of both modes), 8 threads, fresh clone, empty HOME, beside the clean run signoff-15
      - detailed placement (CI, 4 of 4 steps pass in 876 s)
@@ -307,3 +317,5 @@ Records
    grt-14
    signoff-14
    grt-15
+   signoff-15
+   handoff-15
