@@ -1,9 +1,11 @@
 Floorplan note: banks and the read crossbar
 ===========================================
 
-*Generated file.* ``scripts/bank_note.tcl`` wrote the table below from the final database of run signoff-14 (RTL 41d2c80, flow d4c6bc6), timed at the slow corner (SS) with the parasitics that sign-off extracted from that database. ``scripts/own_checks.sh`` writes it again as ``build/own/bank_note.rst`` on every run.
+*Generated file.* ``scripts/bank_note.tcl`` wrote the table below from the final database of run signoff-15 (RTL 41d2c80, commit baf4aaa), timed at the slow corner (SS) with the parasitics that sign-off extracted from that database. ``scripts/own_checks.sh`` writes it again as ``build/own/bank_note.rst`` on every run. The testbench measures a load-hit latency of 6 cycles on every bank, on the RTL and on the synthesized and final netlists of the same run (sign-off's bench and gatesim checks, 24 gate-level runs), so the latency column of the plan is 6 for every row and is not repeated.
 
 The read crossbar's centre is the mean place of the 512 registers ``u_read_path.s5_data`` that it feeds, at (67.8, 139.6) um. A bank's distance is the Manhattan distance from the middle of its pin edge (west, or east where the macro is mirrored) to that point. Each bank's read path has two register stages: from the macro's clock into the column register (the worst setup path that starts at the macro), then from the column register (``u_read_path.s4_data``, 64 bits a column) through the crossbar. Eight columns serve the 16 banks, banks N and N + 8 sharing column N mod 8, so the second figure repeats within a pair.
+
+The crossbar sits where its loads are. The pin order puts the 16 lanes first from the west, so the response pins that the crossbar drives run from x 45.0 to 153.1 um, the west half of the north edge, while the banks span the whole south edge. Each column register feeds the dword select of all 16 lanes, against one wire from its bank, so the placer pulls the column registers toward the lanes as well: their centre is at (67.4, 73.8) um, not at the mean of the four pin channels (about x 141 um). The east banks pay for this with up to 305.7 um of wire, on paths that keep 167.6 to 354.5 ps of setup slack through the crossbar and 246.8 ps or more into the column register. The crossbar was therefore left where the data flow puts it, and no register was moved.
 
 .. list-table::
    :header-rows: 1
@@ -18,95 +20,95 @@ The read crossbar's centre is the mean place of the 512 registers ``u_read_path.
      - 0
      - MY
      - 122.1
-     - 504.1
-     - 333.4
+     - 514.3
+     - 350.3
    * - 1
      - 1
      - R0
      - 110.1
-     - 501.5
-     - 340.4
+     - 508.5
+     - 354.5
    * - 2
      - 2
      - MY
      - 86.6
-     - 519.4
-     - 314.4
+     - 494.8
+     - 318.0
    * - 3
      - 3
      - R0
      - 98.6
-     - 471.2
-     - 293.7
+     - 432.3
+     - 274.3
    * - 4
      - 4
      - MY
      - 199.6
-     - 278.1
-     - 325.9
+     - 247.7
+     - 326.6
    * - 5
      - 5
      - R0
      - 211.6
-     - 339.4
-     - 332.6
+     - 355.9
+     - 317.1
    * - 6
      - 6
      - MY
      - 250.5
-     - 254.8
-     - 171.8
+     - 258.8
+     - 167.6
    * - 7
      - 7
      - R0
      - 262.5
-     - 200.5
-     - 331.5
+     - 288.3
+     - 332.1
    * - 8
      - 0
      - MY
      - 165.3
-     - 509.8
-     - 333.4
+     - 480.3
+     - 350.3
    * - 9
      - 1
      - R0
      - 153.3
-     - 494.4
-     - 340.4
+     - 494.0
+     - 354.5
    * - 10
      - 2
      - MY
      - 129.8
-     - 506.0
-     - 314.4
+     - 513.8
+     - 318.0
    * - 11
      - 3
      - R0
      - 141.8
-     - 483.0
-     - 293.7
+     - 445.5
+     - 274.3
    * - 12
      - 4
      - MY
      - 242.8
-     - 276.8
-     - 325.9
+     - 246.8
+     - 326.6
    * - 13
      - 5
      - R0
      - 254.8
-     - 326.7
-     - 332.6
+     - 247.3
+     - 317.1
    * - 14
      - 6
      - MY
      - 293.7
-     - 285.1
-     - 171.8
+     - 280.6
+     - 167.6
    * - 15
      - 7
      - R0
      - 305.7
-     - 241.3
-     - 331.5
+     - 310.7
+     - 332.1
