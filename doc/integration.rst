@@ -56,16 +56,40 @@ The SRAMs have typical-only Liberty, and the SS and FF views time them with that
 Placement in the compute unit
 -----------------------------
 
+The block is a rectangle of 326.70 x 165.51 um (54,072.1 um\ :sup:`2`) with its origin at the lower left corner, (0, 0) in the abstract. Its core sits 2.16 um inside the die on every side. The block needs no halo of its own: its standard cells stay inside the core, and the abstract obstructs M1 to M8 over the whole outline. Keep your own cells and wires out of the outline on those layers, and keep the area north of the pin edge free for the spine's wiring into the pins.
+
+The ports are listed in the Ports table of :doc:`interface`. Their order and layers on the pin edge follow.
+
 Every signal pin is on the north edge, in the spine order of the compute unit: lanes 0 to 15 from west to east (each lane's request and response bits side by side), then the common request group, the L2 request channel, the fill channel, the invalidation channel, the register port and scan. ``clk`` enters at the middle of the north edge. Pins alternate between M5 (every fourth track) and M7 (every third track), both at 0.192 um.
 
 Signals use M1 to M7. M8 and M9 carry the power mesh, and the supply pins ``VDD`` and ``VSS`` are on M9. You can route over the block on M9 between the supply pins, but not on M8, which the abstract obstructs. You must connect the block's M9 straps to the parent grid.
 
-The sign-off limit on the static IR drop inside the block is 2.5% of the supply, with 1.2 mW for each data bank and 2.4 mW for each tag macro. Your grid's drop adds to it, so the two together must stay within the budget of the compute unit.
+The sign-off limit on the static IR drop inside the block is 2.5% of the supply, with 1.2 mW for each data bank and 2.4 mW for each tag macro. In run signoff-15 the block's own drop was 1.50% on VDD (10.5 mV) and 1.37% on VSS, fed at its M9 pins, which is three fifths of that budget. Your grid's drop adds to it, so the two together must stay within the budget of the compute unit. The drop rests on the typical-only SRAM powers, so it is an estimate.
+
+The block drew 112.9 mW on the sustained workload of the testbench (``test=workload``) at TT, 78.3 mW of it in the macros (run signoff-15). The macro power is what their Liberty and the specification state, so the figure is an estimate.
 
 Clock and reset
 ---------------
 
-``clk`` is one domain at 937.5 ps in functional mode and 10 ns in scan shift. Port budgets count from the mean arrival of the clock at the block's registers, so the block's insertion delay is part of the budget that you see. The external delays assumed are:
+``clk`` is one domain at 937.5 ps in functional mode and 10 ns in scan shift. Port budgets count from the mean arrival of the clock at the block's registers, so the block's insertion delay is part of the budget that you see. Run signoff-15 measured, in functional mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Mean clock arrival at the registers (insertion delay)
+     - Port register skew (at most 46.9 ps)
+   * - SS
+     - 357.9 ps
+     - 40.7 ps
+   * - TT
+     - 271.3 ps
+     - 32.0 ps
+   * - FF
+     - 222.1 ps
+     - 27.2 ps
+
+The arrivals at the SRAM clock pins rest on their typical-only models and are estimates. The external delays assumed are:
 
 .. list-table::
    :header-rows: 1
@@ -96,4 +120,4 @@ Each input is driven by a ``BUFx2_ASAP7_75t_L`` and each output sees 2 fF (compu
 Test
 ----
 
-Scan shift runs with ``scan_en`` high and ``clk`` at 10 ns. The 16 chains run from ``scan_in[i]`` to ``scan_out[i]``. Each chain inverts its data an odd or even number of times, as the shift simulation (``scripts/scan_shift.sh``) reports for each chain. Every clock gate passes the clock while ``scan_en`` is high. The SRAMs are not on the chains.
+Scan shift runs with ``scan_en`` high and ``clk`` at 10 ns. The 16 chains run from ``scan_in[i]`` to ``scan_out[i]`` and hold the 11,431 flops, 714 or 715 a chain, with 258 lockup latches where a chain passes from one clock-gate branch to another (run signoff-15). Every scan port has a buffer of its own. Each chain inverts its data an odd or even number of times, as the shift simulation (``scripts/scan_shift.sh``) reports for each chain. Every clock gate passes the clock while ``scan_en`` is high. The SRAMs are not on the chains.
