@@ -140,5 +140,5 @@ The plan was reviewed before design work by reading it against the requirements 
    * - R26
      - medium
      - The clock tree's nets route on M4 and M5 (the lowest clock layer is M4). M4 is blocked over every bank macro and the channels between the bank columns are full on M4 and M5, so leaf nets near the columns detour: one with four loads within 30 um climbs 45 um and back in its global route, and bank 12's clock arrives 153 ps after the registers that feed it, which misses hold by 44.9 ps at FF. Clock slew reaches 162.7 ps at 63 pins against 60 ps.
-     - Partly fixed: the global route takes the clock tree's nets on M5 to M7, above the macros (``flow/global_route_layers.tcl``). On signoff-12's tree, banks 12 and 13 were then clocked at 275 ps against 363 ps (fast corner, other banks 230 to 240 ps), and hold after repair read +8.7 ps against -45.7 ps. The leaf nets still route on M4 and below, and leaf buffers placed across a column from their registers keep the worst clock slews (trial grt-14d moved them and left the worst at 240.9 ps). Open for clock slew.
-     - Trials grt-14a and grt-14d, and run signoff-14 (hold met at every corner, clock slew still open), in ``runs/``
+     - Partly fixed: the global route takes the clock tree's nets on M5 to M7, above the macros (``flow/global_route_layers.tcl``). On signoff-12's tree, banks 12 and 13 were then clocked at 275 ps against 363 ps (fast corner, other banks 230 to 240 ps), and hold after repair read +8.7 ps against -45.7 ps. The leaf nets still route on M4 and below, and leaf buffers placed across a column from their registers keep the worst clock slews (trial grt-14d moved them and left the worst at 240.9 ps). Open for clock slew. In signoff-15 the leaf nets were split so that no macro lies between the sinks of one buffer, and the tree was built obstruction-aware with a buffer every 60 um (``flow/clock_leaf_split.tcl``, ``flow/cts.mk``): clock slew fell to 71.1 ps at 10 pins, but hold misses by 17.6 ps at FF on the write data of bank 13 (``u_bank_13.u_sram/wd_in[56]``), whose clock arrival was not traced. Open for clock slew and for that hold miss.
+     - Trials grt-14a and grt-14d, and run signoff-14 (hold met at every corner, clock slew still open), and runs grt-15 and signoff-15, in ``runs/``
