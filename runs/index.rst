@@ -298,6 +298,16 @@ Each row is one run of the flow. WNS and TNS are setup slack at the slow corner 
      - -
      - 85,446 (placed)
      - 326.7 x 165.5
+   * - ci-dry-8
+     - 9fc8d4a (signoff-15 records, rewritten pending list), 8 threads, fresh clone, empty HOME, beside two sign-off runs on signoff-15's build
+     - detailed placement (CI, 4 of 4 steps pass in 1,192 s)
+     - -3.0 (placement)
+     - -60 (placement)
+     - -13.5 (placement)
+     - -
+     - -
+     - 85,446 (placed)
+     - 326.7 x 165.5
 
 Records
 -------
