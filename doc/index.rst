@@ -10,3 +10,4 @@ PORCUPINE-L1D
    floorplan_note
    design_review
    protocol_models
+   release_notes

@@ -156,3 +156,17 @@ With the pending rows rewritten, the five checks that missed were run again on s
    OPEN  routing      4 of 8 items passed, 1158 s
    OPEN  clocks       8 of 10 items passed, 1390 s
 
+Release run
+-----------
+
+``signoff run signoff/l1d.toml --release`` was run on the same build (commit baf4aaa, 28 minutes). The release bars admit no open row, so the five misses fail it, and the record check finds the run's figures within 2% of ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   FAIL  lvs          6 of 7 items passed, 432 s
+   FAIL  electrical   7 of 13 items passed, 449 s
+   FAIL  slack        33 of 36 items passed, 452 s
+   FAIL  clocks       8 of 10 items passed, 1526 s
+   FAIL  routing      4 of 8 items passed, 1611 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF FAIL l1d (not signed off): 24 passed; failed: routing, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
