@@ -91,7 +91,7 @@ On the final database of signoff-15 all eight own checks pass. The block is flat
 | `constraints/` | SDC for the modes `func` and `shift`, and the flow's |
 | `flow/` | ORFS configuration and hooks: floorplan, pins, macros, power grid, clock-gate split, scan, placement, clock tree, route repair, ECO, views |
 | `signoff/` | sign-off configuration, with the specification's locked limits, and `pending`, the list of open items |
-| `doc/` | specification, interface, integration, design review, protocol models |
+| `doc/` | specification, interface, integration notes, floorplan note, design review, protocol models, release notes |
 | `runs/` | the table of runs and their records |
 | `scripts/`, `tests/` | the project's own checks and their inputs |
 
