@@ -87,13 +87,18 @@ report_repair "after legalisation and incremental route"
 # placement, so the first round sees them short. In signoff-14 setup lost
 # 36 ps between the end of hold repair and the end of this stage, and up to
 # 81 ps in trials. A second round repairs on the routed guides of every net.
-# Its hold repair comes last: in grt-15, with the slew repair after it, hold
-# went from +5.9 ps to -1.4 ps by the end of the stage.
+# In grt-15, with a slew repair after the hold repair, hold went from +5.9
+# ps to -1.4 ps by the end of the stage, so signoff-15 ended on the hold
+# repair; but the slews that hold repair left (an output port's inverter at
+# 273 ps at the global route) were over the limit at sign-off. The round now
+# ends on a slew repair, and the hold margin (HOLD_SLACK_MARGIN) covers what
+# it costs.
 global_route -start_incremental
 repair_timing_helper -setup -repair_tns 10
 place_port_buffers
 repair_design_helper
 repair_timing_helper -hold -max_buffer_percent 1 -max_iterations 200
+repair_design_helper
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

@@ -70,15 +70,20 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export SKIP_REPORT_METRICS = 1
 
 # timing repair
-# Hold is repaired 10 ps beyond the SDC's 8 ps of uncertainty, to cover the
-# gap between estimated and extracted parasitics.
+# Hold is repaired 20 ps beyond the SDC's 8 ps of uncertainty, to cover the
+# gap between estimated and extracted parasitics: with 10 ps, hold went from
+# -1.1 ps at the end of the global route to -17.6 ps at sign-off
+# (signoff-15).
 export SETUP_SLACK_MARGIN = 0
-# Every repair_design aims 20% under Liberty's slew limit of 320 ps. With no
+# Every repair_design aims 35% under Liberty's slew limit of 320 ps. With no
 # margin, the last repair on global-route parasitics left 18 pins over, and
 # sign-off found 125 over at the slow corner on extracted parasitics
-# (signoff-12).
-export SLEW_MARGIN        = 20
-export HOLD_SLACK_MARGIN  = 10
+# (signoff-12). With 20%, sign-off found 23 over at SS (signoff-15): the
+# extracted wires carry about 0.25 fF/um against the estimate's 0.15 to
+# 0.19, and a 149 um net read 227 ps at the global route and 348.5 ps at
+# sign-off. Nets of more than 40 loads are split by the flow SDC.
+export SLEW_MARGIN        = 35
+export HOLD_SLACK_MARGIN  = 20
 export TNS_END_PERCENT    = 100
 
 # clock tree

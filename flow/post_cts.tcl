@@ -12,8 +12,10 @@ set report [open $::env(REPORTS_DIR)/4_clock_latency.rpt w]
 set ::clock_tree_built 1
 read_sdc $::env(L1D_SDC)
 
-# keep every leaf net on one side of the macros
+# keep every leaf net on one side of the macros, and cut the leaves whose
+# register pins are over 55 ps at the slow corner
 source flow/clock_leaf_split.tcl
+source flow/clock_leaf_slew.tcl
 estimate_parasitics -placement
 
 # Return the clock arrival (ps) at a pin at one corner, midway between the
@@ -140,13 +142,17 @@ foreach iterm $l1d_sram_clock_pins {
     set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 
     # The first stage and its wire take about 70 ps, and more from a far tap.
-    # Weigh the delay still to be added against the wire, at 1 ps for 2 um.
+    # Weigh the delay still to be added against the wire, at 1 ps for 1 um.
+    # At 1 ps for 2 um, bank 13 took a tap 91 um of trunk away whose wire
+    # the placement parasitics underrated: in signoff-15 the macro was
+    # clocked 97 ps after the mean of its registers (487.5 against 390.6 ps
+    # at SS), and its write data missed hold by 17.6 ps at FF.
     set best ""
     set best_cost Inf
     foreach tap $l1d_clock_network {
         lassign $tap net tap_x tap_y arrival
         set distance [expr {abs($tap_x - $x / 1000.0) + abs($tap_y - $y / 1000.0)}]
-        set cost [expr {$target - $arrival + $distance / 2}]
+        set cost [expr {$target - $arrival + $distance}]
         if {$arrival <= $target - 70 - $distance / 10 && $cost < $best_cost} {
             set best $net
             set best_cost $cost

@@ -63,8 +63,8 @@ if {![llength $violations]} {
 }
 
 # Leave a route that has not converged to sign-off; the repair is for its last few markers.
-if {[llength $violations] > 200} {
-    puts "route_repair: more than 200 violations, no repair, the routed database is kept"
+if {[llength $violations] > 50} {
+    puts "route_repair: more than 50 violations, no repair, the routed database is kept"
     exit
 }
 
@@ -96,7 +96,11 @@ proc violation_nets {violations} {
 # Take up the wires of the nets named in the violations, and route them again
 # with the stage's own settings. A net round one cell pin is routed again
 # from its global route, against wires that no longer move.
-set arguments [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+# In a session of its own the router takes every net with wires as routed
+# and passes over the whole block in its first three passes (iterations 0 to
+# 2, about 20 minutes each on this block in signoff-15); the fourth works on
+# its markers' regions only. The repair stops after the fourth.
+set arguments [list -droute_end_iter 3 -verbose 1]
 append_env_var arguments OR_SEED -or_seed 1
 append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
