@@ -70,10 +70,14 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export SKIP_REPORT_METRICS = 1
 
 # timing repair
-# Hold is repaired 20 ps beyond the SDC's 8 ps of uncertainty, to cover the
-# gap between estimated and extracted parasitics: with 10 ps, hold went from
-# -1.1 ps at the end of the global route to -17.6 ps at sign-off
-# (signoff-15).
+# Hold is repaired 10 ps beyond the SDC's 8 ps of uncertainty, to cover the
+# gap between estimated and extracted parasitics. In signoff-15 hold went
+# from -1.1 ps at the end of the global route to -17.6 ps at sign-off, all
+# of it at the write data of SRAMs clocked late (see flow/post_cts.tcl). A
+# margin of 20 ps (grt-16) made the repair after the tree find 11,859 hold
+# endpoints, against 2,504, and insert 7,290 hold buffers, against 15, most
+# of them on scan shift paths; the global route then started at -520.4 ps
+# of setup, against -291.2 ps.
 export SETUP_SLACK_MARGIN = 0
 # Every repair_design aims 35% under Liberty's slew limit of 320 ps. With no
 # margin, the last repair on global-route parasitics left 18 pins over, and
@@ -83,7 +87,7 @@ export SETUP_SLACK_MARGIN = 0
 # 0.19, and a 149 um net read 227 ps at the global route and 348.5 ps at
 # sign-off. Nets of more than 40 loads are split by the flow SDC.
 export SLEW_MARGIN        = 35
-export HOLD_SLACK_MARGIN  = 20
+export HOLD_SLACK_MARGIN  = 10
 export TNS_END_PERCENT    = 100
 
 # clock tree
