@@ -14,8 +14,3 @@ source constraints/l1d_common.tcl
 # spent its time on.
 set_false_path -setup -from [get_ports scan_en]
 
-# Split nets of more than 40 loads in the flow's repair. In signoff-15 a
-# BUFx10 drove 115 pins of one byte lane's select over 19.5 um: 152 ps of
-# slew at the global route, 340 ps at FF on extracted parasitics, over the
-# limit of 320 ps. The sign-off modes carry no fanout limit.
-set_max_fanout 40 [current_design]

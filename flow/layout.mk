@@ -86,7 +86,7 @@ export SETUP_SLACK_MARGIN = 0
 # extracted wires carry about 0.25 fF/um against the estimate's 0.15 to
 # 0.19, and a 149 um net read 227 ps at the global route and 348.5 ps at
 # sign-off. Nets of more than 40 loads are split by the flow SDC.
-export SLEW_MARGIN        = 35
+export SLEW_MARGIN        = 20
 export HOLD_SLACK_MARGIN  = 10
 export TNS_END_PERCENT    = 100
 
