@@ -308,6 +308,66 @@ Each row is one run of the flow. WNS and TNS are setup slack at the slow corner 
      - -
      - 85,446 (placed)
      - 326.7 x 165.5
+   * - grt-16
+     - 41d2c80, flow of 7ca361f (hold margin 20 ps, fanout 40, slew margin 35%, leaf cuts over 55 ps), 8 threads, empty build folder
+     - start of the global route's repair, stopped
+     - -520.4 (global route, before repair)
+     - not read
+     - not read (11,859 hold endpoints)
+     - not read
+     - -
+     - not read
+     - 326.7 x 165.5
+   * - grt-17
+     - 41d2c80, flow of db9d2bd (hold margin 10 ps), 8 threads, empty build folder
+     - global route's repair, stopped after its first round
+     - -202.1 (global route, after legalisation)
+     - not read
+     - -110.6 (global route, after hold repair)
+     - 0 (36.72%)
+     - -
+     - 86,315 (placed)
+     - 326.7 x 165.5
+   * - ci-dry-9
+     - db9d2bd, 8 threads, fresh clone, empty HOME, beside grt-17
+     - detailed placement (CI, 4 of 4 steps pass in 1,130 s)
+     - -3.0 (placement)
+     - not read
+     - not read
+     - -
+     - -
+     - 86,315 (placed)
+     - 326.7 x 165.5
+   * - grt-18
+     - 41d2c80, flow of db9d2bd without the fanout limit, slew margin 20%, with a macro clock re-tap at the global route, 8 threads, empty build folder
+     - start of the global route's repair, stopped by EST-0104
+     - -
+     - -
+     - -
+     - 0 (35.37%)
+     - -
+     - 85,446 (placed)
+     - 326.7 x 165.5
+   * - grt-18a
+     - 41d2c80, flow of a772c90, 8 threads, empty build folder, beside grt-18b
+     - global route and repair (continued as signoff-16)
+     - -3.3 (global route, after repair)
+     - not read
+     - -2.4 (global route)
+     - 0 (35.37%)
+     - -
+     - 85,446 (placed)
+     - 326.7 x 165.5
+   * - grt-18b
+     - 41d2c80, flow of a772c90 without the leaf cuts and with signoff-15's SRAM tap weight, 8 threads, empty build folder, beside grt-18a
+     - global route and repair
+     - -15.5 (global route, after repair)
+     - not read
+     - -1.1 (global route)
+     - 0 (35.40%)
+     - -
+     - 85,446 (placed)
+     - 326.7 x 165.5
 
 Records
 -------
@@ -329,3 +389,4 @@ Records
    grt-15
    signoff-15
    handoff-15
+   grt-16
