@@ -79,13 +79,15 @@ export SKIP_REPORT_METRICS = 1
 # of them on scan shift paths; the global route then started at -520.4 ps
 # of setup, against -291.2 ps.
 export SETUP_SLACK_MARGIN = 0
-# Every repair_design aims 35% under Liberty's slew limit of 320 ps. With no
+# Every repair_design aims 20% under Liberty's slew limit of 320 ps. With no
 # margin, the last repair on global-route parasitics left 18 pins over, and
 # sign-off found 125 over at the slow corner on extracted parasitics
 # (signoff-12). With 20%, sign-off found 23 over at SS (signoff-15): the
 # extracted wires carry about 0.25 fF/um against the estimate's 0.15 to
 # 0.19, and a 149 um net read 227 ps at the global route and 348.5 ps at
-# sign-off. Nets of more than 40 loads are split by the flow SDC.
+# sign-off. A margin of 35% with a fanout limit of 40 in the flow SDC made
+# the global route's repair insert 1,891 buffers, and legalising them cost
+# 130 ps of setup (grt-17), so both were taken out again.
 export SLEW_MARGIN        = 20
 export HOLD_SLACK_MARGIN  = 10
 export TNS_END_PERCENT    = 100
