@@ -97,9 +97,35 @@ foreach bterm [$block getBTerms] {
 }
 puts "eco: $port_buffers port buffers added"
 
+set masters [dict create]
+foreach inst $held {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
 # Slew and capacitance first, then setup and hold.
 repair_design_helper
 repair_timing_helper
+
+# The repair resizes cells that are held in place, and a larger cell then
+# overlaps its neighbours: on signoff-12 sign-off found 11 overlaps and a
+# cell off its row. A resized cell is let go, so that the detailed
+# placement moves it with the new ones.
+# The repair can remove a held buffer, so the cells are found again by name.
+set resized 0
+set kept {}
+dict for {name master} $masters {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        continue
+    }
+    lappend kept $inst
+    if {[$inst getPlacementStatus] eq "LOCKED" && [[$inst getMaster] getName] ne $master} {
+        $inst setPlacementStatus PLACED
+        incr resized
+    }
+}
+set held $kept
+puts "eco: $resized held cells resized and let go for legalisation"
 detailed_placement
 puts [format "eco: after repair, setup %.1f ps (slow), hold %.1f ps (fast), before routing" \
     [worst_slack -corner slow -max] [worst_slack -corner fast -min]]
