@@ -135,10 +135,10 @@ The plan was reviewed before design work by reading it against the requirements 
    * - R25
      - medium
      - A clock gate drives up to 833 registers spread over all 16 banks. Its subtree is four levels deep, the tree builder balances it against shallow gated branches only coarsely, and on global-route parasitics data between the two kinds misses hold by 61 ps.
-     - Every clock gate with more than 64 registers is cloned after global placement, one copy for each group of nearby registers.
-     - Run route-9 in ``runs/``
+     - Every clock gate with more than 64 registers is cloned after global placement, one copy for each group of nearby registers. Closed: in run signoff-16, hold is met at every corner (+0.3 ps at FF) and no clock pin is over 60 ps.
+     - Run route-9 in ``runs/``, and run signoff-16 (sign-off's slack and clocks items)
    * - R26
      - medium
      - The clock tree's nets route on M4 and M5 (the lowest clock layer is M4). M4 is blocked over every bank macro and the channels between the bank columns are full on M4 and M5, so leaf nets near the columns detour: one with four loads within 30 um climbs 45 um and back in its global route, and bank 12's clock arrives 153 ps after the registers that feed it, which misses hold by 44.9 ps at FF. Clock slew reaches 162.7 ps at 63 pins against 60 ps.
-     - Partly fixed: the global route takes the clock tree's nets on M5 to M7, above the macros (``flow/global_route_layers.tcl``). On signoff-12's tree, banks 12 and 13 were then clocked at 275 ps against 363 ps (fast corner, other banks 230 to 240 ps), and hold after repair read +8.7 ps against -45.7 ps. The leaf nets still route on M4 and below, and leaf buffers placed across a column from their registers keep the worst clock slews (trial grt-14d moved them and left the worst at 240.9 ps). Open for clock slew. In signoff-15 the leaf nets were split so that no macro lies between the sinks of one buffer, and the tree was built obstruction-aware with a buffer every 60 um (``flow/clock_leaf_split.tcl``, ``flow/cts.mk``): clock slew fell to 71.1 ps at 10 pins, but hold misses by 17.6 ps at FF on the write data of bank 13 (``u_bank_13.u_sram/wd_in[56]``), whose clock arrival was not traced. Open for clock slew and for that hold miss.
-     - Trials grt-14a and grt-14d, and run signoff-14 (hold met at every corner, clock slew still open), and runs grt-15 and signoff-15, in ``runs/``
+     - Partly fixed: the global route takes the clock tree's nets on M5 to M7, above the macros (``flow/global_route_layers.tcl``). On signoff-12's tree, banks 12 and 13 were then clocked at 275 ps against 363 ps (fast corner, other banks 230 to 240 ps), and hold after repair read +8.7 ps against -45.7 ps. The leaf nets still route on M4 and below, and leaf buffers placed across a column from their registers keep the worst clock slews (trial grt-14d moved them and left the worst at 240.9 ps). Open for clock slew. In signoff-15 the leaf nets were split so that no macro lies between the sinks of one buffer, and the tree was built obstruction-aware with a buffer every 60 um (``flow/clock_leaf_split.tcl``, ``flow/cts.mk``): clock slew fell to 71.1 ps at 10 pins, but hold misses by 17.6 ps at FF on the write data of bank 13 (``u_bank_13.u_sram/wd_in[56]``), whose clock arrival was not traced. Open for clock slew and for that hold miss. Bank 13's clock pin arrived 97 ps after the mean of its registers through a tap net of four loads over 91 um; the SRAM clock taps are now weighed at 1 ps/um of wire (``flow/post_cts.tcl``), and leaf nets over 55 ps at the slow corner are cut in two (``flow/clock_leaf_slew.tcl``). Closed in signoff-16: clock slew 43.0 ps at TT with no pin over 60 ps, hold met at every corner (+0.3 ps at FF), port skew 38.5 ps at SS.
+     - Trials grt-14a and grt-14d, and run signoff-14 (hold met at every corner, clock slew still open), runs grt-15 and signoff-15, trials grt-18a and grt-18b, and run signoff-16, in ``runs/``

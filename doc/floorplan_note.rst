@@ -1,11 +1,11 @@
 Floorplan note: banks and the read crossbar
 ===========================================
 
-*Generated file.* ``scripts/bank_note.tcl`` wrote the table below from the final database of run signoff-15 (RTL 41d2c80, commit baf4aaa), timed at the slow corner (SS) with the parasitics that sign-off extracted from that database. ``scripts/own_checks.sh`` writes it again as ``build/own/bank_note.rst`` on every run. The testbench measures a load-hit latency of 6 cycles on every bank, on the RTL and on the synthesized and final netlists of the same run (sign-off's bench and gatesim checks, 24 gate-level runs), so the latency column of the plan is 6 for every row and is not repeated.
+*Generated file.* ``scripts/bank_note.tcl`` wrote the table below from the final database of run signoff-16 (RTL 41d2c80, commit a772c90), timed at the slow corner (SS) with the parasitics that sign-off extracted from that database. ``scripts/own_checks.sh`` writes it again as ``build/own/bank_note.rst`` on every run. The testbench measures a load-hit latency of 6 cycles on every bank, on the RTL and on the synthesized and final netlists of the same run (sign-off's bench and gatesim checks, 24 gate-level runs), so the latency column of the plan is 6 for every row and is not repeated.
 
 The read crossbar's centre is the mean place of the 512 registers ``u_read_path.s5_data`` that it feeds, at (67.8, 139.6) um. A bank's distance is the Manhattan distance from the middle of its pin edge (west, or east where the macro is mirrored) to that point. Each bank's read path has two register stages: from the macro's clock into the column register (the worst setup path that starts at the macro), then from the column register (``u_read_path.s4_data``, 64 bits a column) through the crossbar. Eight columns serve the 16 banks, banks N and N + 8 sharing column N mod 8, so the second figure repeats within a pair.
 
-The crossbar sits where its loads are. The pin order puts the 16 lanes first from the west, so the response pins that the crossbar drives run from x 45.0 to 153.1 um, the west half of the north edge, while the banks span the whole south edge. Each column register feeds the dword select of all 16 lanes, against one wire from its bank, so the placer pulls the column registers toward the lanes as well: their centre is at (67.4, 73.8) um, not at the mean of the four pin channels (about x 141 um). The east banks pay for this with up to 305.7 um of wire, on paths that keep 167.6 to 354.5 ps of setup slack through the crossbar and 246.8 ps or more into the column register. The crossbar was therefore left where the data flow puts it, and no register was moved.
+The crossbar sits where its loads are. The pin order puts the 16 lanes first from the west, so the response pins that the crossbar drives run from x 45.0 to 153.1 um, the west half of the north edge, while the banks span the whole south edge. Each column register feeds the dword select of all 16 lanes, against one wire from its bank, so the placer pulls the column registers toward the lanes as well: their centre is at (67.4, 73.8) um, not at the mean of the four pin channels (about x 141 um). The east banks pay for this with up to 305.7 um of wire, on paths that keep 166.3 to 335.8 ps of setup slack through the crossbar and 251.5 ps or more into the column register. The crossbar was therefore left where the data flow puts it, and no register was moved.
 
 .. list-table::
    :header-rows: 1
@@ -20,95 +20,95 @@ The crossbar sits where its loads are. The pin order puts the 16 lanes first fro
      - 0
      - MY
      - 122.1
-     - 514.3
-     - 350.3
+     - 463.2
+     - 322.2
    * - 1
      - 1
      - R0
      - 110.1
-     - 508.5
-     - 354.5
+     - 459.2
+     - 333.1
    * - 2
      - 2
      - MY
      - 86.6
-     - 494.8
-     - 318.0
+     - 489.1
+     - 335.8
    * - 3
      - 3
      - R0
      - 98.6
-     - 432.3
-     - 274.3
+     - 454.3
+     - 267.7
    * - 4
      - 4
      - MY
      - 199.6
-     - 247.7
-     - 326.6
+     - 346.1
+     - 329.4
    * - 5
      - 5
      - R0
      - 211.6
-     - 355.9
-     - 317.1
+     - 363.9
+     - 329.0
    * - 6
      - 6
      - MY
      - 250.5
-     - 258.8
-     - 167.6
+     - 251.5
+     - 166.3
    * - 7
      - 7
      - R0
      - 262.5
-     - 288.3
-     - 332.1
+     - 280.3
+     - 321.6
    * - 8
      - 0
      - MY
      - 165.3
-     - 480.3
-     - 350.3
+     - 480.1
+     - 322.2
    * - 9
      - 1
      - R0
      - 153.3
-     - 494.0
-     - 354.5
+     - 479.2
+     - 333.1
    * - 10
      - 2
      - MY
      - 129.8
-     - 513.8
-     - 318.0
+     - 532.4
+     - 335.8
    * - 11
      - 3
      - R0
      - 141.8
-     - 445.5
-     - 274.3
+     - 471.2
+     - 267.7
    * - 12
      - 4
      - MY
      - 242.8
-     - 246.8
-     - 326.6
+     - 331.1
+     - 329.4
    * - 13
      - 5
      - R0
      - 254.8
-     - 247.3
-     - 317.1
+     - 363.8
+     - 329.0
    * - 14
      - 6
      - MY
      - 293.7
-     - 280.6
-     - 167.6
+     - 266.4
+     - 166.3
    * - 15
      - 7
      - R0
      - 305.7
-     - 310.7
-     - 332.1
+     - 297.7
+     - 321.6

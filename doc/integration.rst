@@ -64,14 +64,14 @@ Every signal pin is on the north edge, in the spine order of the compute unit: l
 
 Signals use M1 to M7. M8 and M9 carry the power mesh, and the supply pins ``VDD`` and ``VSS`` are on M9. You can route over the block on M9 between the supply pins, but not on M8, which the abstract obstructs. You must connect the block's M9 straps to the parent grid.
 
-The sign-off limit on the static IR drop inside the block is 2.5% of the supply, with 1.2 mW for each data bank and 2.4 mW for each tag macro. In run signoff-15 the block's own drop was 1.50% on VDD (10.5 mV) and 1.37% on VSS, fed at its M9 pins, which is three fifths of that budget. Your grid's drop adds to it, so the two together must stay within the budget of the compute unit. The drop rests on the typical-only SRAM powers, so it is an estimate.
+The sign-off limit on the static IR drop inside the block is 2.5% of the supply, with 1.2 mW for each data bank and 2.4 mW for each tag macro. In run signoff-16 the block's own drop was 1.48% on VDD (10.4 mV) and 1.42% on VSS, fed at its M9 pins, which is three fifths of that budget. Your grid's drop adds to it, so the two together must stay within the budget of the compute unit. The drop rests on the typical-only SRAM powers, so it is an estimate.
 
-The block drew 112.9 mW on the sustained workload of the testbench (``test=workload``) at TT, 78.3 mW of it in the macros (run signoff-15). The macro power is what their Liberty and the specification state, so the figure is an estimate.
+The block drew 112.8 mW on the sustained workload of the testbench (``test=workload``) at TT, 78.3 mW of it in the macros (run signoff-16). The macro power is what their Liberty and the specification state, so the figure is an estimate.
 
 Clock and reset
 ---------------
 
-``clk`` is one domain at 937.5 ps in functional mode and 10 ns in scan shift. Port budgets count from the mean arrival of the clock at the block's registers, so the block's insertion delay is part of the budget that you see. Run signoff-15 measured, in functional mode:
+``clk`` is one domain at 937.5 ps in functional mode and 10 ns in scan shift. Port budgets count from the mean arrival of the clock at the block's registers, so the block's insertion delay is part of the budget that you see. Run signoff-16 measured, in functional mode:
 
 .. list-table::
    :header-rows: 1
@@ -80,14 +80,14 @@ Clock and reset
      - Mean clock arrival at the registers (insertion delay)
      - Port register skew (at most 46.9 ps)
    * - SS
-     - 357.9 ps
-     - 40.7 ps
+     - 358.3 ps
+     - 38.5 ps
    * - TT
-     - 271.3 ps
-     - 32.0 ps
+     - 271.1 ps
+     - 30.0 ps
    * - FF
-     - 222.1 ps
-     - 27.2 ps
+     - 221.6 ps
+     - 25.3 ps
 
 The arrivals at the SRAM clock pins rest on their typical-only models and are estimates. The external delays assumed are:
 

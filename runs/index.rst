@@ -3,7 +3,7 @@ Runs
 
 Each row is one run of the flow. WNS and TNS are setup slack at the slow corner (SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty) as the flow reports them, and hold is at the fast corner. A dash means the stage was not reached. The records below the table give the cause and fix of each run that decided something.
 
-``runs/signoff.csv`` is a generated file: ``signoff run --record``, which ``make signoff`` calls, writes the figures of the last whole sign-off run into it (signoff-15).
+``runs/signoff.csv`` is a generated file: ``signoff run --record``, which ``make signoff`` calls, writes the figures of the last whole sign-off run into it (signoff-16).
 
 .. list-table::
    :header-rows: 1
@@ -368,6 +368,26 @@ Each row is one run of the flow. WNS and TNS are setup slack at the slow corner 
      - -
      - 85,446 (placed)
      - 326.7 x 165.5
+   * - signoff-16
+     - 41d2c80, flow of a772c90, every stage once from an empty build folder in three invocations (grt-18, grt-18a, ``make signoff``), 8 threads (detailed routing 14)
+     - final database, GDS, views, the whole sign-off and the own checks
+     - -28.4 (sign-off, SS)
+     - -473 (sign-off, 50 endpoints)
+     - +0.3 (FF), +16.6 (TT), +16.7 (SS)
+     - 0 (global route, 35.37%)
+     - 0 router violations; sign-off routing, drc and lvs clean
+     - 92,371 (final)
+     - 326.7 x 165.5
+   * - ci-dry-10
+     - b150eba, 8 threads, fresh clone, empty HOME, beside the sign-off and own checks of signoff-16
+     - detailed placement (CI, 4 of 4 steps pass in 937 s)
+     - not read
+     - not read
+     - not read
+     - -
+     - -
+     - not read
+     - 326.7 x 165.5
 
 Records
 -------
@@ -390,3 +410,4 @@ Records
    signoff-15
    handoff-15
    grt-16
+   signoff-16
