@@ -31,12 +31,15 @@ early: place
 
 # Run the whole sign-off on the routed design, record its figures in
 # runs/signoff.csv, then run the project's own checks with the slow corner's
-# parasitics of that run
-signoff: final views
+# parasitics of that run. Both read the final database of the variant that
+# the ECO stage's choice names (mk/flow_eco.mk).
+signoff: views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(FLOW_CORES) --record --out $(SIGNOFF_OUT)/full || status=1; \
+	results=$(FINAL_RESULTS); \
+	echo "signoff: the final database of $$results"; \
+	signoff run $(SIGNOFF_CONFIG) -D flow=$$results -j $(FLOW_CORES) --record --out $(SIGNOFF_OUT)/full || status=1; \
 	spef=$$(ls $(SIGNOFF_OUT)/full/parasitics/SS*.spef 2>/dev/null | head -n 1); \
-	bash scripts/own_checks.sh $(FINAL_ODB) $$spef || status=1; \
+	bash scripts/own_checks.sh $$results/6_final.odb $$spef || status=1; \
 	exit $$status
 
 clean:

@@ -10,10 +10,12 @@ $(FLOW_STAMP)/eco.hash: $(FLOW_STAMP)/final.hash FORCE
 	$(call flow_stamp,eco,final,$(ECO_INPUTS))
 
 # Repair what is left on the final database with its extracted parasitics,
-# route the touched nets, and write the final database and GDS of the eco
-# variant. Sign-off reads the base variant until an ECO run is judged better
-# (the trial on signoff-12 was not);
-# run it on this one with -D flow=build/flow/results/asap7/l1d/eco.
+# route the design again, and write the final database and GDS of the eco
+# variant. The views, sign-off and the own checks then read the variant that
+# scripts/eco_choice.py names in $(VARIANT_FILE): the ECO's only where its
+# router left no violation and its final setup and hold are no worse than
+# the base's (the trial on signoff-12 left 10 router violations and failed
+# placement, routing, drc and lvs).
 eco: $(FLOW_STAMP)/eco.done
 $(FLOW_STAMP)/eco.done: $(FLOW_STAMP)/eco.hash $(FLOW_STAMP)/final.done
 	rm -f $@
@@ -29,3 +31,30 @@ $(FLOW_STAMP)/eco.done: $(FLOW_STAMP)/eco.hash $(FLOW_STAMP)/final.done
 	grep -E "^eco:|DRT-0199" $(FLOW_LOGS)/7_eco_route.log
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 	touch $@
+
+# the variant whose final database the views, sign-off and own checks read
+ECO_LOGS     := $(FLOW_DIR)/logs/asap7/l1d/$(ECO_VARIANT)
+VARIANT_FILE := $(FLOW_STAMP)/signoff_variant
+FINAL_RESULTS = $(FLOW_DIR)/results/asap7/l1d/$$(cat $(VARIANT_FILE))
+
+$(VARIANT_FILE): $(FLOW_STAMP)/eco.done
+	rm -f $@
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=flow/final_timing.tcl RUN_LOG_NAME_STEM=6_final_timing > /dev/null
+	grep "^final_timing:" $(ECO_LOGS)/6_final_timing.log
+	python3 scripts/eco_choice.py $(FLOW_LOGS)/6_final_timing.log $(ECO_LOGS)/6_final_timing.log \
+	    $(FLOW_LOGS)/7_eco_route.log > $@.new
+	mv $@.new $@
+
+# The choice must take the ECO only from clean, better figures, and must stop
+# on a log that it cannot read.
+ECO_CHOICE_CASES := tests/cases/eco_choice
+.PHONY: check-eco-choice
+check-eco-choice:
+	cd $(ECO_CHOICE_CASES) && \
+	test "$$(python3 ../../../scripts/eco_choice.py base_timing.log eco_timing.log route_clean.log)" = eco && \
+	test "$$(python3 ../../../scripts/eco_choice.py base_timing.log eco_timing.log route_left.log)" = base && \
+	test "$$(python3 ../../../scripts/eco_choice.py base_timing.log eco_hold_miss.log route_clean.log)" = base && \
+	test "$$(python3 ../../../scripts/eco_choice.py base_timing.log eco_setup_worse.log route_clean.log)" = base && \
+	{ python3 ../../../scripts/eco_choice.py base_timing.log no_slack.log route_clean.log; test $$? = 2; } && \
+	{ python3 ../../../scripts/eco_choice.py base_timing.log eco_timing.log missing.log; test $$? = 2; } && \
+	echo "check-eco-choice: eco on the clean case, base on each bad one, status 2 on each unreadable log"

@@ -39,6 +39,9 @@ step early make early
 # Floorplan and scan targets of the placed design
 step floorplan make check-floorplan
 
+# The choice of the final database on good and bad logs
+step eco-choice make check-eco-choice
+
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
 ((failed == 0))
