@@ -388,6 +388,26 @@ Each row is one run of the flow. WNS and TNS are setup slack at the slow corner 
      - -
      - not read
      - 326.7 x 165.5
+   * - eco-16
+     - 41d2c80, flow of e723b84 on signoff-16's build, repair on 8 threads, routing on 14
+     - ECO repair, detailed routing of every net, final report; the choice kept the base database
+     - -45.5 (flow, SS; +0.1 before routing)
+     - -467 (flow)
+     - +5.4 (FF), +16.1 (SS)
+     - -
+     - 0 router violations
+     - 92,578 (final)
+     - 326.7 x 165.5
+   * - ci-dry-11
+     - 1ab87a2 (ECO stage in ``make signoff``, ECO choice step), 8 threads, fresh clone, empty HOME, beside the views and sign-off of ``make signoff`` on signoff-16's build
+     - detailed placement (CI, 5 of 5 steps pass in 849 s)
+     - not read
+     - not read
+     - not read
+     - -
+     - -
+     - not read
+     - 326.7 x 165.5
 
 Records
 -------
@@ -411,3 +431,4 @@ Records
    handoff-15
    grt-16
    signoff-16
+   eco-16

@@ -138,3 +138,23 @@ Own checks
    8 passed, 0 failed
 
 The floorplan note (``doc/floorplan_note.rst``) and the overview picture in the README are this run's.
+
+Make signoff with the ECO stage
+-------------------------------
+
+After the ECO trial (``runs/eco-16.rst``), ``make signoff`` ran again on the same build at 1ab87a2 (with ``flow/layout.mk`` as at a772c90, a comment apart), from 02:53 to 03:33 UTC. No stage before the ECO was redone. The ECO's final timing, the choice, the views, the whole sign-off and the own checks ran, on the rewritten pending list (rows for slack and electrical only):
+
+.. code-block:: text
+
+   eco_choice: base, since the ECO's setup -45.5 ps is worse than the base's -28.4 ps (ECO setup -45.5 ps, hold 5.4 ps, 0 router violations; base setup -28.4 ps, hold 0.3 ps)
+   views: from the base variant's final database
+   signoff: the final database of build/flow/results/asap7/l1d/base
+   OPEN  electrical   7 of 13 items passed, 325 s
+   OPEN  slack        35 of 36 items passed, 325 s
+   PASS  routing      6 of 6 items passed, 1072 s
+   PASS  clocks       10 of 10 items passed, 1416 s
+   SIGNOFF OPEN l1d (not signed off): 26 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   failed checks: none
+   8 passed, 0 failed
+
+The sign-off command read the same figures as the first run on this database, and ``runs/signoff.csv`` came out unchanged. With the pending list rewritten, every check passes except the two open rows, and none fails. ``make signoff`` ended with status 0, since the sign-off command's status for open rows is 0; only SIGNOFF PASS counts as signed off.
