@@ -3,7 +3,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(L1D_ECO_INPUT)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 source flow/final_rc.tcl
 set block [ord::get_db_block]
 

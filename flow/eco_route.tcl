@@ -6,22 +6,46 @@ read_db $::env(L1D_ECO_GRT_ODB)
 set ::clock_tree_built 1
 read_sdc $::env(L1D_SDC)
 
-# Route every signal net again along its global route. On signoff-12, with
-# the untouched nets' wires kept, the router stopped in its third pass with
-# DRT-1231 (no access point for u_write_xbar.s1_data[286]/SI, a pin of an
-# untouched net). Every net keeps its global route, so the router starts
-# from those, with the pass bound of the detailed-routing stage.
+# Route only the nets that the repair touched: flow/eco.tcl took up their
+# wires and routed them globally, and every other net keeps its wires. On
+# eco-16, with every net routed again from its global route, setup went from
+# +0.1 ps before routing to -45.5 ps after it, against -28.4 ps on the base
+# routing. In a session of its own the router takes every net with wires as
+# routed and passes over the whole block in its first three passes, then
+# works on its markers' regions only.
+# The router can stop with DRT-1231 on a pin of an untouched net (seen on
+# signoff-12, u_write_xbar.s1_data[286]/SI). That net's wires are taken up
+# too, and the route is run again, at most three times.
 set block [ord::get_db_block]
-set cleared 0
+set unrouted 0
 foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        incr unrouted
     }
 }
-puts "eco: wires of $cleared nets cleared for detailed routing"
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+puts "eco: $unrouted nets without wires, the others keep theirs"
+set arguments [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
+append_env_var arguments OR_SEED -or_seed 1
+append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    if {![catch {detailed_route {*}$arguments} message]} {
+        break
+    }
+    if {![regexp {DRT-1231.*?(\S+)/(\S+)} $message -> instance pin]} {
+        error "eco: detailed_route stopped: $message"
+    }
+    set net [[[$block findInst $instance] findITerm $pin] getNet]
+    puts "eco: attempt $attempt stopped with DRT-1231 at $instance/$pin, net [$net getName] taken up"
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+if {$attempt > 3} {
+    error "eco: detailed_route stopped three times"
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 
