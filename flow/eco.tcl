@@ -102,8 +102,11 @@ foreach inst $held {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# Slew and capacitance first, then setup and hold.
+# Slew and capacitance first, then setup and hold. Setup is repaired 5 ps
+# beyond zero: the nets that the repair touches are estimated here and
+# extracted only after routing (eco-16 met setup at +0.1 ps before routing).
 repair_design_helper
+set ::env(SETUP_SLACK_MARGIN) 5
 repair_timing_helper
 
 # The repair resizes cells that are held in place, and a larger cell then

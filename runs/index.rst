@@ -408,6 +408,26 @@ Each row is one run of the flow. WNS and TNS are setup slack at the slow corner 
      - -
      - not read
      - 326.7 x 165.5
+   * - rc-16
+     - 41d2c80, signoff-16's final database, 8 threads
+     - global route of the final placement against its extraction (``make layer-rc``); no repair
+     - not read
+     - not read
+     - not read
+     - not read
+     - -
+     - 92,371 (final)
+     - 326.7 x 165.5
+   * - cts-19t
+     - 41d2c80, flow of 431b27c on signoff-17's placement, 4 threads, twice (as the flow has it, and with ``-delay_buffer_derate 0.5``)
+     - clock tree (both trials gave the same tree)
+     - not read
+     - not read
+     - not read
+     - -
+     - -
+     - not read
+     - 326.7 x 165.5
 
 Records
 -------
@@ -432,3 +452,4 @@ Records
    grt-16
    signoff-16
    eco-16
+   rc-16
