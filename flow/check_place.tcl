@@ -8,7 +8,7 @@ read_db $::env(L1D_CHECK_DB)
 # constraint that matches nothing shows as an STA warning in this log, which
 # mk/flow.mk then reads.
 read_sdc $::env(L1D_SDC)
-source $::env(LAYER_PARASITICS_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
 set block [ord::get_db_block]

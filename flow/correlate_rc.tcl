@@ -5,8 +5,8 @@
 # flow's settings (flow/global_route_layers.tcl), and writes one line per
 # signal and clock net: the wire resistance and capacitance that the flow
 # estimates from that global route, those that the SPEF gives, and the
-# global route's length on each layer. scripts/fit_layer_rc.py fits the
-# per-layer values of flow/layer_rc.tcl from these lines.
+# global route's length on each layer. scripts/fit_layer_rc.py scales the
+# platform's per-layer values by what these lines show ('make layer-rc').
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl

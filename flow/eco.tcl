@@ -3,7 +3,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(L1D_ECO_INPUT)
-source $::env(LAYER_PARASITICS_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
 source flow/final_rc.tcl
 set block [ord::get_db_block]
 
@@ -22,13 +22,14 @@ puts "eco: parasitics read from $::env(L1D_ECO_SPEF)"
 puts [format "eco: before, setup %.1f ps (slow), hold %.1f ps (fast)" \
     [worst_slack -corner slow -max] [worst_slack -corner fast -min]]
 
-# Note every net's pins and their places, to find the nets that the repair
-# touches.
+# Note every net's pins, their cells and places, to find the nets that the
+# repair touches. A cell resized in place keeps its name, pins and place but
+# not its pin shapes, so its nets are routed again too.
 proc net_signature {net} {
     set pins {}
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]"
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]:[[$inst getMaster] getName]"
     }
     return [lsort $pins]
 }
@@ -129,6 +130,10 @@ dict for {name master} $masters {
 }
 set held $kept
 puts "eco: $resized held cells resized and let go for legalisation"
+# The same free site beside every cell as the flow's detailed placement.
+set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
 puts [format "eco: after repair, setup %.1f ps (slow), hold %.1f ps (fast), before routing" \
     [worst_slack -corner slow -max] [worst_slack -corner fast -min]]

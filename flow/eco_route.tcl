@@ -13,9 +13,12 @@ read_sdc $::env(L1D_SDC)
 # routing. In a session of its own the router takes every net with wires as
 # routed and passes over the whole block in its first three passes, then
 # works on its markers' regions only.
-# The router can stop with DRT-1231 on a pin of an untouched net (seen on
-# signoff-12, u_write_xbar.s1_data[286]/SI). That net's wires are taken up
-# too, and the route is run again, at most three times.
+# The router can stop with DRT-1231 on a pin that has no access point (seen
+# on signoff-12, u_write_xbar.s1_data[286]/SI, and on signoff-17). The error
+# that detailed_route raises carries only the message number, so the
+# router's messages are read through a tee, and the wires of every net on
+# each named pin's cell are taken up before the route is run again, at most
+# three times.
 set block [ord::get_db_block]
 set unrouted 0
 foreach net [$block getNets] {
@@ -31,17 +34,38 @@ append_env_var arguments OR_SEED -or_seed 1
 append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 for {set attempt 1} {$attempt <= 3} {incr attempt} {
-    if {![catch {detailed_route {*}$arguments} message]} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$arguments} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
         break
     }
-    if {![regexp {DRT-1231.*?(\S+)/(\S+)} $message -> instance pin]} {
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
+    if {![llength $pins]} {
         error "eco: detailed_route stopped: $message"
     }
-    set net [[[$block findInst $instance] findITerm $pin] getNet]
-    puts "eco: attempt $attempt stopped with DRT-1231 at $instance/$pin, net [$net getName] taken up"
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+    set taken {}
+    foreach {line pin} $pins {
+        set instance [string range $pin 0 [expr {[string last / $pin] - 1}]]
+        set inst [$block findInst $instance]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ ""} $instance]]
+        }
+        if {$inst eq "NULL"} {
+            error "eco: DRT-1231 names $pin, whose cell is not in the database"
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+                continue
+            }
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            lappend taken [$net getName]
+        }
     }
+    puts "eco: attempt $attempt stopped with DRT-1231 at [expr {[llength $pins] / 2}] pins, wires of [llength [lsort -unique $taken]] nets taken up: [join [lsort -unique $taken] {, }]"
 }
 if {$attempt > 3} {
     error "eco: detailed_route stopped three times"

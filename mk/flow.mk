@@ -35,7 +35,7 @@ FINAL_GDS     := $(FLOW_RESULTS)/6_final.gds
 # inputs of each stage
 SYNTH_INPUTS     := $(sort $(wildcard rtl/*.sv)) flow/config.mk \
                     constraints/l1d_flow.sdc constraints/l1d_common.tcl
-FLOORPLAN_INPUTS := flow/layout.mk flow/layer_rc.tcl flow/pins.tcl flow/macros.tcl flow/scan_replace.tcl \
+FLOORPLAN_INPUTS := flow/layout.mk flow/pins.tcl flow/macros.tcl flow/scan_replace.tcl \
                     flow/tapcell.tcl flow/pdn.tcl
 PLACE_INPUTS     := flow/clock_gate_split.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/global_connect.tcl \
                     flow/check_place.tcl

@@ -22,7 +22,7 @@ read_liberty $kit/fakeram_256x64.lib
 read_liberty $kit/fakeram7_64x256.lib
 set ::clock_tree_built [expr {[info exists ::env(L1D_SPEF)] && $::env(L1D_SPEF) ne ""}]
 read_sdc constraints/l1d_func.sdc
-source flow/layer_rc.tcl
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 if {[info exists ::env(L1D_SPEF)] && $::env(L1D_SPEF) ne ""} {
     read_spef $::env(L1D_SPEF)
     set parasitics "extracted ($::env(L1D_SPEF))"
