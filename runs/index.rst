@@ -428,6 +428,26 @@ Each row is one run of the flow. WNS and TNS are setup slack at the slow corner 
      - -
      - not read
      - 326.7 x 165.5
+   * - signoff-17
+     - 41d2c80, flow of 431b27c (ECO of c44daaf), one ``make signoff`` from an empty build folder, 8 threads, routing on 14
+     - final report; stopped in the ECO's detailed routing (DRT-1231), no sign-off
+     - -67.1 (flow, SS)
+     - -3,414 (flow)
+     - +0.3 (FF), +26.8 (SS)
+     - 0
+     - 0 router violations (base)
+     - 92,769 (final)
+     - 326.7 x 165.5
+   * - ci-dry-12
+     - d69738e (flow back to the platform's parasitics, ECO fixes), 8 threads, fresh clone, empty HOME, beside eco-17's repair and routing
+     - detailed placement (CI, 5 of 5 steps pass in 975 s)
+     - not read
+     - not read
+     - not read
+     - -
+     - -
+     - not read
+     - 326.7 x 165.5
 
 Records
 -------
@@ -453,3 +473,4 @@ Records
    signoff-16
    eco-16
    rc-16
+   signoff-17

@@ -44,7 +44,7 @@ The third is a resistance case: 100 um on M2 and M3 to 127 loads, extracted at 8
 The fit
 -------
 
-``scripts/fit_layer_rc.py`` writes ``flow/layer_rc.tcl`` (``make layer-rc LAYER_RC_RUN=signoff-16``): each routing layer takes the platform's capacitance and resistance scaled by the ratios of the second table; M1, the vias and the placement's and clock tree's ``set_wire_rc`` keep the platform's values. Over all nets the file gives 205.1 pF of wire against 206.1 pF extracted and 217.5 pF with the platform's values. From 431b27c every stage reads it through ``LAYER_PARASITICS_FILE``.
+``scripts/fit_layer_rc.py`` wrote ``flow/layer_rc.tcl`` (``make layer-rc LAYER_RC_RUN=signoff-16``): each routing layer takes the platform's capacitance and resistance scaled by the ratios of the second table; M1, the vias and the placement's and clock tree's ``set_wire_rc`` keep the platform's values. Over all nets the file gives 205.1 pF of wire against 206.1 pF extracted and 217.5 pF with the platform's values. In 431b27c and c44daaf every stage read it through ``LAYER_PARASITICS_FILE``; run signoff-17 with it ended 38.7 ps further from setup closure than signoff-16, and from d69738e the flow uses the platform's values again, with ``make layer-rc`` writing the file into the build folder only.
 
 A least-squares fit of all six layers over all nets was tried first and rejected: the global route and the router put a net's segments on different layers, so the layer columns are confounded, and the fit left the nets that run mostly on M7 at 1.21 times its capacitance and 1.44 times its resistance (M6 1.05 and 1.10, M2 0.83 and 0.86). The per-layer ratio is read on the nets that one layer dominates, and the 30% of their route on other layers is neglected.
 

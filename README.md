@@ -50,19 +50,20 @@ The test command, which CI runs, is:
 make test
 ```
 
-It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` on the RTL, the flow through placement (`make place`), `signoff run --early` on the placed database, the floorplan and scan check, and the ECO choice on its test logs. Each step logs to `build/ci/`, and the last line counts the steps that passed and failed. It took 849 s on 8 threads on a fresh clone of 1ab87a2 with an empty HOME (run ci-dry-11 in `runs/`), most of it in placement.
+It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` on the RTL, the flow through placement (`make place`), `signoff run --early` on the placed database, the floorplan and scan check, and the ECO choice on its test logs. Each step logs to `build/ci/`, and the last line counts the steps that passed and failed. It took 975 s on 8 threads on a fresh clone of d69738e with an empty HOME (run ci-dry-12 in `runs/`), most of it in placement.
 
 | Target | What it does |
 |---|---|
 | `make bench` | sign-off's `lock`, `design` and `bench` checks on the RTL |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow in `build/flow` on 8 threads (detailed routing and its repair stage on 14; routing to iteration 16 at most, the repair to iteration 3 and only for 50 violations or fewer), each stage redone when the content of its inputs changes; about 2 hours 15 minutes from an empty folder (signoff-16: 18 minutes to the clock tree, 25 for the global route, 74 for detailed routing) |
 | `make views` (also `make`) | GDS, LEF abstract, netlist, SPEF at SS, TT and FF, SDC of both modes and Liberty of both modes at SS, TT and FF in `build/views` (integration notes, Views) |
-| `make eco` | timing ECO on the final database with its extracted parasitics, routed again, written as the `eco` variant; `make signoff` runs it, and `scripts/eco_choice.py` then names the variant that the views, sign-off and the own checks read: the ECO's only if its router left no violation and its final setup and hold are no worse than the base's |
+| `make eco` | timing ECO on the final database with its extracted parasitics (setup repaired 5 ps beyond zero), with only the nets that it touched routed again, written as the `eco` variant; `make signoff` runs it, and `scripts/eco_choice.py` then names the variant that the views, sign-off and the own checks read: the ECO's only if its router left no violation and its final setup and hold are no worse than the base's |
 | `make check-eco-choice` | runs that choice on the logs under `tests/cases/eco_choice/` and fails unless it picks the ECO only on the clean case and stops on each unreadable log |
 | `make check-floorplan` | holds the placed design and the flow settings to the floorplan and scan targets |
 | `make check-floorplan-bad`, `check-floorplan-routed-bad` | run the floorplan check on its bad inputs, placed and routed, and fail unless it fails on each |
 | `make model` | the protocol models (about nine minutes, outside CI) |
 | `make signoff` | the flow, the views, the whole sign-off on the routed design (recorded in `runs/signoff.csv`) and the project's own checks; about 2 hours 45 minutes from an empty build folder in signoff-16 (the sign-off command 24 minutes, the views 10, the own checks 6), and about 80 minutes more for the ECO stage that it now runs first (eco-16), outside CI |
+| `make layer-rc` | a diagnostic of the final database: the global route's wire estimate against the extraction, net by net, and per-layer values scaled to it, in `build/flow/layer_rc/`; the flow does not read them (signoff-17 did, and ended 38.7 ps further from setup closure, `runs/signoff-17.rst`) |
 | `scripts/own_checks.sh DB [SPEF]` | the project's own checks of a database, listed below |
 | `scripts/cell_density.py DB` | cell density of a database in tiles of 10 um, to judge a placement before routing |
 
