@@ -474,3 +474,4 @@ Records
    eco-16
    rc-16
    signoff-17
+   eco-17
