@@ -25,11 +25,18 @@ $(FLOW_STAMP)/eco.done: $(FLOW_STAMP)/eco.hash $(FLOW_STAMP)/final.done
 	    L1D_ECO_SPEF=$(FLOW_RESULTS)/6_final.spef L1D_SDC=constraints/l1d_flow.sdc \
 	    L1D_ECO_GRT_ODB=$(ECO_RESULTS)/5_eco_grt.odb > /dev/null
 	grep "^eco:" $(FLOW_LOGS)/7_eco.log
-	$(ORFS) $(ROUTE_SETTINGS) run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=7_eco_route \
+	if $(ORFS) $(ROUTE_SETTINGS) run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=7_eco_route \
 	    L1D_ECO_GRT_ODB=$(ECO_RESULTS)/5_eco_grt.odb L1D_SDC=constraints/l1d_flow.sdc \
-	    L1D_ECO_OUTPUT_ODB=$(ECO_RESULTS)/6_1_fill.odb L1D_ECO_OUTPUT_SDC=$(ECO_RESULTS)/6_1_fill.sdc > /dev/null
-	grep -E "^eco:|DRT-0199" $(FLOW_LOGS)/7_eco_route.log
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+	    L1D_ECO_OUTPUT_ODB=$(ECO_RESULTS)/6_1_fill.odb L1D_ECO_OUTPUT_SDC=$(ECO_RESULTS)/6_1_fill.sdc > /dev/null; then \
+	    grep -E "^eco:|DRT-0199" $(FLOW_LOGS)/7_eco_route.log; \
+	    $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds; \
+	elif grep -q "^Error: .*eco: detailed_route stopped three times" $(FLOW_LOGS)/7_eco_route.log; then \
+	    grep -E "^eco:|DRT-0199|DRT-1231" $(FLOW_LOGS)/7_eco_route.log; \
+	    echo "eco: ROUTE FAILED, the router stopped three times with DRT-1231; no eco variant"; \
+	    touch $(ECO_RESULTS)/route_failed; \
+	else \
+	    grep -E "^eco:|^Error" $(FLOW_LOGS)/7_eco_route.log; exit 1; \
+	fi
 	touch $@
 
 # the variant whose final database the views, sign-off and own checks read
@@ -37,12 +44,19 @@ ECO_LOGS     := $(FLOW_DIR)/logs/asap7/l1d/$(ECO_VARIANT)
 VARIANT_FILE := $(FLOW_STAMP)/signoff_variant
 FINAL_RESULTS = $(FLOW_DIR)/results/asap7/l1d/$$(cat $(VARIANT_FILE))
 
+# When the ECO's router stopped on DRT-1231 three times (eco-17), there is no
+# eco variant and the base is read, which the choice says plainly.
 $(VARIANT_FILE): $(FLOW_STAMP)/eco.done
 	rm -f $@
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=flow/final_timing.tcl RUN_LOG_NAME_STEM=6_final_timing > /dev/null
-	grep "^final_timing:" $(ECO_LOGS)/6_final_timing.log
-	python3 scripts/eco_choice.py $(FLOW_LOGS)/6_final_timing.log $(ECO_LOGS)/6_final_timing.log \
-	    $(FLOW_LOGS)/7_eco_route.log > $@.new
+	if [ -e $(ECO_RESULTS)/route_failed ]; then \
+	    echo "eco_choice: base, since the ECO's routing stopped three times with DRT-1231 (7_eco_route.log)"; \
+	    echo base > $@.new; \
+	else \
+	    $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=flow/final_timing.tcl RUN_LOG_NAME_STEM=6_final_timing > /dev/null && \
+	    grep "^final_timing:" $(ECO_LOGS)/6_final_timing.log && \
+	    python3 scripts/eco_choice.py $(FLOW_LOGS)/6_final_timing.log $(ECO_LOGS)/6_final_timing.log \
+	        $(FLOW_LOGS)/7_eco_route.log > $@.new || exit 1; \
+	fi
 	mv $@.new $@
 
 # The choice must take the ECO only from clean, better figures, and must stop

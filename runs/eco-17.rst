@@ -34,5 +34,18 @@ The touched nets' wires were taken up and every other net kept its wires:
    [INFO DRT-0199]   Number of violations = 1808.
    [ERROR DRT-1231] Pin u_fill_buffer.g_slot\[0\].data_q\[469\]$_DFF_P_/SE does not have access point
    eco: attempt 1 stopped with DRT-1231 at 1 pins, wires of 5 nets taken up: _003532_, _003550_, clknet_3_1__leaf_u_fill_buffer.g_slot\[0\].slot_clk_split_8, net24050, u_fill_buffer.pin_data\[469\]
+   [INFO DRT-0199]   Number of violations = 6940.
+   [INFO DRT-0199]   Number of violations = 3612.
+   [ERROR DRT-1231] Pin u_pipe.fill_row\[207\]$_DFF_P_/SE does not have access point
+   eco: attempt 2 stopped with DRT-1231 at 1 pins, wires of 5 nets taken up: _010725_, _010741_, clknet_3_1__leaf_u_pipe.fill_row_clk_split_3, net23989, tag_rdata\[207\]
 
 As in signoff-17's ECO, the router stopped at the start of its third pass on a pin of a flop that the ECO did not touch, this time the scan enable of a fill-buffer data flop. The handler of d69738e read the pin from the router's messages, took up the wires of the five nets on that flop and started the route again, in which the router passes over the whole block from its first pass once more. The first two passes of the first attempt took 52 minutes together. In both ECOs the stop came as the third pass began.
+
+The second attempt, with five more nets to route, left 3,612 violations after two passes instead of 1,808, and stopped in the same way on another untouched flop's scan enable (``u_pipe.fill_row[207]/SE``) at 08:54. Of the four pins that stopped the ECO's router in signoff-17 and here, three are scan enables and one a data input, all of flops whose nets the ECO had not touched. Taking up the nets of the named cell does not remove the cause; the router finds the next such pin. The third attempt was still in its first passes when the work of this record ended, and the ECO gave no routed database.
+
+Result
+------
+
+No eco variant was routed, and no sign-off figure comes from this run. With the make rules of d69738e a router stop ends ``make signoff`` in the ECO stage; from the commit after this record, a stop after the third attempt leaves no eco variant and the choice names the base (``mk/flow_eco.mk``), which has not been run yet. Signoff-16's base database stays the best routed design.
+
+What is known: before routing, on the extracted parasitics of the untouched nets and estimates for the 653 touched ones, the ECO meets setup (+5.0 ps) and hold (+10.0 ps) and repairs the 100 slew violations. The router, run in a session of its own on the routed database with the touched nets' wires taken up, passes over the whole block three times and stops at the start of the third pass on pins of untouched flops. Not known: why those pins have no access point in that session when the router of signoff-16 routed them. A candidate, not tried: repair and route again in the session that routed the design, where the router's pin access is already built, rather than in a new session on the written database.

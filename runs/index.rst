@@ -448,6 +448,16 @@ Each row is one run of the flow. WNS and TNS are setup slack at the slow corner 
      - -
      - not read
      - 326.7 x 165.5
+   * - eco-17
+     - 41d2c80, flow of d69738e on signoff-16's build, repair on 8 threads, routing on 14
+     - ECO repair (setup +5.0 ps, hold +10.0 ps before routing); routing of the 653 touched nets stopped twice with DRT-1231, no eco variant
+     - -28.4 (base, unchanged)
+     - not read
+     - +0.3 (FF, base)
+     - -
+     - not routed
+     - not read
+     - 326.7 x 165.5
 
 Records
 -------
