@@ -72,3 +72,24 @@ check-eco-choice:
 	{ python3 ../../../scripts/eco_choice.py base_timing.log no_slack.log route_clean.log; test $$? = 2; } && \
 	{ python3 ../../../scripts/eco_choice.py base_timing.log eco_timing.log missing.log; test $$? = 2; } && \
 	echo "check-eco-choice: eco on the clean case, base on each bad one, status 2 on each unreadable log"
+
+# The ECO stage's rules on a router stop, with ORFS replaced by a stand-in
+# in a build folder of their own: after three DRT-1231 stops the choice must
+# name the base, and after any other stop the stage must fail.
+ECO_FALLBACK_DIR := $(FLOW_DIR)/eco_fallback
+ECO_FALLBACK = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FALLBACK_DIR)/flow \
+    ORFS=$(CURDIR)/tests/cases/eco_fallback/fake_orfs.sh \
+    FAKE_LOGS=$(ECO_FALLBACK_DIR)/flow/logs/asap7/l1d/base
+.PHONY: check-eco-fallback
+check-eco-fallback:
+	rm -rf $(ECO_FALLBACK_DIR)
+	$(ECO_FALLBACK) $(ECO_FALLBACK_DIR)/flow/stamps/final.hash > /dev/null
+	for stage in synth floorplan place cts grt route final; do touch $(ECO_FALLBACK_DIR)/flow/stamps/$$stage.done; sleep 0.01; done
+	$(ECO_FALLBACK) FAKE_ROUTE_ERROR="detailed_route stopped three times" \
+	    $(ECO_FALLBACK_DIR)/flow/stamps/signoff_variant > $(ECO_FALLBACK_DIR)/three_stops.log 2>&1
+	test "$$(cat $(ECO_FALLBACK_DIR)/flow/stamps/signoff_variant)" = base
+	grep "eco_choice: base, since the ECO's routing stopped three times" $(ECO_FALLBACK_DIR)/three_stops.log
+	rm -f $(ECO_FALLBACK_DIR)/flow/stamps/eco.done
+	! $(ECO_FALLBACK) FAKE_ROUTE_ERROR="detailed_route stopped: DRT-0001" \
+	    $(ECO_FALLBACK_DIR)/flow/stamps/signoff_variant > $(ECO_FALLBACK_DIR)/other_stop.log 2>&1
+	@echo "check-eco-fallback: base after three DRT-1231 stops, failure after another stop"

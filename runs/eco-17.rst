@@ -46,6 +46,6 @@ The second attempt, with five more nets to route, left 3,612 violations after tw
 Result
 ------
 
-No eco variant was routed, and no sign-off figure comes from this run. With the make rules of d69738e a router stop ends ``make signoff`` in the ECO stage; from the commit after this record, a stop after the third attempt leaves no eco variant and the choice names the base (``mk/flow_eco.mk``), which has not been run yet. Signoff-16's base database stays the best routed design.
+No eco variant was routed, and no sign-off figure comes from this run. With the make rules of d69738e a router stop ends ``make signoff`` in the ECO stage; from cfdb403, a stop after the third attempt leaves no eco variant and the choice names the base (``mk/flow_eco.mk``); ``make check-eco-fallback`` runs those rules with a stand-in for ORFS, and no real run has taken that path yet. Signoff-16's base database stays the best routed design.
 
 What is known: before routing, on the extracted parasitics of the untouched nets and estimates for the 653 touched ones, the ECO meets setup (+5.0 ps) and hold (+10.0 ps) and repairs the 100 slew violations. The router, run in a session of its own on the routed database with the touched nets' wires taken up, passes over the whole block three times and stops at the start of the third pass on pins of untouched flops. Not known: why those pins have no access point in that session when the router of signoff-16 routed them. A candidate, not tried: repair and route again in the session that routed the design, where the router's pin access is already built, rather than in a new session on the written database.
