@@ -1,167 +1,276 @@
-# L1D timing ECO on the routed database
+# L1D timing ECO on the routed database: threshold-voltage swaps only
+#
+# Every change is a swap of a cell for its twin of the other threshold
+# voltage (LVT and SLVT), which has the same outline, pins and blockages, so
+# that no cell moves and no wire changes: the base's routing stands as it
+# is, and its extracted parasitics stay valid for every net. ECOs that
+# inserted buffers and resized cells had to route again: eco-16 routed
+# every net again and lost 45.5 ps of setup to the new routing, and eco-17,
+# routing only the touched nets, stopped three times in the router with
+# DRT-1231 on pins of flops that it had not touched.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(L1D_ECO_INPUT)
-source $::env(PLATFORM_DIR)/setRC.tcl
-source flow/final_rc.tcl
 set block [ord::get_db_block]
 
-# The flow SDC leaves scan_en free, so that the shift paths are repaired too.
+# The flow SDC leaves scan_en free, so that shift and capture paths are
+# timed together.
 set ::clock_tree_built 1
 read_sdc $::env(L1D_SDC)
 
-# Read the parasitics that the final report extracted from this database
-# with the kit's rules, once for each corner: one read without -corner, or a
-# new extraction in this session, leaves a corner without wire parasitics.
-# The nets that the repair adds or changes are estimated.
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(L1D_ECO_SPEF)
+# The parasitics that the final report extracted from this database with the
+# kit's rules, read once for each corner: one read without -corner leaves a
+# corner without wire parasitics. No wire changes here, so they hold to the
+# end; they are read again after the swaps for setup and slew, in case a
+# swap left a net of the swapped cell without them in this session.
+proc read_parasitics {} {
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $::env(L1D_ECO_SPEF)
+    }
 }
+read_parasitics
 puts "eco: parasitics read from $::env(L1D_ECO_SPEF)"
-puts [format "eco: before, setup %.1f ps (slow), hold %.1f ps (fast)" \
-    [worst_slack -corner slow -max] [worst_slack -corner fast -min]]
 
-# Note every net's pins, their cells and places, to find the nets that the
-# repair touches. A cell resized in place keeps its name, pins and place but
-# not its pin shapes, so its nets are routed again too.
-proc net_signature {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]:[[$inst getMaster] getName]"
+# The database's cell behind a timing pin or cell; a name that the database
+# spells differently (it escapes brackets) must not drop a cell silently.
+proc db_cell {sta_cell} {
+    set inst [sta::sta_to_db_inst $sta_cell]
+    if {$inst eq "NULL" || $inst eq ""} {
+        error "eco: no database cell for [get_full_name $sta_cell]"
     }
-    return [lsort $pins]
-}
-set before [dict create]
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND}} {
-        dict set before [$net getName] [net_signature $net]
-    }
+    return $inst
 }
 
-# Repair with the cells in place held fixed, so that only new and resized
-# cells move in the detailed placement that follows.
-remove_fillers
-set_dont_use $::env(DONT_USE_CELLS)
-global_route -start_incremental
-set held {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
-    }
-}
-# A port must meet a buffer, not logic. The scan chains are stitched after
-# the port buffers are placed, and on signoff-12 seven scan ports (scan_in[8]
-# and scan_out[10] to [15]) reached a flop directly. The port keeps its net,
-# which then holds the port and a new buffer; the cells that were on it move
-# to a new net on the buffer's other side.
-set port_buffers 0
-set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-set core [$block getCoreArea]
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    set bare 0
-    foreach iterm [$net getITerms] {
-        if {![regexp {^(BUF|HB|TIE)} [[[$iterm getInst] getMaster] getName]]} {
-            set bare 1
+# Targets: setup is repaired to a small margin above zero, since sign-off
+# times each corner and mode on its own and its slack on the base came within
+# 0.1 ps of this session's; hold must stay at or above zero at the fast
+# corner; a pin's slew must stay within the libraries' 320 ps.
+set setup_target 2.0
+set hold_floor 0.0
+set max_rounds 40
+
+proc setup_wns {} { return [worst_slack -corner slow -max] }
+proc hold_wns {} { return [worst_slack -corner fast -min] }
+puts [format "eco: before, setup %.1f ps, total %.1f ps (slow), hold %.1f ps (fast)" \
+    [setup_wns] [total_negative_slack -corner slow -max] [hold_wns]]
+
+# Record every cell and wire, to prove at the end that only masters changed.
+source flow/eco_proof.tcl
+set before [eco_record $block]
+
+# A cell's twin of the other threshold voltage, or "" where there is none or
+# where the cell is in the clock network (buffers, gates and anything that
+# drives a clock net keep their delays, and with them the tree's balance) or
+# has a clock pin.
+proc twin {inst to} {
+    set name [[$inst getMaster] getName]
+    if {$to eq "SL"} {
+        if {![regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} other]} {
+            return ""
         }
-    }
-    if {!$bare} {
-        continue
-    }
-    set tag [regsub -all {[^A-Za-z0-9]} [$bterm getName] _]
-    set inner [odb::dbNet_create $block eco_port_net_$tag]
-    foreach iterm [$net getITerms] {
-        $iterm disconnect
-        $iterm connect $inner
-    }
-    set buffer [odb::dbInst_create $block $buffer_master eco_port_$tag]
-    if {[$bterm getIoType] eq "INPUT"} {
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $inner
     } else {
-        [$buffer findITerm A] connect $inner
-        [$buffer findITerm Y] connect $net
-    }
-    # next to the port, inside the core; the detailed placement legalises it
-    set box [$bterm getBBox]
-    set x [expr {max([$core xMin], min([$core xMax] - 1000, ([$box xMin] + [$box xMax]) / 2))}]
-    set y [expr {max([$core yMin], min([$core yMax] - 1000, ([$box yMin] + [$box yMax]) / 2))}]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    incr port_buffers
-}
-puts "eco: $port_buffers port buffers added"
-
-set masters [dict create]
-foreach inst $held {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-
-# Slew and capacitance first, then setup and hold. Setup is repaired 5 ps
-# beyond zero: the nets that the repair touches are estimated here and
-# extracted only after routing (eco-16 met setup at +0.1 ps before routing).
-repair_design_helper
-set ::env(SETUP_SLACK_MARGIN) 5
-repair_timing_helper
-
-# The repair resizes cells that are held in place, and a larger cell then
-# overlaps its neighbours: on signoff-12 sign-off found 11 overlaps and a
-# cell off its row. A resized cell is let go, so that the detailed
-# placement moves it with the new ones.
-# The repair can remove a held buffer, so the cells are found again by name.
-set resized 0
-set kept {}
-dict for {name master} $masters {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-        continue
-    }
-    lappend kept $inst
-    if {[$inst getPlacementStatus] eq "LOCKED" && [[$inst getMaster] getName] ne $master} {
-        $inst setPlacementStatus PLACED
-        incr resized
-    }
-}
-set held $kept
-puts "eco: $resized held cells resized and let go for legalisation"
-# The same free site beside every cell as the flow's detailed placement.
-set_placement_padding -global \
-    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement
-puts [format "eco: after repair, setup %.1f ps (slow), hold %.1f ps (fast), before routing" \
-    [worst_slack -corner slow -max] [worst_slack -corner fast -min]]
-foreach inst $held {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-    }
-}
-
-# Take the wires off every touched net, then route them again.
-set touched 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    set name [$net getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net]} {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
+        if {![regsub {_ASAP7_75t_SL$} $name {_ASAP7_75t_L} other]} {
+            return ""
         }
-        incr touched
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$iterm isOutputSignal] && [$net getSigType] eq "CLOCK"} {
+            return ""
+        }
+    }
+    if {[regexp {^(ICG|DLL)} $name]} {
+        return ""
+    }
+    # Registers stay too: the twin's clock pin loads the tree differently.
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getSigType] eq "CLOCK"} {
+            return ""
+        }
+    }
+    if {[[ord::get_db] findMaster $other] eq "NULL" || [get_lib_cells -quiet $other] eq ""} {
+        return ""
+    }
+    return $other
+}
+
+# A swap only to a twin with the same outline, pins and blockages, so that
+# no pin moves under the wires.
+set ::same_shapes [dict create]
+proc swap {inst other} {
+    set from [$inst getMaster]
+    set key "[$from getName] $other"
+    if {![dict exists $::same_shapes $key]} {
+        dict set ::same_shapes $key [eco_twins $from [[ord::get_db] findMaster $other]]
+    }
+    if {![dict get $::same_shapes $key]} {
+        error "eco: $other is not the twin of [$from getName]"
+    }
+    replace_cell [$inst getName] $other
+    if {[[$inst getMaster] getName] ne $other} {
+        error "eco: [$inst getName] is still [[$inst getMaster] getName] after its swap to $other"
     }
 }
-puts "eco: $touched nets touched by the repair"
-global_route -end_incremental
 
-# The router runs in a session of its own (flow/eco_route.tcl), without the
-# parasitics and timing graph of this one, which with it took 44 GB.
-write_db $::env(L1D_ECO_GRT_ODB)
-puts "eco: repaired and globally routed, written to $::env(L1D_ECO_GRT_ODB)"
+# The cell of a path point's output pin, with the delay of its stage.
+proc path_stages {path_end} {
+    set stages {}
+    set previous ""
+    foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        if {$previous ne "" && [get_property $pin direction] eq "output"} {
+            lappend stages [list [db_cell [get_cells -of_objects $pin]] [expr {$arrival - $previous}]]
+        }
+        set previous $arrival
+    }
+    return $stages
+}
+
+# Every cell that a path passes through, the capturing register included,
+# whose hold time the swap changes too.
+proc path_cells {path_end} {
+    set cells {}
+    foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port]} {
+            continue
+        }
+        lappend cells [db_cell [get_cells -of_objects $pin]]
+    }
+    return $cells
+}
+
+# Setup: in each round, on every path to an endpoint below the target, the
+# LVT cell with the slowest stage goes to SLVT. The parasitics are read again
+# after the rounds and the rounds go on if setup then reads below the target.
+set swapped [dict create]
+proc repair_setup {pass} {
+    global setup_target max_rounds swapped
+    for {set round 1} {$round <= $max_rounds && [setup_wns] < $setup_target} {incr round} {
+        set chosen [dict create]
+        foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 2000 \
+                              -endpoint_path_count 1 -slack_max $setup_target -sort_by_slack] {
+            set best ""
+            set best_delay -1
+            foreach stage [path_stages $path_end] {
+                lassign $stage inst delay
+                if {$delay > $best_delay && ![dict exists $chosen [$inst getName]]
+                    && [twin $inst SL] ne ""} {
+                    set best $inst
+                    set best_delay $delay
+                }
+            }
+            if {$best ne ""} {
+                dict set chosen [$best getName] $best
+            }
+        }
+        if {![dict size $chosen]} {
+            puts "eco: setup pass $pass, round $round found no LVT cell left on the failing paths"
+            break
+        }
+        dict for {name inst} $chosen {
+            swap $inst [twin $inst SL]
+            dict set swapped $name $inst
+        }
+        puts [format "eco: setup pass %d, round %d, %d cells to SLVT, setup %.1f ps (slow), hold %.1f ps (fast)" \
+            $pass $round [dict size $chosen] [setup_wns] [hold_wns]]
+    }
+}
+for {set pass 1} {$pass <= 3} {incr pass} {
+    repair_setup $pass
+    read_parasitics
+    puts [format "eco: setup pass %d, parasitics read again, setup %.1f ps (slow), hold %.1f ps (fast)" \
+        $pass [setup_wns] [hold_wns]]
+    if {[setup_wns] >= $setup_target} {
+        break
+    }
+}
+
+# Slew: the driver of each pin over the limit goes to SLVT, at either corner,
+# and the parasitics are read again after each round.
+proc slew_violators {corner} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -corner $corner -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    return [lsort -unique $pins]
+}
+for {set round 1} {$round <= 3} {incr round} {
+    set drivers [dict create]
+    set pins [lsort -unique [concat [slew_violators slow] [slew_violators fast]]]
+    foreach pin $pins {
+        foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins -quiet $pin]] \
+                            -filter "direction == output"] {
+            set inst [db_cell [get_cells -of_objects $driver]]
+            if {[twin $inst SL] ne ""} {
+                dict set drivers [$inst getName] $inst
+            }
+        }
+    }
+    puts "eco: slew round $round, [llength $pins] pins over the limit, [dict size $drivers] LVT drivers"
+    if {![dict size $drivers]} {
+        break
+    }
+    dict for {name inst} $drivers {
+        swap $inst [twin $inst SL]
+        dict set swapped $name $inst
+    }
+    read_parasitics
+}
+puts [format "eco: after slew, setup %.1f ps (slow), hold %.1f ps (fast)" [setup_wns] [hold_wns]]
+
+# Hold: where a swap made a path too fast, the swapped cells on the fast
+# corner's failing paths go back to LVT, one at a time, each only if setup
+# stays at or above zero. The cells are listed before any is changed, since a
+# change leaves the paths found before it stale.
+set reverted 0
+for {set round 1} {$round <= 5 && [hold_wns] < $hold_floor} {incr round} {
+    set candidates [dict create]
+    foreach path_end [find_timing_paths -path_delay min -corner fast -group_path_count 500 \
+                          -endpoint_path_count 1 -slack_max $hold_floor -sort_by_slack] {
+        foreach inst [path_cells $path_end] {
+            if {[dict exists $swapped [$inst getName]]} {
+                dict set candidates [$inst getName] $inst
+            }
+        }
+    }
+    set changed 0
+    dict for {name inst} $candidates {
+        set setup_before [setup_wns]
+        swap $inst [twin $inst L]
+        if {[setup_wns] < min(0.0, $setup_before)} {
+            swap $inst [twin $inst SL]
+        } else {
+            dict unset swapped $name
+            incr reverted
+            incr changed
+        }
+    }
+    puts [format "eco: hold round %d, %d of %d swapped cells on failing paths taken back, hold %.1f ps (fast), setup %.1f ps (slow)" \
+        $round $changed [dict size $candidates] [hold_wns] [setup_wns]]
+    if {!$changed} {
+        break
+    }
+}
+puts "eco: $reverted swaps taken back for hold"
+read_parasitics
+
+# Proof that only masters changed, each to its twin: the same cells in the
+# same places and orientations, and the same wires, entry by entry.
+set changed_masters [eco_prove $block $before]
+puts "eco: no wire changed: $changed_masters cells swapped to their threshold-voltage twin, none moved, added or removed"
+puts [format "eco: after, setup %.1f ps, total %.1f ps (slow), hold %.1f ps (fast), slew %d pins over (slow), %d (fast)" \
+    [setup_wns] [total_negative_slack -corner slow -max] [hold_wns] \
+    [llength [slew_violators slow]] [llength [slew_violators fast]]]
+
+# Written where the final report of the eco variant reads it.
+write_db $::env(L1D_ECO_OUTPUT_ODB)
+write_sdc $::env(L1D_ECO_OUTPUT_SDC)
+puts "eco: written to $::env(L1D_ECO_OUTPUT_ODB)"

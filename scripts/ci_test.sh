@@ -39,6 +39,9 @@ step early make early
 # Floorplan and scan targets of the placed design
 step floorplan make check-floorplan
 
+# The ECO's proof that only masters changed, on good and bad changes
+step eco-proof make check-eco-proof
+
 # The choice of the final database on good and bad logs
 step eco-choice make check-eco-choice
 

@@ -1,15 +1,16 @@
 #!/usr/bin/env python3
 """Choose the final database that sign-off reads: the ECO's or the base.
 
-    scripts/eco_choice.py BASE_TIMING_LOG ECO_TIMING_LOG ECO_ROUTE_LOG
+    scripts/eco_choice.py BASE_TIMING_LOG ECO_TIMING_LOG ECO_LOG
 
 The logs are the final timing of the base and the eco variant (lines
 "final_timing: setup S ps, total T ps (slow); hold H ps, ...") and the ECO's
-detailed routing (lines "[INFO DRT-0199]   Number of violations = N.").
-The ECO's database is taken only if its router left no violation, its setup
-slack at the slow corner is no worse than the base's, and its hold slack at
-the fast corner is no worse than the base's or than zero, whichever is
-lower. The variant's name ("eco" or "base") goes to standard output, the
+own log, which must prove that the ECO changed no wire (the line "eco: no
+wire changed: ..." that flow/eco.tcl prints after comparing every cell and
+net with the base), so that the eco variant keeps the base's routing.
+The ECO's database is taken only if its setup slack at the slow corner is
+no worse than the base's, and its hold slack at the fast corner is no worse
+than the base's or than zero, whichever is lower. The variant's name ("eco" or "base") goes to standard output, the
 reason to standard error. A log that is missing or has no such line stops
 the script with status 2: no choice is made from an unread figure.
 """
@@ -19,7 +20,7 @@ import sys
 
 TIMING = re.compile(r"^final_timing: setup (-?[0-9.]+) ps, total -?[0-9.]+ ps \(slow\); "
                     r"hold (-?[0-9.]+) ps, total -?[0-9.]+ ps \(fast\)")
-VIOLATIONS = re.compile(r"DRT-0199\]\s+Number of violations = ([0-9]+)\.")
+UNCHANGED = re.compile(r"^eco: no wire changed: ([0-9]+) cells swapped")
 
 
 def fail(message):
@@ -43,27 +44,25 @@ def timing(path):
     return float(found[0].group(1)), float(found[0].group(2))
 
 
-def violations(path):
-    counts = [int(match.group(1)) for match in map(VIOLATIONS.search, read(path)) if match]
-    if not counts:
-        fail(f"{path} has no router violation count")
-    return counts[-1]
+def swapped(path):
+    found = [match for match in map(UNCHANGED.match, read(path)) if match]
+    if len(found) != 1:
+        fail(f"{path} has {len(found)} lines that say the ECO changed no wire, not one")
+    return int(found[0].group(1))
 
 
 def main():
     if len(sys.argv) != 4:
-        fail("usage: eco_choice.py BASE_TIMING_LOG ECO_TIMING_LOG ECO_ROUTE_LOG")
+        fail("usage: eco_choice.py BASE_TIMING_LOG ECO_TIMING_LOG ECO_LOG")
     base_setup, base_hold = timing(sys.argv[1])
     eco_setup, eco_hold = timing(sys.argv[2])
-    left = violations(sys.argv[3])
+    cells = swapped(sys.argv[3])
     reasons = []
-    if left:
-        reasons.append(f"router left {left} violations")
     if eco_setup < base_setup:
         reasons.append(f"setup {eco_setup:.1f} ps is worse than the base's {base_setup:.1f} ps")
     if eco_hold < min(base_hold, 0.0):
         reasons.append(f"hold {eco_hold:.1f} ps is worse than {min(base_hold, 0.0):.1f} ps")
-    figures = (f"ECO setup {eco_setup:.1f} ps, hold {eco_hold:.1f} ps, {left} router violations; "
+    figures = (f"ECO setup {eco_setup:.1f} ps, hold {eco_hold:.1f} ps, {cells} cells swapped, no wire changed; "
                f"base setup {base_setup:.1f} ps, hold {base_hold:.1f} ps")
     if reasons:
         print(f"eco_choice: base, since the ECO's {'; '.join(reasons)} ({figures})", file=sys.stderr)

@@ -6,7 +6,7 @@ PORCUPINE-L1D is the virtually tagged vector L1 data cache of one GPU compute un
 
 *Run signoff-16, final database (commit a772c90), 326.7 x 165.5 um: macros in blue, standard cells in grey, signal pins in red (`scripts/overview_picture.py`). The routed layout of the same run, M2 to M7 drawn, is `doc/images/l1d_routed.png` (`scripts/layout_picture.py`).*
 
-**Status: not signed off.** The best routed design is still run signoff-16's (flow of commit a772c90, `runs/signoff-16.rst`), which built every stage once from an empty build folder and ran the whole sign-off and the project's checks. On it `slack` (setup -28.4 ps at SS on 50 endpoints) and `electrical` (data slew over 320 ps at 40 pins at SS) are open; routing (no violation), LVS, hold at every corner and the clock tree's slew and skew are met, every other check of the command and every project check (`scripts/own_checks.sh`) passed, and `make signoff` at 1ab87a2 on that build read SIGNOFF OPEN (26 checks passed, `slack` and `electrical` open, none failed). The two misses stand in `signoff/pending` with signoff-16's figures. Run signoff-17, one `make signoff` from an empty build folder at 431b27c, estimated wires with per-layer values fitted to signoff-16's extraction; its final timing read setup -67.1 ps, its ECO stopped in routing with DRT-1231, and it ran no sign-off (`runs/signoff-17.rst`). From d69738e the flow estimates with the platform's values again; its stages before the ECO have the scripts and settings of signoff-16 (`flow/layout.mk` differs by a comment). Run eco-17, the ECO of d69738e on signoff-16's database, met setup and hold before routing, but its routing of the touched nets stopped twice with DRT-1231 and gave no database (`runs/eco-17.rst`), From cfdb403, when the ECO's router stops three times on DRT-1231, `make eco` writes no eco variant and `make signoff` reads the base database and says so; `make check-eco-fallback` runs those rules with a stand-in for ORFS, but no real run has taken that path yet. Release 1.0 (commit baf4aaa, run signoff-15, `doc/release_notes.rst`) is the last release.
+**Status: not signed off.** The best routed design is still run signoff-16's (flow of commit a772c90, `runs/signoff-16.rst`), which built every stage once from an empty build folder and ran the whole sign-off and the project's checks. On it `slack` (setup -28.4 ps at SS on 50 endpoints) and `electrical` (data slew over 320 ps at 40 pins at SS) are open; routing (no violation), LVS, hold at every corner and the clock tree's slew and skew are met, every other check of the command and every project check (`scripts/own_checks.sh`) passed, and `make signoff` at 1ab87a2 on that build read SIGNOFF OPEN (26 checks passed, `slack` and `electrical` open, none failed). The two misses stand in `signoff/pending` with signoff-16's figures. Run signoff-17, one `make signoff` from an empty build folder at 431b27c, estimated wires with per-layer values fitted to signoff-16's extraction; its final timing read setup -67.1 ps, its ECO stopped in routing with DRT-1231, and it ran no sign-off (`runs/signoff-17.rst`). From d69738e the flow estimates with the platform's values again; its stages before the ECO have the scripts and settings of signoff-16 (`flow/layout.mk` differs by a comment). Run eco-17, the ECO of d69738e on signoff-16's database, met setup and hold before routing, but its routing of the touched nets stopped twice with DRT-1231 and gave no database (`runs/eco-17.rst`). The ECO stage now swaps cells to their faster threshold-voltage twin and routes nothing (Open items); it has been run on the clock tree's database of this flow only, with estimated wires. Release 1.0 (commit baf4aaa, run signoff-15, `doc/release_notes.rst`) is the last release.
 
 **RTL freeze: commit 41d2c80.** At that commit the bench passes all 12 runs, coverage is 100% of lines and branches, and 29 of 30 and 19 of 20 mutants are caught. Every later RTL change needs a reason from a report, a review row or a failing test; there has been none. The outline is derived from the frozen netlist in `doc/specification.rst` (Floorplan): core 322.38 x 161.19 um, die 326.70 x 165.51 um (54,072.1 um2).
 
@@ -50,16 +50,16 @@ The test command, which CI runs, is:
 make test
 ```
 
-It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` on the RTL, the flow through placement (`make place`), `signoff run --early` on the placed database, the floorplan and scan check, and the ECO choice on its test logs. Each step logs to `build/ci/`, and the last line counts the steps that passed and failed. It took 975 s on 8 threads on a fresh clone of d69738e with an empty HOME (run ci-dry-12 in `runs/`), most of it in placement.
+It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` on the RTL, the flow through placement (`make place`), `signoff run --early` on the placed database, the floorplan and scan check, the ECO's proof on the placed database, and the ECO choice on its test logs. Each step logs to `build/ci/`, and the last line counts the steps that passed and failed. It took 975 s on 8 threads on a fresh clone of d69738e with an empty HOME (run ci-dry-12 in `runs/`), most of it in placement.
 
 | Target | What it does |
 |---|---|
 | `make bench` | sign-off's `lock`, `design` and `bench` checks on the RTL |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow in `build/flow` on 8 threads (detailed routing and its repair stage on 14; routing to iteration 16 at most, the repair to iteration 3 and only for 50 violations or fewer), each stage redone when the content of its inputs changes; about 2 hours 15 minutes from an empty folder (signoff-16: 18 minutes to the clock tree, 25 for the global route, 74 for detailed routing) |
 | `make views` (also `make`) | GDS, LEF abstract, netlist, SPEF at SS, TT and FF, SDC of both modes and Liberty of both modes at SS, TT and FF in `build/views` (integration notes, Views) |
-| `make eco` | timing ECO on the final database with its extracted parasitics (setup repaired 5 ps beyond zero), with only the nets that it touched routed again, written as the `eco` variant; `make signoff` runs it, and `scripts/eco_choice.py` then names the variant that the views, sign-off and the own checks read: the ECO's only if its router left no violation and its final setup and hold are no worse than the base's |
-| `make check-eco-choice` | runs that choice on the logs under `tests/cases/eco_choice/` and fails unless it picks the ECO only on the clean case and stops on each unreadable log |
-| `make check-eco-fallback` | runs the ECO stage's make rules with ORFS replaced by `tests/cases/eco_fallback/fake_orfs.sh`, in a build folder of its own, and fails unless three DRT-1231 stops of its router lead to the base variant and any other stop fails the stage (outside CI) |
+| `make eco` | timing ECO on the final database with its extracted parasitics (`flow/eco.tcl`): cells on the failing setup paths and the drivers of pins over the slew limit are swapped from LVT to their SLVT twin, which has the same outline, pins and routing blockages, and swaps that break hold are taken back; no cell moves and no wire changes, which the stage proves cell by cell and wire by wire before it writes the `eco` variant; `make signoff` runs it, and `scripts/eco_choice.py` then names the variant that the views, sign-off and the own checks read: the ECO's only if its log holds that proof and its final setup and hold, extracted again, are no worse than the base's |
+| `make check-eco-choice` | runs that choice on the logs under `tests/cases/eco_choice/` and fails unless it picks the ECO only on the clean case and stops on each unreadable log or a log without the proof |
+| `make check-eco-proof` | runs the ECO's proof (`flow/eco_proof.tcl`) on the placed database: it must pass one swap to a twin and refuse a moved, added or removed cell, a swap to another cell and a changed wire (`tests/cases/eco_proof/check.tcl`) |
 | `make check-floorplan` | holds the placed design and the flow settings to the floorplan and scan targets |
 | `make check-floorplan-bad`, `check-floorplan-routed-bad` | run the floorplan check on its bad inputs, placed and routed, and fail unless it fails on each |
 | `make model` | the protocol models (about nine minutes, outside CI) |
@@ -104,7 +104,7 @@ The block is not signed off. Each item below that names a check stands in `signo
 
 - `slack`: setup -28.4 ps at SS on 50 endpoints, from the fill buffer's head line to, among others, the pipeline's S1 way registers and the line-state valid bits. On the worst path the capturing register, behind the S1 clock gate, is clocked 71.2 ps before the launching register on the ungated register tree, and a BUFx8 with 40 loads takes 155.5 ps. The global route's repair ended at -3.3 ps, and extraction after routing took 25.1 ps of setup from it. Hold is met at every corner. An RTL change that compares the S1 store page against the pending ranges a cycle early is kept on the branch `l2-check-early`, not on main: its bench, coverage and mutants pass, but its proof of equivalence with the frozen unit did not finish (bounded to 8 cycles), and it has not been placed; the L2-check path it shortens no longer leads.
 - `electrical`: data slew over 320 ps at 40 pins at SS (worst 352.2 ps at a placement buffer's input), 22 at TT and 35 at FF. The global route's repair aims 20% under the limit; on signoff-15 a 149 um net read 227 ps at the global route and 348.5 ps at sign-off. A margin of 35% with a fanout limit of 40 cost 130 ps of setup at the global route (grt-17) and was dropped.
-- The ECO stage (`make eco`, run by `make signoff`) meets setup and hold before routing (eco-17 on signoff-16's database: +5.0 ps and +10.0 ps with 653 nets touched), and now routes only the nets that it touched (routing every net again cost 45.5 ps of setup in eco-16). Routed that way, the router stops in its third pass with DRT-1231 on a pin of a cell that the ECO did not touch (signoff-17: two flops of the line state; eco-17: a fill-buffer flop's scan enable). The stage then takes up the nets of that cell and routes again from the router's first pass; in eco-17 the second attempt stopped the same way at another flop's scan enable, so no eco variant was routed (`runs/eco-17.rst`); `make signoff` then goes on with the base database, a path that only `make check-eco-fallback` has run. Why the router finds no access point at pins it routed before is not known. `flow/route_repair.tcl` reads DRT-1231 from the error text, which carries only the message number, so its retry cannot work; it has never been reached.
+- The ECO stage (`make eco`, run by `make signoff`) now changes only masters, LVT to SLVT on the failing setup paths and at the drivers of pins over the slew limit, so that it needs no routing. Its two forerunners, which inserted buffers and resized cells, had to route again: routing every net again cost 45.5 ps of setup (eco-16), and routing only the touched nets stopped three times in the router with DRT-1231 on pins of flops that the ECO had not touched (signoff-17, eco-17); why the router found no access point at pins that it had routed before is not known. The swap-only ECO can reach only what a faster twin of a cell already on the path gives: a path that needs a new buffer or a larger cell stays open. Swaps change the input capacitance of the swapped cells, and in the ECO's session some nets of swapped cells lose their parasitics (seen on the clock tree's database with estimated wires: setup read up to 2.8 ps better and hold 2.3 ps worse until the parasitics were read again), so the stage reads the extracted parasitics again after each step, and the choice of the variant rests on the eco variant's own extraction. `flow/route_repair.tcl` reads DRT-1231 from the error text, which carries only the message number, so its retry cannot work; it has never been reached.
 - No run has gone from an empty build folder to a sign-off verdict in one `make signoff` with the ECO stage in it: signoff-17 stopped in the ECO, and signoff-16's stages were made in three invocations.
 - Views (`doc/integration.rst`, Views): the abstract obstructs M1 to M8, not M1 to M7, because the block's grid has straps on M8. The shift-mode timing models leave `scan_en` free, so their arcs are the worse of the shift and functional paths. The models carry no derates. The hand-off reading of signoff-15's views (`runs/handoff-15.rst`) timed every port group of all six models in a one-instance wrapper and found every arc met, but against an ideal clock, so its figures do not compare one to one with the block's own; the netlist and SPEF were not read into a flat timing run at a top.
 - Mutants: the two survivors force one line-state clock gate open (its test enable inverted, or its update enable stuck at 1), which changes power and no output that the bench can see. Sign-off's proof of that did not finish.
