@@ -459,6 +459,27 @@ Each row is one run of the flow. WNS and TNS are setup slack at the slow corner 
      - not read
      - 326.7 x 165.5
 
+   * - signoff-18
+     - 41d2c80, flow of d13c7c8 to the final stage and ECO of a79d20f, from an empty build folder, 8 threads (routing 14)
+     - sign-off of the eco variant (80 cells swapped to SLVT, no wire changed); base repeated signoff-16
+     - -17.2 (eco; base -28.4)
+     - -50.9 (eco; base -472.4)
+     - +0.3 (FF)
+     - 0
+     - 0 router violations
+     - 92,371
+     - 326.7 x 165.5
+   * - ci-dry-14
+     - a79d20f, fresh clone, empty HOME
+     - CI 6 of 6 steps passed in 1,587 s, beside the flow's final stage and ECO
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+
 Records
 -------
 
@@ -485,3 +506,4 @@ Records
    rc-16
    signoff-17
    eco-17
+   signoff-18

@@ -6,7 +6,7 @@ PORCUPINE-L1D is the virtually tagged vector L1 data cache of one GPU compute un
 
 *Run signoff-16, final database (commit a772c90), 326.7 x 165.5 um: macros in blue, standard cells in grey, signal pins in red (`scripts/overview_picture.py`). The routed layout of the same run, M2 to M7 drawn, is `doc/images/l1d_routed.png` (`scripts/layout_picture.py`).*
 
-**Status: not signed off.** The best routed design is still run signoff-16's (flow of commit a772c90, `runs/signoff-16.rst`), which built every stage once from an empty build folder and ran the whole sign-off and the project's checks. On it `slack` (setup -28.4 ps at SS on 50 endpoints) and `electrical` (data slew over 320 ps at 40 pins at SS) are open; routing (no violation), LVS, hold at every corner and the clock tree's slew and skew are met, every other check of the command and every project check (`scripts/own_checks.sh`) passed, and `make signoff` at 1ab87a2 on that build read SIGNOFF OPEN (26 checks passed, `slack` and `electrical` open, none failed). The two misses stand in `signoff/pending` with signoff-16's figures. Run signoff-17, one `make signoff` from an empty build folder at 431b27c, estimated wires with per-layer values fitted to signoff-16's extraction; its final timing read setup -67.1 ps, its ECO stopped in routing with DRT-1231, and it ran no sign-off (`runs/signoff-17.rst`). From d69738e the flow estimates with the platform's values again; its stages before the ECO have the scripts and settings of signoff-16 (`flow/layout.mk` differs by a comment). Run eco-17, the ECO of d69738e on signoff-16's database, met setup and hold before routing, but its routing of the touched nets stopped twice with DRT-1231 and gave no database (`runs/eco-17.rst`). The ECO stage now swaps cells to their faster threshold-voltage twin and routes nothing (Open items); it has been run on the clock tree's database of this flow only, with estimated wires. Release 1.0 (commit baf4aaa, run signoff-15, `doc/release_notes.rst`) is the last release.
+**Status: not signed off.** Run signoff-18 (`runs/signoff-18.rst`) built every stage from an empty build folder (`make final` at d13c7c8, then `make signoff` at a79d20f, which changed only the ECO), repeated signoff-16's base database to the last figure (setup -28.4 ps), and its ECO, which swaps cells to their SLVT twin and changes no wire, took final setup at SS to -17.2 ps (total -50.9 ps, from -472.4) with hold +0.3 ps; sign-off reads that eco variant. `slack` (the clock-gating check of the write crossbar's S1 gate, whose data path is all SLVT) and `electrical` (data slew, whose drivers are mostly SLVT already) stay open. Every other figure of the targets table below is signoff-16's, whose base database signoff-18 repeated; signoff-16 passed every other check of the command and every project check. Release 1.0 (commit baf4aaa, run signoff-15, `doc/release_notes.rst`) is the last release.
 
 **RTL freeze: commit 41d2c80.** At that commit the bench passes all 12 runs, coverage is 100% of lines and branches, and 29 of 30 and 19 of 20 mutants are caught. Every later RTL change needs a reason from a report, a review row or a failing test; there has been none. The outline is derived from the frozen netlist in `doc/specification.rst` (Floorplan): core 322.38 x 161.19 um, die 326.70 x 165.51 um (54,072.1 um2).
 
@@ -16,7 +16,7 @@ Figures are the sign-off command's (`build/signoff/full/report.json`) of run sig
 
 | Target | Specification | Measured | Met |
 |---|---|---|---|
-| Clock, setup at SS 0.63 V 100 C, 5% OCV | 937.5 ps, slack >= 0 | -28.4 ps (50 of 25,090 endpoints, -0.473 ns in all) [-20.5 ps, 160 endpoints] | no |
+| Clock, setup at SS 0.63 V 100 C, 5% OCV | 937.5 ps, slack >= 0 | signoff-18, eco variant, flow's final timing: -17.2 ps (-0.051 ns in all); signoff-16: -28.4 ps (50 of 25,090 endpoints, -0.473 ns in all) [-20.5 ps, 160 endpoints] | no |
 | Hold at FF, TT and SS | slack >= 0 | +0.3 ps at FF, +16.6 ps at TT, +16.7 ps at SS [-17.6 ps at FF] | yes |
 | Clock tree | slew at most 60 ps (TT), port register skew at most 46.9 ps | slew up to 43.0 ps, no pin over [71.1 ps at 10 pins]; port skew 38.5 ps at SS, 30.0 at TT, 25.3 at FF [40.7 ps] | yes |
 | Data slew, port buffers | at most 320 ps; a buffer at every port | 40 pins over at SS (worst 352.2 ps), 22 at TT, 35 at FF [23 at SS]; a buffer at every port | slew no |
@@ -50,7 +50,7 @@ The test command, which CI runs, is:
 make test
 ```
 
-It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` on the RTL, the flow through placement (`make place`), `signoff run --early` on the placed database, the floorplan and scan check, the ECO's proof on the placed database, and the ECO choice on its test logs. Each step logs to `build/ci/`, and the last line counts the steps that passed and failed. It took 975 s on 8 threads on a fresh clone of d69738e with an empty HOME (run ci-dry-12 in `runs/`), most of it in placement.
+It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` on the RTL, the flow through placement (`make place`), `signoff run --early` on the placed database, the floorplan and scan check, the ECO's proof on the placed database, and the ECO choice on its test logs. Each step logs to `build/ci/`, and the last line counts the steps that passed and failed. It took 1,587 s on 8 threads on a fresh clone of a79d20f with an empty HOME, with the flow running beside it (run ci-dry-14 in `runs/`; 975 s alone at d69738e, ci-dry-12), most of it in placement.
 
 | Target | What it does |
 |---|---|
@@ -63,7 +63,7 @@ It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` 
 | `make check-floorplan` | holds the placed design and the flow settings to the floorplan and scan targets |
 | `make check-floorplan-bad`, `check-floorplan-routed-bad` | run the floorplan check on its bad inputs, placed and routed, and fail unless it fails on each |
 | `make model` | the protocol models (about nine minutes, outside CI) |
-| `make signoff` | the flow, the views, the whole sign-off on the routed design (recorded in `runs/signoff.csv`) and the project's own checks; about 2 hours 45 minutes from an empty build folder in signoff-16 (the sign-off command 24 minutes, the views 10, the own checks 6), and about 80 minutes more for the ECO stage that it now runs first (eco-16), outside CI |
+| `make signoff` | the flow, the views, the whole sign-off on the routed design (recorded in `runs/signoff.csv`) and the project's own checks; about 2 hours 45 minutes from an empty build folder in signoff-16 (the sign-off command 24 minutes, the views 10, the own checks 6), and about 15 minutes more for the ECO stage and the eco variant's final report (signoff-18), outside CI |
 | `make layer-rc` | a diagnostic of the final database: the global route's wire estimate against the extraction, net by net, and per-layer values scaled to it, in `build/flow/layer_rc/`; the flow does not read them (signoff-17 did, and ended 38.7 ps further from setup closure, `runs/signoff-17.rst`) |
 | `scripts/own_checks.sh DB [SPEF]` | the project's own checks of a database, listed below |
 | `scripts/cell_density.py DB` | cell density of a database in tiles of 10 um, to judge a placement before routing |
@@ -102,10 +102,10 @@ On the final database of signoff-16 all eight own checks pass. The block is flat
 
 The block is not signed off. Each item below that names a check stands in `signoff/pending` with its figures (`runs/signoff-16.rst`). Both were missed by three whole runs with different flows, signoff-14, signoff-15 and signoff-16, each recorded in `runs/`.
 
-- `slack`: setup -28.4 ps at SS on 50 endpoints, from the fill buffer's head line to, among others, the pipeline's S1 way registers and the line-state valid bits. On the worst path the capturing register, behind the S1 clock gate, is clocked 71.2 ps before the launching register on the ungated register tree, and a BUFx8 with 40 loads takes 155.5 ps. The global route's repair ended at -3.3 ps, and extraction after routing took 25.1 ps of setup from it. Hold is met at every corner. An RTL change that compares the S1 store page against the pending ranges a cycle early is kept on the branch `l2-check-early`, not on main: its bench, coverage and mutants pass, but its proof of equivalence with the frozen unit did not finish (bounded to 8 cycles), and it has not been placed; the L2-check path it shortens no longer leads.
-- `electrical`: data slew over 320 ps at 40 pins at SS (worst 352.2 ps at a placement buffer's input), 22 at TT and 35 at FF. The global route's repair aims 20% under the limit; on signoff-15 a 149 um net read 227 ps at the global route and 348.5 ps at sign-off. A margin of 35% with a fanout limit of 40 cost 130 ps of setup at the global route (grt-17) and was dropped.
+- `slack`: setup -17.2 ps at SS after the ECO of signoff-18 (flow's final timing of the eco variant; -28.4 ps on the base, as in signoff-16). The worst path is the clock-gating check from `u_pipe.p_valid` to the enable of the write crossbar's S1 gate `u_write_xbar.u_cg_s1.u_icg_split_1`: the gate is clocked 157.8 ps before the launching register, and the enable takes 647.8 ps through ten stages, all SLVT after the ECO. Closing it needs the gate clocked later in the tree or the enable's logic shortened, neither of which a swap can do. An RTL change that compares the S1 store page against the pending ranges a cycle early is kept on the branch `l2-check-early`, not on main: its bench, coverage and mutants pass, but its proof of equivalence with the frozen unit did not finish (bounded to 8 cycles), and it has not been placed.
+- `electrical`: data slew over 320 ps at 40 pins at SS in signoff-16 (worst 352.2 ps at a placement buffer's input), 22 at TT and 35 at FF. In signoff-18 the ECO found 41 pins over the limit in its session and only 5 LVT drivers among them: the rest are SLVT already or in the clock network, so its swaps left 8 pins at the slow corner and 34 at the fast one by the flow's count. The global route's repair aims 20% under the limit; on signoff-15 a 149 um net read 227 ps at the global route and 348.5 ps at sign-off. A margin of 35% with a fanout limit of 40 cost 130 ps of setup at the global route (grt-17) and was dropped.
 - The ECO stage (`make eco`, run by `make signoff`) now changes only masters, LVT to SLVT on the failing setup paths and at the drivers of pins over the slew limit, so that it needs no routing. Its two forerunners, which inserted buffers and resized cells, had to route again: routing every net again cost 45.5 ps of setup (eco-16), and routing only the touched nets stopped three times in the router with DRT-1231 on pins of flops that the ECO had not touched (signoff-17, eco-17); why the router found no access point at pins that it had routed before is not known. The swap-only ECO can reach only what a faster twin of a cell already on the path gives: a path that needs a new buffer or a larger cell stays open. Swaps change the input capacitance of the swapped cells, and in the ECO's session some nets of swapped cells lose their parasitics (seen on the clock tree's database with estimated wires: setup read up to 2.8 ps better and hold 2.3 ps worse until the parasitics were read again), so the stage reads the extracted parasitics again after each step, and the choice of the variant rests on the eco variant's own extraction. `flow/route_repair.tcl` reads DRT-1231 from the error text, which carries only the message number, so its retry cannot work; it has never been reached.
-- No run has gone from an empty build folder to a sign-off verdict in one `make signoff` with the ECO stage in it: signoff-17 stopped in the ECO, and signoff-16's stages were made in three invocations.
+- No run has gone from an empty build folder to a sign-off verdict in one invocation: signoff-18 took two (`make final`, then `make signoff` with a changed ECO), signoff-16 three.
 - Views (`doc/integration.rst`, Views): the abstract obstructs M1 to M8, not M1 to M7, because the block's grid has straps on M8. The shift-mode timing models leave `scan_en` free, so their arcs are the worse of the shift and functional paths. The models carry no derates. The hand-off reading of signoff-15's views (`runs/handoff-15.rst`) timed every port group of all six models in a one-instance wrapper and found every arc met, but against an ideal clock, so its figures do not compare one to one with the block's own; the netlist and SPEF were not read into a flat timing run at a top.
 - Mutants: the two survivors force one line-state clock gate open (its test enable inverted, or its update enable stuck at 1), which changes power and no output that the bench can see. Sign-off's proof of that did not finish.
 - The bench's model still accepts either outcome for fills into a full set (it does not track the victim way), around refetches of a present line, and for loads in the two cycles before an invalidation to no permission. The windows round `inv_ack` and CTRL writes are now exact or stated as free in `doc/interface.rst`.
