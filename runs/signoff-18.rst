@@ -43,7 +43,17 @@ Cause of what is left: the worst path (``6_final_timing.rpt`` of the eco variant
 The sign-off run
 ----------------
 
-``make signoff`` ran the views and the sign-off command on the eco variant's final database. When this record was written the command had reported 15 checks, among them lock, size, structure, placement, design, grid, coverage, crossings, bench, lvs, corners and equiv passing and ``slack`` open (35 of 36 items passed); its verdict and the project's own checks had not been read.
+``make signoff`` ran the views and the sign-off command on the eco variant's final database. Its functional-mode timing reports (``build/signoff/full/timing/func``) read:
+
+.. code-block:: text
+
+   SS  setup -0.0172 ns   hold 0.0167 ns   slew over 0.32 ns at 8 pins (worst _089040_/B 0.3216 ns)
+   TT  setup  0.0931 ns   hold 0.0166 ns   slew over at 6 pins (worst 0.3210 ns)
+   FF  setup  0.1351 ns   hold 0.0003 ns   slew over at 34 pins (worst 0.3378 ns)
+
+Sign-off's setup at SS equals the flow's final timing of the eco variant. Against signoff-16 the slew misses fell from 40 to 8 pins at SS and from 22 to 6 at TT, and stayed at 34 against 35 at FF.
+
+When this record was written the command had reported lock, size, structure, placement, design, grid, coverage, crossings, bench, lvs, parasitics, corners, equiv, rtl, power, macros, ir and gatesim passing, and ``slack`` (35 of 36 items) and ``electrical`` (7 of 13) open; its other checks, its verdict and the project's own checks had not been read.
 
 CI
 --

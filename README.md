@@ -16,10 +16,10 @@ Figures are the sign-off command's (`build/signoff/full/report.json`) of run sig
 
 | Target | Specification | Measured | Met |
 |---|---|---|---|
-| Clock, setup at SS 0.63 V 100 C, 5% OCV | 937.5 ps, slack >= 0 | signoff-18, eco variant, flow's final timing: -17.2 ps (-0.051 ns in all); signoff-16: -28.4 ps (50 of 25,090 endpoints, -0.473 ns in all) [-20.5 ps, 160 endpoints] | no |
+| Clock, setup at SS 0.63 V 100 C, 5% OCV | 937.5 ps, slack >= 0 | signoff-18, eco variant: -17.2 ps (sign-off and flow; -0.051 ns in all by the flow); signoff-16: -28.4 ps (50 of 25,090 endpoints, -0.473 ns in all) [-20.5 ps, 160 endpoints] | no |
 | Hold at FF, TT and SS | slack >= 0 | +0.3 ps at FF, +16.6 ps at TT, +16.7 ps at SS [-17.6 ps at FF] | yes |
 | Clock tree | slew at most 60 ps (TT), port register skew at most 46.9 ps | slew up to 43.0 ps, no pin over [71.1 ps at 10 pins]; port skew 38.5 ps at SS, 30.0 at TT, 25.3 at FF [40.7 ps] | yes |
-| Data slew, port buffers | at most 320 ps; a buffer at every port | 40 pins over at SS (worst 352.2 ps), 22 at TT, 35 at FF [23 at SS]; a buffer at every port | slew no |
+| Data slew, port buffers | at most 320 ps; a buffer at every port | signoff-18: 8 pins over at SS (worst 321.6 ps), 6 at TT, 34 at FF (worst 337.8 ps); signoff-16: 40 at SS (worst 352.2 ps) [23 at SS]; a buffer at every port | slew no |
 | Requests per cycle (sustained workload) | >= 1.0 | 1.0 | yes |
 | Hit, store and fill bytes per cycle | >= 64 each | 64, 64, 64 | yes |
 | Load-hit latency, port register to response register | <= 6 cycles, equal on all 16 banks | 6 on every bank, in RTL and on the synthesized and final netlists (24 gate-level runs) | yes |
@@ -103,7 +103,7 @@ On the final database of signoff-16 all eight own checks pass. The block is flat
 The block is not signed off. Each item below that names a check stands in `signoff/pending` with its figures (`runs/signoff-16.rst`). Both were missed by three whole runs with different flows, signoff-14, signoff-15 and signoff-16, each recorded in `runs/`.
 
 - `slack`: setup -17.2 ps at SS after the ECO of signoff-18 (flow's final timing of the eco variant; -28.4 ps on the base, as in signoff-16). The worst path is the clock-gating check from `u_pipe.p_valid` to the enable of the write crossbar's S1 gate `u_write_xbar.u_cg_s1.u_icg_split_1`: the gate is clocked 157.8 ps before the launching register, and the enable takes 647.8 ps through ten stages, all SLVT after the ECO. Closing it needs the gate clocked later in the tree or the enable's logic shortened, neither of which a swap can do. An RTL change that compares the S1 store page against the pending ranges a cycle early is kept on the branch `l2-check-early`, not on main: its bench, coverage and mutants pass, but its proof of equivalence with the frozen unit did not finish (bounded to 8 cycles), and it has not been placed.
-- `electrical`: data slew over 320 ps at 40 pins at SS in signoff-16 (worst 352.2 ps at a placement buffer's input), 22 at TT and 35 at FF. In signoff-18 the ECO found 41 pins over the limit in its session and only 5 LVT drivers among them: the rest are SLVT already or in the clock network, so its swaps left 8 pins at the slow corner and 34 at the fast one by the flow's count. The global route's repair aims 20% under the limit; on signoff-15 a 149 um net read 227 ps at the global route and 348.5 ps at sign-off. A margin of 35% with a fanout limit of 40 cost 130 ps of setup at the global route (grt-17) and was dropped.
+- `electrical`: data slew over 320 ps at 40 pins at SS in signoff-16 (worst 352.2 ps at a placement buffer's input), 22 at TT and 35 at FF. In signoff-18 the ECO found 41 pins over the limit in its session and only 5 LVT drivers among them: the rest are SLVT already or in the clock network, so its swaps left 8 pins at SS (worst 321.6 ps), 6 at TT and 34 at FF (worst 337.8 ps) in sign-off's functional-mode slew reports. The global route's repair aims 20% under the limit; on signoff-15 a 149 um net read 227 ps at the global route and 348.5 ps at sign-off. A margin of 35% with a fanout limit of 40 cost 130 ps of setup at the global route (grt-17) and was dropped.
 - The ECO stage (`make eco`, run by `make signoff`) now changes only masters, LVT to SLVT on the failing setup paths and at the drivers of pins over the slew limit, so that it needs no routing. Its two forerunners, which inserted buffers and resized cells, had to route again: routing every net again cost 45.5 ps of setup (eco-16), and routing only the touched nets stopped three times in the router with DRT-1231 on pins of flops that the ECO had not touched (signoff-17, eco-17); why the router found no access point at pins that it had routed before is not known. The swap-only ECO can reach only what a faster twin of a cell already on the path gives: a path that needs a new buffer or a larger cell stays open. Swaps change the input capacitance of the swapped cells, and in the ECO's session some nets of swapped cells lose their parasitics (seen on the clock tree's database with estimated wires: setup read up to 2.8 ps better and hold 2.3 ps worse until the parasitics were read again), so the stage reads the extracted parasitics again after each step, and the choice of the variant rests on the eco variant's own extraction. `flow/route_repair.tcl` reads DRT-1231 from the error text, which carries only the message number, so its retry cannot work; it has never been reached.
 - No run has gone from an empty build folder to a sign-off verdict in one invocation: signoff-18 took two (`make final`, then `make signoff` with a changed ECO), signoff-16 three.
 - Views (`doc/integration.rst`, Views): the abstract obstructs M1 to M8, not M1 to M7, because the block's grid has straps on M8. The shift-mode timing models leave `scan_en` free, so their arcs are the worse of the shift and functional paths. The models carry no derates. The hand-off reading of signoff-15's views (`runs/handoff-15.rst`) timed every port group of all six models in a one-instance wrapper and found every arc met, but against an ideal clock, so its figures do not compare one to one with the block's own; the netlist and SPEF were not read into a flat timing run at a top.
