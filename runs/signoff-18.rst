@@ -53,7 +53,15 @@ The sign-off run
 
 Sign-off's setup at SS equals the flow's final timing of the eco variant. Against signoff-16 the slew misses fell from 40 to 8 pins at SS and from 22 to 6 at TT, and stayed at 34 against 35 at FF.
 
-When this record was written the command had reported lock, size, structure, placement, design, grid, coverage, crossings, bench, lvs, parasitics, corners, equiv, rtl, power, macros, ir and gatesim passing, and ``slack`` (35 of 36 items) and ``electrical`` (7 of 13) open; its other checks, its verdict and the project's own checks had not been read.
+The command's verdict:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 1863 s
+   PASS  clocks       10 of 10 items passed, 2613 s
+   SIGNOFF OPEN l1d (not signed off): 26 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+It took 44 minutes (signoff-16: 23.7). No check failed. The project's own checks were running on the eco variant's database when this record was written, and their results were not read.
 
 CI
 --

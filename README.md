@@ -6,7 +6,7 @@ PORCUPINE-L1D is the virtually tagged vector L1 data cache of one GPU compute un
 
 *Run signoff-16, final database (commit a772c90), 326.7 x 165.5 um: macros in blue, standard cells in grey, signal pins in red (`scripts/overview_picture.py`). The routed layout of the same run, M2 to M7 drawn, is `doc/images/l1d_routed.png` (`scripts/layout_picture.py`).*
 
-**Status: not signed off.** Run signoff-18 (`runs/signoff-18.rst`) built every stage from an empty build folder (`make final` at d13c7c8, then `make signoff` at a79d20f, which changed only the ECO), repeated signoff-16's base database to the last figure (setup -28.4 ps), and its ECO, which swaps cells to their SLVT twin and changes no wire, took final setup at SS to -17.2 ps (total -50.9 ps, from -472.4) with hold +0.3 ps; sign-off reads that eco variant. `slack` (the clock-gating check of the write crossbar's S1 gate, whose data path is all SLVT) and `electrical` (data slew, whose drivers are mostly SLVT already) stay open. Every other figure of the targets table below is signoff-16's, whose base database signoff-18 repeated; signoff-16 passed every other check of the command and every project check. Release 1.0 (commit baf4aaa, run signoff-15, `doc/release_notes.rst`) is the last release.
+**Status: not signed off.** Run signoff-18 (`runs/signoff-18.rst`) built every stage from an empty build folder (`make final` at d13c7c8, then `make signoff` at a79d20f, which changed only the ECO), repeated signoff-16's base database to the last figure (setup -28.4 ps), and its ECO, which swaps cells to their SLVT twin and changes no wire, took final setup at SS to -17.2 ps (total -50.9 ps, from -472.4) with hold +0.3 ps; sign-off on that eco variant read SIGNOFF OPEN (26 checks passed, `slack` and `electrical` open, none failed; the project's own checks on it were not read). `slack` (the clock-gating check of the write crossbar's S1 gate, whose data path is all SLVT) and `electrical` (data slew, whose drivers are mostly SLVT already) stay open. Every other figure of the targets table below is signoff-16's, whose base database signoff-18 repeated; signoff-16 passed every other check of the command and every project check. Release 1.0 (commit baf4aaa, run signoff-15, `doc/release_notes.rst`) is the last release.
 
 **RTL freeze: commit 41d2c80.** At that commit the bench passes all 12 runs, coverage is 100% of lines and branches, and 29 of 30 and 19 of 20 mutants are caught. Every later RTL change needs a reason from a report, a review row or a failing test; there has been none. The outline is derived from the frozen netlist in `doc/specification.rst` (Floorplan): core 322.38 x 161.19 um, die 326.70 x 165.51 um (54,072.1 um2).
 
