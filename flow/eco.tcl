@@ -62,8 +62,10 @@ set before [eco_record $block]
 # A cell's twin of the other threshold voltage, or "" where there is none or
 # where the cell is in the clock network (buffers, gates and anything that
 # drives a clock net keep their delays, and with them the tree's balance) or
-# has a clock pin.
-proc twin {inst to} {
+# has a clock pin. With edges set, registers and clock gates have twins too:
+# they are the ends of a path, and the last step below swaps them one at a
+# time; clock buffers and lockup latches never do.
+proc twin {inst to {edges 0}} {
     set name [[$inst getMaster] getName]
     if {$to eq "SL"} {
         if {![regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} other]} {
@@ -74,18 +76,21 @@ proc twin {inst to} {
             return ""
         }
     }
+    set gate [regexp {^ICG} $name]
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && [$iterm isOutputSignal] && [$net getSigType] eq "CLOCK"} {
+        if {$net ne "NULL" && [$iterm isOutputSignal] && [$net getSigType] eq "CLOCK"
+            && !($edges && $gate)} {
             return ""
         }
     }
-    if {[regexp {^(ICG|DLL)} $name]} {
+    if {[regexp {^DLL} $name] || ($gate && !$edges)} {
         return ""
     }
-    # Registers stay too: the twin's clock pin loads the tree differently.
+    # Registers stay too, unless edges is set: the twin's clock pin loads the
+    # tree differently.
     foreach mterm [[$inst getMaster] getMTerms] {
-        if {[$mterm getSigType] eq "CLOCK"} {
+        if {[$mterm getSigType] eq "CLOCK" && !$edges} {
             return ""
         }
     }
@@ -188,6 +193,71 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     }
 }
 
+# The ends of the paths still below the target: where no LVT cell is left
+# between them, the launching register, then the capturing register or clock
+# gate, goes to SLVT (a faster clock-to-output, a shorter setup time). Each
+# such swap changes the load on its clock net and, for a clock gate, the
+# arrival at every register behind it, which this session times with the
+# propagated clock; so each is kept only if setup improves and hold at the
+# fast corner stays at or above its floor, and is taken back otherwise.
+set edge_kept 0
+set edge_taken_back 0
+set edge_tried [dict create]
+proc edge_cells {path_end} {
+    set cells {}
+    set first [lindex [get_property $path_end points] 0]
+    set pin [get_property $first pin]
+    if {![get_property $pin is_port]} {
+        lappend cells [db_cell [get_cells -of_objects $pin]]
+    }
+    set end [get_property $path_end endpoint]
+    if {![get_property $end is_port]} {
+        lappend cells [db_cell [get_cells -of_objects $end]]
+    }
+    return $cells
+}
+for {set round 1} {$round <= 5 && [setup_wns] < $setup_target} {incr round} {
+    set tried 0
+    # The cells are listed before any is swapped, since a swap leaves the
+    # paths found before it stale (reading one then stops the tool).
+    set ends {}
+    foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 200 \
+                          -endpoint_path_count 1 -slack_max $setup_target -sort_by_slack] {
+        foreach inst [edge_cells $path_end] {
+            if {$inst ni $ends} {
+                lappend ends $inst
+            }
+        }
+    }
+    foreach inst $ends {
+        set other [twin $inst SL 1]
+        if {$other eq "" || [dict exists $edge_tried [$inst getName]]} {
+            continue
+        }
+        dict set edge_tried [$inst getName] 1
+        incr tried
+        set setup_before [setup_wns]
+        set tns_before [total_negative_slack -corner slow -max]
+        set hold_before [hold_wns]
+        swap $inst $other
+        if {[hold_wns] < min($hold_floor, $hold_before)
+            || [setup_wns] < $setup_before
+            || ([setup_wns] == $setup_before && [total_negative_slack -corner slow -max] <= $tns_before)} {
+            swap $inst [twin $inst L 1]
+            incr edge_taken_back
+        } else {
+            dict set swapped [$inst getName] $inst
+            incr edge_kept
+        }
+    }
+    read_parasitics
+    puts [format "eco: path ends, round %d, %d tried, %d kept in all, %d taken back in all, setup %.1f ps, total %.1f ps (slow), hold %.1f ps (fast)" \
+        $round $tried $edge_kept $edge_taken_back [setup_wns] [total_negative_slack -corner slow -max] [hold_wns]]
+    if {!$tried} {
+        break
+    }
+}
+
 # Slew: the driver of each pin over the limit goes to SLVT, at either corner,
 # and the parasitics are read again after each round.
 proc slew_violators {corner} {
@@ -244,9 +314,9 @@ for {set round 1} {$round <= 5 && [hold_wns] < $hold_floor} {incr round} {
     set changed 0
     dict for {name inst} $candidates {
         set setup_before [setup_wns]
-        swap $inst [twin $inst L]
+        swap $inst [twin $inst L 1]
         if {[setup_wns] < min(0.0, $setup_before)} {
-            swap $inst [twin $inst SL]
+            swap $inst [twin $inst SL 1]
         } else {
             dict unset swapped $name
             incr reverted

@@ -1,7 +1,8 @@
 # make check-eco-proof: the ECO's proof (flow/eco_proof.tcl) on the placed
-# database. A swap of one cell to its threshold-voltage twin must pass; a
-# moved cell, a swap to another cell, an added cell, a changed wire and a
-# removed cell must each be refused with its own message.
+# database. A swap of one cell, a register or a clock gate to its
+# threshold-voltage twin must pass; a moved cell, a swap to another cell, an
+# added cell, a changed wire and a removed cell must each be refused with its
+# own message.
 
 read_db $::env(L1D_PLACED_ODB)
 source flow/eco_proof.tcl
@@ -42,6 +43,27 @@ if {$swapped != 1} {
 }
 puts "check-eco-proof: a swap to the twin passes (1 cell)"
 $inst swapMaster $lvt
+
+# a register and a clock gate, which the ECO swaps at the ends of a path,
+# pass as twins too
+foreach {from to} {SDFHx1_ASAP7_75t_L SDFHx1_ASAP7_75t_SL ICGx1_ASAP7_75t_L ICGx1_ASAP7_75t_SL} {
+    set end ""
+    foreach candidate [$block getInsts] {
+        if {[[$candidate getMaster] getName] eq $from} {
+            set end $candidate
+            break
+        }
+    }
+    if {$end eq ""} {
+        error "check-eco-proof: no $from in the placed database"
+    }
+    $end swapMaster [$db findMaster $to]
+    if {[eco_prove $block $before] != 1} {
+        error "check-eco-proof: the swap of [$end getName] to $to does not pass as one twin swap"
+    }
+    $end swapMaster [$db findMaster $from]
+    puts "check-eco-proof: a swap of $from to its twin passes"
+}
 
 # a cell moved by one site
 lassign [$inst getLocation] x y
