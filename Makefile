@@ -32,12 +32,18 @@ early: place
 # Run the whole sign-off on the routed design, record its figures in
 # runs/signoff.csv, then run the project's own checks with the slow corner's
 # parasitics of that run. Both read the final database of the variant that
-# the ECO stage's choice names (mk/flow_eco.mk).
+# the ECO stage's choice names (mk/flow_eco.mk). The target fails unless the
+# command's verdict is SIGNOFF PASS and every own check passes: the command
+# itself exits 0 on SIGNOFF OPEN, which is not signed off.
 signoff: views
 	status=0; \
 	results=$(FINAL_RESULTS); \
 	echo "signoff: the final database of $$results"; \
-	signoff run $(SIGNOFF_CONFIG) -D flow=$$results -j $(FLOW_CORES) --record --out $(SIGNOFF_OUT)/full || status=1; \
+	mkdir -p $(SIGNOFF_OUT); \
+	signoff run $(SIGNOFF_CONFIG) -D flow=$$results -j $(FLOW_CORES) --record --out $(SIGNOFF_OUT)/full \
+	    | tee $(SIGNOFF_OUT)/full.log; \
+	test $${PIPESTATUS[0]} = 0 || status=1; \
+	tail -n 1 $(SIGNOFF_OUT)/full.log | grep -q "^SIGNOFF PASS" || { echo "signoff: not signed off"; status=1; }; \
 	spef=$$(ls $(SIGNOFF_OUT)/full/parasitics/SS*.spef 2>/dev/null | head -n 1); \
 	bash scripts/own_checks.sh $$results/6_final.odb $$spef || status=1; \
 	exit $$status

@@ -63,7 +63,7 @@ It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` 
 | `make check-floorplan` | holds the placed design and the flow settings to the floorplan and scan targets |
 | `make check-floorplan-bad`, `check-floorplan-routed-bad` | run the floorplan check on its bad inputs, placed and routed, and fail unless it fails on each |
 | `make model` | the protocol models (about nine minutes, outside CI) |
-| `make signoff` | the flow, the views, the whole sign-off on the routed design (recorded in `runs/signoff.csv`) and the project's own checks; about 2 hours 45 minutes from an empty build folder in signoff-16 (the sign-off command 24 minutes, the views 10, the own checks 6), and about 15 minutes more for the ECO stage and the eco variant's final report (signoff-18), outside CI |
+| `make signoff` | the flow, the views, the whole sign-off on the routed design (recorded in `runs/signoff.csv`) and the project's own checks; it fails unless the command's last line is SIGNOFF PASS (the command itself exits 0 on SIGNOFF OPEN) and every own check passes; about 2 hours 45 minutes from an empty build folder in signoff-16 (the sign-off command 24 minutes, the views 10, the own checks 6), and about 15 minutes more for the ECO stage and the eco variant's final report (signoff-18), outside CI |
 | `make layer-rc` | a diagnostic of the final database: the global route's wire estimate against the extraction, net by net, and per-layer values scaled to it, in `build/flow/layer_rc/`; the flow does not read them (signoff-17 did, and ended 38.7 ps further from setup closure, `runs/signoff-17.rst`) |
 | `scripts/own_checks.sh DB [SPEF]` | the project's own checks of a database, listed below |
 | `scripts/cell_density.py DB` | cell density of a database in tiles of 10 um, to judge a placement before routing |
