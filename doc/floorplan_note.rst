@@ -1,11 +1,11 @@
 Floorplan note: banks and the read crossbar
 ===========================================
 
-*Generated file.* ``scripts/bank_note.tcl`` wrote the table below from the final database of run signoff-16 (RTL 41d2c80, commit a772c90), timed at the slow corner (SS) with the parasitics that sign-off extracted from that database. ``scripts/own_checks.sh`` writes it again as ``build/own/bank_note.rst`` on every run. The testbench measures a load-hit latency of 6 cycles on every bank, on the RTL and on the synthesized and final netlists of the same run (sign-off's bench and gatesim checks, 24 gate-level runs), so the latency column of the plan is 6 for every row and is not repeated.
+*Generated file.* ``scripts/bank_note.tcl`` wrote the table below from the final database of run signoff-19 (RTL 41d2c80; the eco variant of commit 262f080 on the routed base database of signoff-18, whose flow is that of signoff-16, commit a772c90), timed at the slow corner (SS) with the parasitics that sign-off extracted from that database. ``scripts/own_checks.sh`` writes it again as ``build/own/bank_note.rst`` on every run. The testbench measures a load-hit latency of 6 cycles on every bank, on the RTL and on the synthesized and final netlists of the same run (sign-off's bench and gatesim checks, 24 gate-level runs), so the latency column of the plan is 6 for every row and is not repeated.
 
 The read crossbar's centre is the mean place of the 512 registers ``u_read_path.s5_data`` that it feeds, at (67.8, 139.6) um. A bank's distance is the Manhattan distance from the middle of its pin edge (west, or east where the macro is mirrored) to that point. Each bank's read path has two register stages: from the macro's clock into the column register (the worst setup path that starts at the macro), then from the column register (``u_read_path.s4_data``, 64 bits a column) through the crossbar. Eight columns serve the 16 banks, banks N and N + 8 sharing column N mod 8, so the second figure repeats within a pair.
 
-The crossbar sits where its loads are. The pin order puts the 16 lanes first from the west, so the response pins that the crossbar drives run from x 45.0 to 153.1 um, the west half of the north edge, while the banks span the whole south edge. Each column register feeds the dword select of all 16 lanes, against one wire from its bank, so the placer pulls the column registers toward the lanes as well: their centre is at (67.4, 73.8) um, not at the mean of the four pin channels (about x 141 um). The east banks pay for this with up to 305.7 um of wire, on paths that keep 166.3 to 335.8 ps of setup slack through the crossbar and 251.5 ps or more into the column register. The crossbar was therefore left where the data flow puts it, and no register was moved.
+The crossbar sits where its loads are. The pin order puts the 16 lanes first from the west, so the response pins that the crossbar drives run from x 45.0 to 153.1 um, the west half of the north edge, while the banks span the whole south edge. Each column register feeds the dword select of all 16 lanes, against one wire from its bank, so the placer pulls the column registers toward the lanes as well: their centre is at (67.4, 73.8) um, not at the mean of the four pin channels (about x 141 um). The east banks pay for this with up to 305.7 um of wire, on paths that keep 166.2 to 335.8 ps of setup slack through the crossbar and 251.5 ps or more into the column register. The crossbar was therefore left where the data flow puts it, and no register was moved.
 
 .. list-table::
    :header-rows: 1
@@ -57,7 +57,7 @@ The crossbar sits where its loads are. The pin order puts the 16 lanes first fro
      - MY
      - 250.5
      - 251.5
-     - 166.3
+     - 166.2
    * - 7
      - 7
      - R0
@@ -105,7 +105,7 @@ The crossbar sits where its loads are. The pin order puts the 16 lanes first fro
      - MY
      - 293.7
      - 266.4
-     - 166.3
+     - 166.2
    * - 15
      - 7
      - R0

@@ -3,7 +3,7 @@ Runs
 
 Each row is one run of the flow. WNS and TNS are setup slack at the slow corner (SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty) as the flow reports them, and hold is at the fast corner. A dash means the stage was not reached. The records below the table give the cause and fix of each run that decided something.
 
-``runs/signoff.csv`` is a generated file: ``signoff run --record``, which ``make signoff`` calls, writes the figures of the last whole sign-off run into it (signoff-16).
+``runs/signoff.csv`` is a generated file: ``signoff run --record``, which ``make signoff`` calls, writes the figures of the last whole sign-off run into it (signoff-19).
 
 .. list-table::
    :header-rows: 1
@@ -469,6 +469,26 @@ Each row is one run of the flow. WNS and TNS are setup slack at the slow corner 
      - 0 router violations
      - 92,371
      - 326.7 x 165.5
+   * - signoff-19
+     - 41d2c80, signoff-18's routed base, ECO of 262f080, 8 threads
+     - sign-off of the eco variant (100 cells swapped to SLVT, 20 of them registers and clock gates at path ends, no wire changed)
+     - +2.2 (eco; base -28.4)
+     - 0 (eco; base -472.4)
+     - +0.3 (FF)
+     - 0
+     - 0 router violations
+     - 92,371
+     - 326.7 x 165.5
+   * - grt-19
+     - 41d2c80, flow of 6c3a788 with data nets over 64 loads split at placement (trial, not on main), 8 threads
+     - global route (detailed routing: see its record)
+     - -0.0
+     - not read
+     - +5.1 (fast)
+     - 0
+     - -
+     - 92,857
+     - 326.7 x 165.5
    * - ci-dry-14
      - a79d20f, fresh clone, empty HOME
      - CI 6 of 6 steps passed in 1,587 s, beside the flow's final stage and ECO
@@ -507,3 +527,5 @@ Records
    signoff-17
    eco-17
    signoff-18
+   signoff-19
+   grt-19

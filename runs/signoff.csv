@@ -14,8 +14,8 @@ l1d,exceptions,1
 l1d,hit_latency_spread,0
 l1d,hold_slack_ns,0.000316
 l1d,period_ns,0.9375
-l1d,power_mw,112.813
-l1d,setup_slack_ns,-0.017243
+l1d,power_mw,112.817
+l1d,setup_slack_ns,0.002225
 l1d,synth_cells,84217
 l1d,timed_endpoints,52534
 l1d,wire_length_um,1.16517e+06

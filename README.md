@@ -4,9 +4,9 @@ PORCUPINE-L1D is the virtually tagged vector L1 data cache of one GPU compute un
 
 ![l1d: the bank columns and the two tag macros along the south edge in blue, the standard cells in grey, and the signal pins in red along the north edge](doc/images/l1d_overview.png)
 
-*Run signoff-16, final database (commit a772c90), 326.7 x 165.5 um: macros in blue, standard cells in grey, signal pins in red (`scripts/overview_picture.py`). The routed layout of the same run, M2 to M7 drawn, is `doc/images/l1d_routed.png` (`scripts/layout_picture.py`).*
+*Run signoff-16, final database (commit a772c90), 326.7 x 165.5 um: macros in blue, standard cells in grey, signal pins in red (`scripts/overview_picture.py`; drawn again from signoff-19's final database, which has the same placement, the picture came out byte for byte the same). The routed layout of signoff-16, M2 to M7 drawn, is `doc/images/l1d_routed.png` (`scripts/layout_picture.py`); signoff-19's eco variant has the same wires and was not drawn again.*
 
-**Status: not signed off.** Run signoff-18 (`runs/signoff-18.rst`) built every stage from an empty build folder (`make final` at d13c7c8, then `make signoff` at a79d20f, which changed only the ECO), repeated signoff-16's base database to the last figure (setup -28.4 ps), and its ECO, which swaps cells to their SLVT twin and changes no wire, took final setup at SS to -17.2 ps (total -50.9 ps, from -472.4) with hold +0.3 ps; sign-off on that eco variant read SIGNOFF OPEN (26 checks passed, `slack` and `electrical` open, none failed; the project's own checks on it were not read). `slack` (the clock-gating check of the write crossbar's S1 gate, whose data path is all SLVT) and `electrical` (data slew, whose drivers are mostly SLVT already) stay open. Every other figure of the targets table below is signoff-16's, whose base database signoff-18 repeated; signoff-16 passed every other check of the command and every project check. Release 1.0 (commit baf4aaa, run signoff-15, `doc/release_notes.rst`) is the last release.
+**Status: not signed off.** Run signoff-19 (`runs/signoff-19.rst`) is `make signoff` at 262f080 on signoff-18's routed base database (the flow of d13c7c8, which repeated signoff-16 to the last figure: setup -28.4 ps); only the ECO and what follows it were redone. The ECO, which swaps cells to their SLVT twin and changes no wire, now also swaps the registers and clock gates at the ends of failing paths, and took final setup at SS to +2.2 ps (total 0) with hold +0.3 ps at FF. Sign-off on that eco variant met setup and hold at every corner and passed every check but two: `electrical` stays open (data slew over 320 ps at 8 pins at SS, 6 at TT and 34 at FF, all on one net of 127 loads), and `slack` failed only on its pending row from signoff-18, which named a miss that this run no longer has and is removed since. The verdict was SIGNOFF FAIL for that stale row; with it removed, `electrical` is the one open item. The project's own checks passed 8 of 8 on the eco variant. Every other figure of the targets table below is signoff-16's, whose base database signoff-18 repeated. Release 1.0 (commit baf4aaa, run signoff-15, `doc/release_notes.rst`) is the last release.
 
 **RTL freeze: commit 41d2c80.** At that commit the bench passes all 12 runs, coverage is 100% of lines and branches, and 29 of 30 and 19 of 20 mutants are caught. Every later RTL change needs a reason from a report, a review row or a failing test; there has been none. The outline is derived from the frozen netlist in `doc/specification.rst` (Floorplan): core 322.38 x 161.19 um, die 326.70 x 165.51 um (54,072.1 um2).
 
@@ -16,15 +16,15 @@ Figures are the sign-off command's (`build/signoff/full/report.json`) of run sig
 
 | Target | Specification | Measured | Met |
 |---|---|---|---|
-| Clock, setup at SS 0.63 V 100 C, 5% OCV | 937.5 ps, slack >= 0 | signoff-18, eco variant: -17.2 ps (sign-off and flow; -0.051 ns in all by the flow); signoff-16: -28.4 ps (50 of 25,090 endpoints, -0.473 ns in all) [-20.5 ps, 160 endpoints] | no |
-| Hold at FF, TT and SS | slack >= 0 | +0.3 ps at FF, +16.6 ps at TT, +16.7 ps at SS [-17.6 ps at FF] | yes |
+| Clock, setup at SS 0.63 V 100 C, 5% OCV | 937.5 ps, slack >= 0 | signoff-19, eco variant: +2.2 ps at SS, +91.0 ps at TT, +135.3 ps at FF (sign-off; the flow's final timing +2.2 ps, total 0); signoff-18: -17.2 ps; signoff-16: -28.4 ps (base) [-20.5 ps] | yes |
+| Hold at FF, TT and SS | slack >= 0 | signoff-19: +0.3 ps at FF, +9.6 ps at TT, +16.5 ps at SS; signoff-16: +0.3, +16.6, +16.7 [-17.6 ps at FF] | yes |
 | Clock tree | slew at most 60 ps (TT), port register skew at most 46.9 ps | slew up to 43.0 ps, no pin over [71.1 ps at 10 pins]; port skew 38.5 ps at SS, 30.0 at TT, 25.3 at FF [40.7 ps] | yes |
-| Data slew, port buffers | at most 320 ps; a buffer at every port | signoff-18: 8 pins over at SS (worst 321.6 ps), 6 at TT, 34 at FF (worst 337.8 ps); signoff-16: 40 at SS (worst 352.2 ps) [23 at SS]; a buffer at every port | slew no |
+| Data slew, port buffers | at most 320 ps; a buffer at every port | signoff-19 and signoff-18: 8 pins over at SS (worst 321.6 ps), 6 at TT, 34 at FF (worst 337.8 ps), all loads of one net of 127 loads; signoff-16: 40 at SS (worst 352.2 ps) [23 at SS]; a buffer at every port | slew no |
 | Requests per cycle (sustained workload) | >= 1.0 | 1.0 | yes |
 | Hit, store and fill bytes per cycle | >= 64 each | 64, 64, 64 | yes |
 | Load-hit latency, port register to response register | <= 6 cycles, equal on all 16 banks | 6 on every bank, in RTL and on the synthesized and final netlists (24 gate-level runs) | yes |
 | Cells | planned 50,000 (corrected to 82,000), at most 100,000 | 85,446 placed, 92,371 in the final database (84,217 synthesized); 74,972 without buffers and ties | yes, within the ceiling |
-| SLVT share | <= 32% of cells | 3.97% (`scripts/vt_share.py`) | yes |
+| SLVT share | <= 32% of cells | 4.05% in signoff-19 (`scripts/vt_share.py`; signoff-16: 3.97%) | yes |
 | Outline | about 2:1, long edge north, 48% at RTL freeze; die at most 54,073 um2 | 326.70 x 165.51 um, 54,072 um2; 48.58% at the start, 52.07% in the final database, 36.2% of the free core against the derived bound of 40% (`scripts/core_util.py`, `scripts/check_floorplan.py`) | yes |
 | Pins | all on the north edge, M5 and M7, spine order | the floorplan check passes on the final database | yes |
 | Scan | 16 chains, every flop | 11,431 flops on 16 chains, 258 lockup latches, a buffer at every scan port; a pattern shifts through every chain of the final netlist (`scripts/scan_shift.sh`) | yes |
@@ -38,7 +38,7 @@ Figures are the sign-off command's (`build/signoff/full/report.json`) of run sig
 | Routing | no violation | none: detailed routing converged in its seventh pass [5 left] | yes |
 | DRC, LVS | no error beyond a stock block's | drc: 0 in 258 rules; lvs: no short or open [one short to VDD] | yes |
 
-Closed: function and throughput, latency, coverage and mutants, equivalence, constraints, outline and pins, scan, reset, IR drop, hold, the clock tree's slew and port skew, routing, DRC and LVS. Open: setup at SS and data slew (see Open items).
+Closed: function and throughput, latency, coverage and mutants, equivalence, constraints, outline and pins, scan, reset, IR drop, setup and hold, the clock tree's slew and port skew, routing, DRC and LVS. Open: data slew (see Open items).
 
 ## Using it
 
@@ -100,12 +100,12 @@ On the final database of signoff-16 all eight own checks pass. The block is flat
 
 ## Open items
 
-The block is not signed off. Each item below that names a check stands in `signoff/pending` with its figures (`runs/signoff-16.rst`). Both were missed by three whole runs with different flows, signoff-14, signoff-15 and signoff-16, each recorded in `runs/`.
+The block is not signed off. The item below that names a check stands in `signoff/pending` with its figures (`runs/signoff-19.rst`). It was missed by five whole sign-off runs with different flows or ECOs, signoff-14, -15, -16, -18 and -19, each recorded in `runs/`.
 
-- `slack`: setup -17.2 ps at SS after the ECO of signoff-18 (flow's final timing of the eco variant; -28.4 ps on the base, as in signoff-16). The worst path is the clock-gating check from `u_pipe.p_valid` to the enable of the write crossbar's S1 gate `u_write_xbar.u_cg_s1.u_icg_split_1`: the gate is clocked 157.8 ps before the launching register, and the enable takes 647.8 ps through ten stages, all SLVT after the ECO. Closing it needs the gate clocked later in the tree or the enable's logic shortened, neither of which a swap can do. An RTL change that compares the S1 store page against the pending ranges a cycle early is kept on the branch `l2-check-early`, not on main: its bench, coverage and mutants pass, but its proof of equivalence with the frozen unit did not finish (bounded to 8 cycles), and it has not been placed.
-- `electrical`: data slew over 320 ps at 40 pins at SS in signoff-16 (worst 352.2 ps at a placement buffer's input), 22 at TT and 35 at FF. In signoff-18 the ECO found 41 pins over the limit in its session and only 5 LVT drivers among them: the rest are SLVT already or in the clock network, so its swaps left 8 pins at SS (worst 321.6 ps), 6 at TT and 34 at FF (worst 337.8 ps) in sign-off's functional-mode slew reports. The global route's repair aims 20% under the limit; on signoff-15 a 149 um net read 227 ps at the global route and 348.5 ps at sign-off. A margin of 35% with a fanout limit of 40 cost 130 ps of setup at the global route (grt-17) and was dropped.
-- The ECO stage (`make eco`, run by `make signoff`) now changes only masters, LVT to SLVT on the failing setup paths and at the drivers of pins over the slew limit, so that it needs no routing. Its two forerunners, which inserted buffers and resized cells, had to route again: routing every net again cost 45.5 ps of setup (eco-16), and routing only the touched nets stopped three times in the router with DRT-1231 on pins of flops that the ECO had not touched (signoff-17, eco-17); why the router found no access point at pins that it had routed before is not known. The swap-only ECO can reach only what a faster twin of a cell already on the path gives: a path that needs a new buffer or a larger cell stays open. Swaps change the input capacitance of the swapped cells, and in the ECO's session some nets of swapped cells lose their parasitics (seen on the clock tree's database with estimated wires: setup read up to 2.8 ps better and hold 2.3 ps worse until the parasitics were read again), so the stage reads the extracted parasitics again after each step, and the choice of the variant rests on the eco variant's own extraction. `flow/route_repair.tcl` reads DRT-1231 from the error text, which carries only the message number, so its retry cannot work; it has never been reached.
-- No run has gone from an empty build folder to a sign-off verdict in one invocation: signoff-18 took two (`make final`, then `make signoff` with a changed ECO), signoff-16 three.
+- `electrical`: data slew over 320 ps at 8 pins at SS (worst 321.6 ps at `_089040_/B`), 6 at TT and 34 at FF (worst 337.8 ps) in signoff-19, all loads of one net: `place20760` (BUFx10, SLVT already) drives 127 loads of the write crossbar's select `u_write_xbar.s1_select[248]` packed in 13 x 5 um, and the wire adds 109 ps of delay at FF. No threshold-voltage swap can mend it: only a split net, which needs new routing. The final database has 99 data nets of more than 64 loads. Trial grt-19 (`runs/grt-19.rst`) splits every such net at placement, before the setup repair; it ends the global route at setup -0.0 ps and hold +5.1 ps against -3.3 and -2.4 ps, without overflow, but is not yet in the flow (see that record for how far it got). A margin of 35% with a fanout limit of 40 at the global route cost 130 ps of setup (grt-17) and was dropped.
+- `slack` is met (+2.2 ps at SS in signoff-19). Its pending row was removed after signoff-19, in which it was the only item of the check that failed; the check has not run again without the row. The ECO judges hold at the fast corner only: its swaps of registers took hold at TT from 16.6 to 9.6 ps, which sign-off found met.
+- The ECO stage (`make eco`, run by `make signoff`) now changes only masters, LVT to SLVT on the failing setup paths and at the drivers of pins over the slew limit, so that it needs no routing. Its two forerunners, which inserted buffers and resized cells, had to route again: routing every net again cost 45.5 ps of setup (eco-16), and routing only the touched nets stopped three times in the router with DRT-1231 on pins of flops that the ECO had not touched (signoff-17, eco-17); why the router found no access point at pins that it had routed before is not known. The swap-only ECO can reach only what a faster twin of a cell already on the path, its end registers and clock gates included, gives: a path that needs a new buffer or a larger cell stays open. The ECO's log counts the swaps at the ends of paths but does not name them. Swaps change the input capacitance of the swapped cells, and in the ECO's session some nets of swapped cells lose their parasitics (seen on the clock tree's database with estimated wires: setup read up to 2.8 ps better and hold 2.3 ps worse until the parasitics were read again), so the stage reads the extracted parasitics again after each step, and the choice of the variant rests on the eco variant's own extraction. `flow/route_repair.tcl` reads DRT-1231 from the error text, which carries only the message number, so its retry cannot work; it has never been reached.
+- No run has gone from an empty build folder to a sign-off verdict in one invocation: signoff-18 took two (`make final`, then `make signoff` with a changed ECO), signoff-19 a third on the same base, signoff-16 three.
 - Views (`doc/integration.rst`, Views): the abstract obstructs M1 to M8, not M1 to M7, because the block's grid has straps on M8. The shift-mode timing models leave `scan_en` free, so their arcs are the worse of the shift and functional paths. The models carry no derates. The hand-off reading of signoff-15's views (`runs/handoff-15.rst`) timed every port group of all six models in a one-instance wrapper and found every arc met, but against an ideal clock, so its figures do not compare one to one with the block's own; the netlist and SPEF were not read into a flat timing run at a top.
 - Mutants: the two survivors force one line-state clock gate open (its test enable inverted, or its update enable stuck at 1), which changes power and no output that the bench can see. Sign-off's proof of that did not finish.
 - The bench's model still accepts either outcome for fills into a full set (it does not track the victim way), around refetches of a present line, and for loads in the two cycles before an invalidation to no permission. The windows round `inv_ack` and CTRL writes are now exact or stated as free in `doc/interface.rst`.
