@@ -499,6 +499,16 @@ Each row is one run of the flow. WNS and TNS are setup slack at the slow corner 
      - -
      - -
      - -
+   * - ci-dry-15
+     - 95a954e, fresh clone, empty HOME
+     - CI 6 of 6 steps passed in 2,079 s (placement 1,523 s), beside grt-19's detailed routing on 14 threads
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Records
 -------
