@@ -8,7 +8,7 @@ Trial grt-19 is the flow of 6c3a788 with one change, in a clone of its own with 
    repair_design_helper
    repair_timing_helper -setup
 
-The synthesis and floorplan were copied from signoff-18's build, whose content stamps they match; placement and every later stage were run anew, 8 threads, from 16:20 UTC on 2026-12-23, beside signoff-19. The change is not in the flow on main.
+The synthesis and floorplan were copied from signoff-18's build, whose content stamps they match; placement and every later stage were run anew, 8 threads, from 16:20 UTC on 2026-12-23, beside signoff-19. The change went into the flow on main after ci-dry-15, with the same commands.
 
 Cause
 -----

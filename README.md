@@ -6,7 +6,7 @@ PORCUPINE-L1D is the virtually tagged vector L1 data cache of one GPU compute un
 
 *Run signoff-16, final database (commit a772c90), 326.7 x 165.5 um: macros in blue, standard cells in grey, signal pins in red (`scripts/overview_picture.py`; drawn again from signoff-19's final database, which has the same placement, the picture came out byte for byte the same). The routed layout of signoff-16, M2 to M7 drawn, is `doc/images/l1d_routed.png` (`scripts/layout_picture.py`); signoff-19's eco variant has the same wires and was not drawn again.*
 
-**Status: not signed off.** Run signoff-19 (`runs/signoff-19.rst`) is `make signoff` at 262f080 on signoff-18's routed base database (the flow of d13c7c8, which repeated signoff-16 to the last figure: setup -28.4 ps); only the ECO and what follows it were redone. The ECO, which swaps cells to their SLVT twin and changes no wire, now also swaps the registers and clock gates at the ends of failing paths, and took final setup at SS to +2.2 ps (total 0) with hold +0.3 ps at FF. Sign-off on that eco variant met setup and hold at every corner and passed every check but two: `electrical` stays open (data slew over 320 ps at 8 pins at SS, 6 at TT and 34 at FF, all on one net of 127 loads), and `slack` failed only on its pending row from signoff-18, which named a miss that this run no longer has and is removed since. The verdict was SIGNOFF FAIL for that stale row; with it removed, `electrical` is the one open item. The project's own checks passed 8 of 8 on the eco variant. Every other figure of the targets table below is signoff-16's, whose base database signoff-18 repeated. Release 1.0 (commit baf4aaa, run signoff-15, `doc/release_notes.rst`) is the last release.
+**Status: not signed off.** Run signoff-19 (`runs/signoff-19.rst`) is `make signoff` at 262f080 on signoff-18's routed base database (the flow of d13c7c8, which repeated signoff-16 to the last figure: setup -28.4 ps); only the ECO and what follows it were redone. The ECO, which swaps cells to their SLVT twin and changes no wire, now also swaps the registers and clock gates at the ends of failing paths, and took final setup at SS to +2.2 ps (total 0) with hold +0.3 ps at FF. Sign-off on that eco variant met setup and hold at every corner and passed every check but two: `electrical` stays open (data slew over 320 ps at 8 pins at SS, 6 at TT and 34 at FF, all on one net of 127 loads), and `slack` failed only on its pending row from signoff-18, which named a miss that this run no longer has and is removed since. The verdict was SIGNOFF FAIL for that stale row; with it removed, `electrical` is the one open item. The project's own checks passed 8 of 8 on the eco variant. Every other figure of the targets table below is signoff-16's, whose base database signoff-18 repeated. The flow on main has changed since at placement (data nets of more than 64 loads are split, trial grt-19), so the next whole run will not repeat that base. Release 1.0 (commit baf4aaa, run signoff-15, `doc/release_notes.rst`) is the last release.
 
 **RTL freeze: commit 41d2c80.** At that commit the bench passes all 12 runs, coverage is 100% of lines and branches, and 29 of 30 and 19 of 20 mutants are caught. Every later RTL change needs a reason from a report, a review row or a failing test; there has been none. The outline is derived from the frozen netlist in `doc/specification.rst` (Floorplan): core 322.38 x 161.19 um, die 326.70 x 165.51 um (54,072.1 um2).
 
@@ -102,7 +102,7 @@ On the final database of signoff-16 all eight own checks pass. The block is flat
 
 The block is not signed off. The item below that names a check stands in `signoff/pending` with its figures (`runs/signoff-19.rst`). It was missed by five whole sign-off runs with different flows or ECOs, signoff-14, -15, -16, -18 and -19, each recorded in `runs/`.
 
-- `electrical`: data slew over 320 ps at 8 pins at SS (worst 321.6 ps at `_089040_/B`), 6 at TT and 34 at FF (worst 337.8 ps) in signoff-19, all loads of one net: `place20760` (BUFx10, SLVT already) drives 127 loads of the write crossbar's select `u_write_xbar.s1_select[248]` packed in 13 x 5 um, and the wire adds 109 ps of delay at FF. No threshold-voltage swap can mend it: only a split net, which needs new routing. The final database has 99 data nets of more than 64 loads. Trial grt-19 (`runs/grt-19.rst`) splits every such net at placement, before the setup repair; it ends the global route at setup -0.0 ps and hold +5.1 ps against -3.3 and -2.4 ps, without overflow, but is not yet in the flow (see that record for how far it got). A margin of 35% with a fanout limit of 40 at the global route cost 130 ps of setup (grt-17) and was dropped.
+- `electrical`: data slew over 320 ps at 8 pins at SS (worst 321.6 ps at `_089040_/B`), 6 at TT and 34 at FF (worst 337.8 ps) in signoff-19, all loads of one net: `place20760` (BUFx10, SLVT already) drives 127 loads of the write crossbar's select `u_write_xbar.s1_select[248]` packed in 13 x 5 um, and the wire adds 109 ps of delay at FF. No threshold-voltage swap can mend it: only a split net, which needs new routing. The final database has 99 data nets of more than 64 loads. Trial grt-19 (`runs/grt-19.rst`) splits every such net at placement, before the setup repair; it ends the global route at setup -0.0 ps and hold +5.1 ps against -3.3 and -2.4 ps, without overflow. That split is in the flow since the commit after ci-dry-15 (`flow/place_repair.tcl`); no whole run has used it yet, so its effect on routing, on the extracted slew and at sign-off is not known (see that record for how far the trial's detailed routing got). A margin of 35% with a fanout limit of 40 at the global route cost 130 ps of setup (grt-17) and was dropped.
 - `slack` is met (+2.2 ps at SS in signoff-19). Its pending row was removed after signoff-19, in which it was the only item of the check that failed; the check has not run again without the row. The ECO judges hold at the fast corner only: its swaps of registers took hold at TT from 16.6 to 9.6 ps, which sign-off found met.
 - The ECO stage (`make eco`, run by `make signoff`) now changes only masters, LVT to SLVT on the failing setup paths and at the drivers of pins over the slew limit, so that it needs no routing. Its two forerunners, which inserted buffers and resized cells, had to route again: routing every net again cost 45.5 ps of setup (eco-16), and routing only the touched nets stopped three times in the router with DRT-1231 on pins of flops that the ECO had not touched (signoff-17, eco-17); why the router found no access point at pins that it had routed before is not known. The swap-only ECO can reach only what a faster twin of a cell already on the path, its end registers and clock gates included, gives: a path that needs a new buffer or a larger cell stays open. The ECO's log counts the swaps at the ends of paths but does not name them. Swaps change the input capacitance of the swapped cells, and in the ECO's session some nets of swapped cells lose their parasitics (seen on the clock tree's database with estimated wires: setup read up to 2.8 ps better and hold 2.3 ps worse until the parasitics were read again), so the stage reads the extracted parasitics again after each step, and the choice of the variant rests on the eco variant's own extraction. `flow/route_repair.tcl` reads DRT-1231 from the error text, which carries only the message number, so its retry cannot work; it has never been reached.
 - No run has gone from an empty build folder to a sign-off verdict in one invocation: signoff-18 took two (`make final`, then `make signoff` with a changed ECO), signoff-19 a third on the same base, signoff-16 three.
