@@ -509,6 +509,16 @@ Each row is one run of the flow. WNS and TNS are setup slack at the slow corner 
      - -
      - -
      - -
+   * - ci-dry-16
+     - a8bf842 (data nets over 64 loads split at placement), fresh clone, empty HOME
+     - CI 6 of 6 steps passed in 2,120 s (placement 1,595 s, setup -9.6 ps as in grt-19), beside grt-19's detailed routing on 14 threads
+     - -9.6
+     - -199
+     - -13.4 (fast)
+     - -
+     - -
+     - 85,910
+     - 326.7 x 165.5
 
 Records
 -------

@@ -50,7 +50,7 @@ The test command, which CI runs, is:
 make test
 ```
 
-It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` on the RTL, the flow through placement (`make place`), `signoff run --early` on the placed database, the floorplan and scan check, the ECO's proof on the placed database, and the ECO choice on its test logs. Each step logs to `build/ci/`, and the last line counts the steps that passed and failed. It took 2,079 s on 8 threads on a fresh clone of 95a954e with an empty HOME, with a trial's detailed routing on 14 threads beside it (run ci-dry-15 in `runs/`; 1,587 s beside the flow's final stage at a79d20f, ci-dry-14; 975 s alone at d69738e, ci-dry-12), most of it in placement.
+It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` on the RTL, the flow through placement (`make place`), `signoff run --early` on the placed database, the floorplan and scan check, the ECO's proof on the placed database, and the ECO choice on its test logs. Each step logs to `build/ci/`, and the last line counts the steps that passed and failed. It took 2,120 s on 8 threads on a fresh clone of a8bf842 with an empty HOME, with a trial's detailed routing on 14 threads beside it (run ci-dry-16 in `runs/`; 2,079 s at 95a954e in the same conditions, ci-dry-15; 1,587 s beside the flow's final stage at a79d20f, ci-dry-14; 975 s alone at d69738e, ci-dry-12), most of it in placement.
 
 | Target | What it does |
 |---|---|
