@@ -56,4 +56,21 @@ The global route's repair took 2,307 s against 1,678 s in signoff-18 (the trial 
 Detailed routing
 ----------------
 
-Detailed routing of the trial started at 17:55 UTC on 14 threads, beside the end of signoff-19's sign-off run.
+Detailed routing of the trial started at 17:55 UTC on 14 threads, beside the end of signoff-19's sign-off run and then two CI dry runs. Its violations after each pass, against signoff-18's (the flow of main before the change):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - signoff-18
+     - grt-19
+   * - 0
+     - 32,081 (50 min)
+     - 32,169 (52 min)
+   * - 1
+     - 3,726 (73 min)
+     - 3,681 (72 min)
+   * - 2
+     - 2,173 (35 min)
+     - 1,870 (36 min)
+The work of this record ended before detailed routing did, and the trial's run was stopped there: no routed database, no extracted slew and no sign-off figure come from it. What it shows is that the router meets the new placement as it met the old one, pass for pass; whether the split brings the slew under the limit on extracted parasitics is for the next whole run to show.
