@@ -73,4 +73,14 @@ Detailed routing of the trial started at 17:55 UTC on 14 threads, beside the end
    * - 2
      - 2,173 (35 min)
      - 1,870 (36 min)
-The work of this record ended before detailed routing did, and the trial's run was stopped there: no routed database, no extracted slew and no sign-off figure come from it. What it shows is that the router meets the new placement as it met the old one, pass for pass; whether the split brings the slew under the limit on extracted parasitics is for the next whole run to show.
+   * - 3
+     - 54
+     - 27
+   * - 4
+     - 8
+     - 0
+   * - 5 and 6
+     - 8, 0
+     - -
+
+Detailed routing converged with no violation after five passes, against seven in signoff-18, in 2 hours 57 minutes (peak 40.1 GB), the same time as signoff-18's. The counts above were read from the router's log while it ran; a second start of the same stage, begun by mistake at 20:59 UTC and stopped within a minute, wrote over that log (``5_2_route.log``), but not over the routed database, which had been written at 20:58. The work of this record ended while the fill cells were being placed: no final database, extracted slew or sign-off figure comes from the trial. What it shows is that the router meets the new placement at least as well as the old one; whether the split brings the slew under the limit on extracted parasitics is for the next whole run to show.
