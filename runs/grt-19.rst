@@ -83,4 +83,11 @@ Detailed routing of the trial started at 17:55 UTC on 14 threads, beside the end
      - 8, 0
      - -
 
-Detailed routing converged with no violation after five passes, against seven in signoff-18, in 2 hours 57 minutes (peak 40.1 GB), the same time as signoff-18's. The counts above were read from the router's log while it ran; a second start of the same stage, begun by mistake at 20:59 UTC and stopped within a minute, wrote over that log (``5_2_route.log``), but not over the routed database, which had been written at 20:58. The work of this record ended while the fill cells were being placed: no final database, extracted slew or sign-off figure comes from the trial. What it shows is that the router meets the new placement at least as well as the old one; whether the split brings the slew under the limit on extracted parasitics is for the next whole run to show.
+Detailed routing converged with no violation after five passes, against seven in signoff-18, in 2 hours 57 minutes (peak 40.1 GB), the same time as signoff-18's. The counts above were read from the router's log while it ran; a second start of the same stage, begun by mistake at 20:59 UTC and stopped within a minute, wrote over that log (``5_2_route.log``), but not over the routed database, which had been written at 20:58. The trial's final stage then ran (fill, the flow's extraction, final timing):
+
+.. code-block:: text
+
+   final_timing: setup -53.2 ps, total -243.2 ps (slow); hold -0.6 ps, total -0.9 ps (fast), -1.9 ps (slow)
+   final_timing: 92838 cells, 16619 buffers (2862 hold, 1893 clock), 258 latches
+
+Against signoff-18's base (setup -28.4 ps, total -472.4 ps, hold +0.3 ps), the worst setup path is 24.8 ps worse, the total half, and hold misses by 0.6 ps at the fast corner. The work of this record ended there: the worst paths, the extracted slew, the ECO and sign-off of the trial were not read or run. The split is in the flow on main; a whole run is needed to show whether the ECO closes setup and hold on it, as it did on signoff-18's base, and whether the slew comes under the limit.

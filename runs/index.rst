@@ -481,10 +481,10 @@ Each row is one run of the flow. WNS and TNS are setup slack at the slow corner 
      - 326.7 x 165.5
    * - grt-19
      - 41d2c80, flow of 6c3a788 with data nets over 64 loads split at placement (trial, not on main), 8 threads
-     - detailed routing: no violation after 5 passes (signoff-18: 7); stopped at the fill cells
-     - -0.0
-     - not read
-     - +5.1 (fast)
+     - final timing (routing: no violation after 5 passes, signoff-18: 7); no ECO, no sign-off
+     - -53.2 (global route -0.0)
+     - -243.2
+     - -0.6 (fast)
      - 0
      - -
      - 92,857

@@ -102,7 +102,7 @@ On the final database of signoff-16 all eight own checks pass. The block is flat
 
 The block is not signed off. The item below that names a check stands in `signoff/pending` with its figures (`runs/signoff-19.rst`). It was missed by five whole sign-off runs with different flows or ECOs, signoff-14, -15, -16, -18 and -19, each recorded in `runs/`.
 
-- `electrical`: data slew over 320 ps at 8 pins at SS (worst 321.6 ps at `_089040_/B`), 6 at TT and 34 at FF (worst 337.8 ps) in signoff-19, all loads of one net: `place20760` (BUFx10, SLVT already) drives 127 loads of the write crossbar's select `u_write_xbar.s1_select[248]` packed in 13 x 5 um, and the wire adds 109 ps of delay at FF. No threshold-voltage swap can mend it: only a split net, which needs new routing. The final database has 99 data nets of more than 64 loads. Trial grt-19 (`runs/grt-19.rst`) splits every such net at placement, before the setup repair; it ends the global route at setup -0.0 ps and hold +5.1 ps against -3.3 and -2.4 ps, without overflow. That split is in the flow since the commit after ci-dry-15 (`flow/place_repair.tcl`); no whole run has used it yet, and the trial's detailed routing converged with no violation in five passes (signoff-18: seven), but the trial stopped before extraction, so the split's effect on the extracted slew and at sign-off is not known. A margin of 35% with a fanout limit of 40 at the global route cost 130 ps of setup (grt-17) and was dropped.
+- `electrical`: data slew over 320 ps at 8 pins at SS (worst 321.6 ps at `_089040_/B`), 6 at TT and 34 at FF (worst 337.8 ps) in signoff-19, all loads of one net: `place20760` (BUFx10, SLVT already) drives 127 loads of the write crossbar's select `u_write_xbar.s1_select[248]` packed in 13 x 5 um, and the wire adds 109 ps of delay at FF. No threshold-voltage swap can mend it: only a split net, which needs new routing. The final database has 99 data nets of more than 64 loads. Trial grt-19 (`runs/grt-19.rst`) splits every such net at placement, before the setup repair; it ends the global route at setup -0.0 ps and hold +5.1 ps against -3.3 and -2.4 ps, without overflow. That split is in the flow since the commit after ci-dry-15 (`flow/place_repair.tcl`); no whole run has used it yet, and the trial's detailed routing converged with no violation in five passes (signoff-18: seven), and its final timing read setup -53.2 ps (total -243.2 ps) and hold -0.6 ps before any ECO, against -28.4 ps (total -472.4 ps) and +0.3 ps on signoff-18's base; its extracted slew, ECO and sign-off were not run, so whether the split closes `electrical` is not known. A margin of 35% with a fanout limit of 40 at the global route cost 130 ps of setup (grt-17) and was dropped.
 - `slack` is met (+2.2 ps at SS in signoff-19). Its pending row was removed after signoff-19, in which it was the only item of the check that failed; the check has not run again without the row. The ECO judges hold at the fast corner only: its swaps of registers took hold at TT from 16.6 to 9.6 ps, which sign-off found met.
 - The ECO stage (`make eco`, run by `make signoff`) now changes only masters, LVT to SLVT on the failing setup paths and at the drivers of pins over the slew limit, so that it needs no routing. Its two forerunners, which inserted buffers and resized cells, had to route again: routing every net again cost 45.5 ps of setup (eco-16), and routing only the touched nets stopped three times in the router with DRT-1231 on pins of flops that the ECO had not touched (signoff-17, eco-17); why the router found no access point at pins that it had routed before is not known. The swap-only ECO can reach only what a faster twin of a cell already on the path, its end registers and clock gates included, gives: a path that needs a new buffer or a larger cell stays open. The ECO's log counts the swaps at the ends of paths but does not name them. Swaps change the input capacitance of the swapped cells, and in the ECO's session some nets of swapped cells lose their parasitics (seen on the clock tree's database with estimated wires: setup read up to 2.8 ps better and hold 2.3 ps worse until the parasitics were read again), so the stage reads the extracted parasitics again after each step, and the choice of the variant rests on the eco variant's own extraction. `flow/route_repair.tcl` reads DRT-1231 from the error text, which carries only the message number, so its retry cannot work; it has never been reached.
 - No run has gone from an empty build folder to a sign-off verdict in one invocation: signoff-18 took two (`make final`, then `make signoff` with a changed ECO), signoff-19 a third on the same base, signoff-16 three.
