@@ -487,7 +487,7 @@ Each row is one run of the flow. WNS and TNS are setup slack at the slow corner 
      - -0.6 (fast)
      - 0
      - -
-     - 92,857
+     - 92,838
      - 326.7 x 165.5
    * - ci-dry-14
      - a79d20f, fresh clone, empty HOME
