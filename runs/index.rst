@@ -480,7 +480,7 @@ Each row is one run of the flow. WNS and TNS are setup slack at the slow corner 
      - 92,371
      - 326.7 x 165.5
    * - grt-19
-     - 41d2c80, flow of 6c3a788 with data nets over 64 loads split at placement (trial, not on main), 8 threads
+     - 41d2c80, flow of 6c3a788 with data nets over 64 loads split at placement (trial; in the flow on main since a8bf842), 8 threads
      - final timing (routing: no violation after 5 passes, signoff-18: 7); no ECO, no sign-off
      - -53.2 (global route -0.0)
      - -243.2
