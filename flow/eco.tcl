@@ -44,16 +44,27 @@ proc db_cell {sta_cell} {
 
 # Targets: setup is repaired to a small margin above zero, since sign-off
 # times each corner and mode on its own and its slack on the base came within
-# 0.1 ps of this session's; hold must stay at or above zero at the fast
-# corner; a pin's slew must stay within the libraries' 320 ps.
+# 0.1 ps of this session's; hold must stay at or above zero at both corners,
+# since sign-off judges hold at the slow corner too, where the tree's larger
+# insertion delay can make a path fail that passes at the fast one; a pin's
+# slew must stay within the libraries' 320 ps.
 set setup_target 2.0
 set hold_floor 0.0
 set max_rounds 40
 
 proc setup_wns {} { return [worst_slack -corner slow -max] }
-proc hold_wns {} { return [worst_slack -corner fast -min] }
-puts [format "eco: before, setup %.1f ps, total %.1f ps (slow), hold %.1f ps (fast)" \
-    [setup_wns] [total_negative_slack -corner slow -max] [hold_wns]]
+proc hold_wns {} {
+    return [expr {min([worst_slack -corner fast -min], [worst_slack -corner slow -min])}]
+}
+proc hold_tns {} {
+    return [expr {[total_negative_slack -corner fast -min] + [total_negative_slack -corner slow -min]}]
+}
+proc hold_text {} {
+    return [format "hold %.1f ps (fast), %.1f ps (slow)" \
+        [worst_slack -corner fast -min] [worst_slack -corner slow -min]]
+}
+puts [format "eco: before, setup %.1f ps, total %.1f ps (slow), %s" \
+    [setup_wns] [total_negative_slack -corner slow -max] [hold_text]]
 
 # Record every cell and wire, to prove at the end that only masters changed.
 source flow/eco_proof.tcl
@@ -101,7 +112,10 @@ proc twin {inst to {edges 0}} {
 }
 
 # A swap only to a twin with the same outline, pins and blockages, so that
-# no pin moves under the wires.
+# no pin moves under the wires. The database swaps the master and the timing
+# session follows it; the resizer's replace_cell would also drop the
+# extracted parasitics of the cell's nets, so that the session would time
+# them without wires until the SPEF is read again.
 set ::same_shapes [dict create]
 proc swap {inst other} {
     set from [$inst getMaster]
@@ -112,7 +126,7 @@ proc swap {inst other} {
     if {![dict get $::same_shapes $key]} {
         error "eco: $other is not the twin of [$from getName]"
     }
-    replace_cell [$inst getName] $other
+    $inst swapMaster [[ord::get_db] findMaster $other]
     if {[[$inst getMaster] getName] ne $other} {
         error "eco: [$inst getName] is still [[$inst getMaster] getName] after its swap to $other"
     }
@@ -179,15 +193,15 @@ proc repair_setup {pass} {
             swap $inst [twin $inst SL]
             dict set swapped $name $inst
         }
-        puts [format "eco: setup pass %d, round %d, %d cells to SLVT, setup %.1f ps (slow), hold %.1f ps (fast)" \
-            $pass $round [dict size $chosen] [setup_wns] [hold_wns]]
+        puts [format "eco: setup pass %d, round %d, %d cells to SLVT, setup %.1f ps (slow), %s" \
+            $pass $round [dict size $chosen] [setup_wns] [hold_text]]
     }
 }
 for {set pass 1} {$pass <= 3} {incr pass} {
     repair_setup $pass
     read_parasitics
-    puts [format "eco: setup pass %d, parasitics read again, setup %.1f ps (slow), hold %.1f ps (fast)" \
-        $pass [setup_wns] [hold_wns]]
+    puts [format "eco: setup pass %d, parasitics read again, setup %.1f ps (slow), %s" \
+        $pass [setup_wns] [hold_text]]
     if {[setup_wns] >= $setup_target} {
         break
     }
@@ -198,8 +212,9 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 # gate, goes to SLVT (a faster clock-to-output, a shorter setup time). Each
 # such swap changes the load on its clock net and, for a clock gate, the
 # arrival at every register behind it, which this session times with the
-# propagated clock; so each is kept only if setup improves and hold at the
-# fast corner stays at or above its floor, and is taken back otherwise.
+# propagated clock; so each is kept only if setup improves and hold at both
+# corners stays at or above its floor (or where it was, if below), and is
+# taken back otherwise. Each kept swap is named in the log.
 set edge_kept 0
 set edge_taken_back 0
 set edge_tried [dict create]
@@ -248,11 +263,13 @@ for {set round 1} {$round <= 5 && [setup_wns] < $setup_target} {incr round} {
         } else {
             dict set swapped [$inst getName] $inst
             incr edge_kept
+            puts [format "eco: path end %s to %s, setup %.1f ps (slow), %s" \
+                [$inst getName] $other [setup_wns] [hold_text]]
         }
     }
     read_parasitics
-    puts [format "eco: path ends, round %d, %d tried, %d kept in all, %d taken back in all, setup %.1f ps, total %.1f ps (slow), hold %.1f ps (fast)" \
-        $round $tried $edge_kept $edge_taken_back [setup_wns] [total_negative_slack -corner slow -max] [hold_wns]]
+    puts [format "eco: path ends, round %d, %d tried, %d kept in all, %d taken back in all, setup %.1f ps, total %.1f ps (slow), %s" \
+        $round $tried $edge_kept $edge_taken_back [setup_wns] [total_negative_slack -corner slow -max] [hold_text]]
     if {!$tried} {
         break
     }
@@ -294,21 +311,36 @@ for {set round 1} {$round <= 3} {incr round} {
     }
     read_parasitics
 }
-puts [format "eco: after slew, setup %.1f ps (slow), hold %.1f ps (fast)" [setup_wns] [hold_wns]]
+puts [format "eco: after slew, setup %.1f ps (slow), %s" [setup_wns] [hold_text]]
 
-# Hold: where a swap made a path too fast, the swapped cells on the fast
-# corner's failing paths go back to LVT, one at a time, each only if setup
-# stays at or above zero. The cells are listed before any is changed, since a
-# change leaves the paths found before it stale.
+# Hold: where a swap made a path too fast, the swapped cells on the failing
+# hold paths of either corner go back to LVT, one at a time, each only if
+# setup stays at or above zero. The cells are listed before any is changed,
+# since a change leaves the paths found before it stale.
+# The cells on the failing hold paths of both corners, in the order of their
+# paths. Each corner's paths are read before the next search, which leaves
+# the paths of the one before it stale.
+proc hold_path_cells {} {
+    global hold_floor
+    set cells {}
+    foreach corner {fast slow} {
+        foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 500 \
+                              -endpoint_path_count 1 -slack_max $hold_floor -sort_by_slack] {
+            foreach inst [path_cells $path_end] {
+                if {$inst ni $cells} {
+                    lappend cells $inst
+                }
+            }
+        }
+    }
+    return $cells
+}
 set reverted 0
 for {set round 1} {$round <= 5 && [hold_wns] < $hold_floor} {incr round} {
     set candidates [dict create]
-    foreach path_end [find_timing_paths -path_delay min -corner fast -group_path_count 500 \
-                          -endpoint_path_count 1 -slack_max $hold_floor -sort_by_slack] {
-        foreach inst [path_cells $path_end] {
-            if {[dict exists $swapped [$inst getName]]} {
-                dict set candidates [$inst getName] $inst
-            }
+    foreach inst [hold_path_cells] {
+        if {[dict exists $swapped [$inst getName]]} {
+            dict set candidates [$inst getName] $inst
         }
     }
     set changed 0
@@ -323,21 +355,92 @@ for {set round 1} {$round <= 5 && [hold_wns] < $hold_floor} {incr round} {
             incr changed
         }
     }
-    puts [format "eco: hold round %d, %d of %d swapped cells on failing paths taken back, hold %.1f ps (fast), setup %.1f ps (slow)" \
-        $round $changed [dict size $candidates] [hold_wns] [setup_wns]]
+    puts [format "eco: hold round %d, %d of %d swapped cells on failing paths taken back, %s, setup %.1f ps (slow)" \
+        $round $changed [dict size $candidates] [hold_text] [setup_wns]]
     if {!$changed} {
         break
     }
 }
 puts "eco: $reverted swaps taken back for hold"
+
+# Hold misses that the base had before any swap: an SLVT cell on a failing
+# hold path of either corner (a data cell or a register, never a clock
+# buffer, clock gate or lockup latch) goes to its LVT twin, whose slower
+# stage lengthens the path, one at a time. A swap is kept only if the worst
+# hold slack of the two corners improves, or stays and their total improves,
+# and setup stays at or above zero (or where it was, if below); it is taken
+# back otherwise. After each round the parasitics are read again, and if
+# setup or hold then reads worse than before the round, every swap of the
+# round is taken back and the step ends.
+set hold_kept 0
+set hold_taken_back 0
+set hold_tried [dict create]
+for {set round 1} {$round <= 5 && [hold_wns] < $hold_floor} {incr round} {
+    set candidates {}
+    foreach inst [hold_path_cells] {
+        if {![dict exists $hold_tried [$inst getName]]
+            && ![regexp {^ICG} [[$inst getMaster] getName]]} {
+            lappend candidates $inst
+        }
+    }
+    set tried 0
+    set round_kept {}
+    set round_setup [setup_wns]
+    set round_hold [hold_wns]
+    foreach inst $candidates {
+        set other [twin $inst L 1]
+        dict set hold_tried [$inst getName] 1
+        if {$other eq ""} {
+            continue
+        }
+        incr tried
+        set setup_before [setup_wns]
+        set hold_before [hold_wns]
+        set hold_tns_before [hold_tns]
+        swap $inst $other
+        if {[setup_wns] < min(0.0, $setup_before)
+            || [hold_wns] < $hold_before
+            || ([hold_wns] == $hold_before && [hold_tns] <= $hold_tns_before)} {
+            swap $inst [twin $inst SL 1]
+            incr hold_taken_back
+        } else {
+            dict unset swapped [$inst getName]
+            lappend round_kept $inst
+            incr hold_kept
+            puts [format "eco: hold %s to %s, %s, setup %.1f ps (slow)" \
+                [$inst getName] $other [hold_text] [setup_wns]]
+        }
+        if {[hold_wns] >= $hold_floor} {
+            break
+        }
+    }
+    read_parasitics
+    puts [format "eco: hold misses of the base, round %d, %d tried, %d kept in all, %d taken back in all, %s, setup %.1f ps (slow)" \
+        $round $tried $hold_kept $hold_taken_back [hold_text] [setup_wns]]
+    if {[llength $round_kept]
+        && ([setup_wns] < min(0.0, $round_setup) || [hold_wns] < $round_hold)} {
+        foreach inst $round_kept {
+            swap $inst [twin $inst SL 1]
+        }
+        incr hold_kept -[llength $round_kept]
+        incr hold_taken_back [llength $round_kept]
+        read_parasitics
+        puts [format "eco: hold misses of the base, round %d read worse with its parasitics read again, its %d swaps taken back, %s, setup %.1f ps (slow)" \
+            $round [llength $round_kept] [hold_text] [setup_wns]]
+        break
+    }
+    if {!$tried} {
+        break
+    }
+}
 read_parasitics
 
 # Proof that only masters changed, each to its twin: the same cells in the
 # same places and orientations, and the same wires, entry by entry.
 set changed_masters [eco_prove $block $before]
 puts "eco: no wire changed: $changed_masters cells swapped to their threshold-voltage twin, none moved, added or removed"
-puts [format "eco: after, setup %.1f ps, total %.1f ps (slow), hold %.1f ps (fast), slew %d pins over (slow), %d (fast)" \
-    [setup_wns] [total_negative_slack -corner slow -max] [hold_wns] \
+puts [format "eco: after, setup %.1f ps, total %.1f ps (slow), %s, slew %d pins over (slow), %d (fast)" \
+    [setup_wns] [total_negative_slack -corner slow -max] [hold_text] \
     [llength [slew_violators slow]] [llength [slew_violators fast]]]
 
 # Written where the final report of the eco variant reads it.

@@ -57,7 +57,7 @@ It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` 
 | `make bench` | sign-off's `lock`, `design` and `bench` checks on the RTL |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow in `build/flow` on 8 threads (detailed routing and its repair stage on 14; routing to iteration 16 at most, the repair to iteration 3 and only for 50 violations or fewer), each stage redone when the content of its inputs changes; about 2 hours 15 minutes from an empty folder (signoff-16: 18 minutes to the clock tree, 25 for the global route, 74 for detailed routing) |
 | `make views` (also `make`) | GDS, LEF abstract, netlist, SPEF at SS, TT and FF, SDC of both modes and Liberty of both modes at SS, TT and FF in `build/views` (integration notes, Views) |
-| `make eco` | timing ECO on the final database with its extracted parasitics (`flow/eco.tcl`): cells on the failing setup paths and the drivers of pins over the slew limit are swapped from LVT to their SLVT twin, which has the same outline, pins and routing blockages; where no LVT cell is left between a failing path's ends, its launching register and then its capturing register or clock gate are swapped one at a time, each kept only if setup improves and hold at the fast corner stays at or above zero; swaps that break hold are taken back; no cell moves and no wire changes, which the stage proves cell by cell and wire by wire before it writes the `eco` variant; `make signoff` runs it, and `scripts/eco_choice.py` then names the variant that the views, sign-off and the own checks read: the ECO's only if its log holds that proof and its final setup and hold, extracted again, are no worse than the base's |
+| `make eco` | timing ECO on the final database with its extracted parasitics (`flow/eco.tcl`): cells on the failing setup paths and the drivers of pins over the slew limit are swapped from LVT to their SLVT twin, which has the same outline, pins and routing blockages; where no LVT cell is left between a failing path's ends, its launching register and then its capturing register or clock gate are swapped one at a time, each kept only if setup improves and hold at the slow and fast corners stays at or above zero; swaps that break hold are taken back; where the base itself misses hold at either corner, SLVT cells on the failing hold paths (data cells and registers, never clock buffers, clock gates or lockup latches) go to their LVT twin one at a time, each kept only if hold improves and setup stays at or above zero; the log names every swap at a path end and for hold; no cell moves and no wire changes, which the stage proves cell by cell and wire by wire before it writes the `eco` variant; `make signoff` runs it, and `scripts/eco_choice.py` then names the variant that the views, sign-off and the own checks read: the ECO's only if its log holds that proof and its final setup and hold, extracted again, are no worse than the base's |
 | `make check-eco-choice` | runs that choice on the logs under `tests/cases/eco_choice/` and fails unless it picks the ECO only on the clean case and stops on each unreadable log or a log without the proof |
 | `make check-eco-proof` | runs the ECO's proof (`flow/eco_proof.tcl`) on the placed database: it must pass one swap to a twin, of a logic cell, a register and a clock gate, and refuse a moved, added or removed cell, a swap to another cell and a changed wire (`tests/cases/eco_proof/check.tcl`) |
 | `make check-floorplan` | holds the placed design and the flow settings to the floorplan and scan targets |
@@ -104,7 +104,7 @@ The block is not signed off. The item below that names a check stands in `signof
 
 - `electrical`: data slew over 320 ps at 8 pins at SS (worst 321.6 ps at `_089040_/B`), 6 at TT and 34 at FF (worst 337.8 ps) in signoff-19, all loads of one net: `place20760` (BUFx10, SLVT already) drives 127 loads of the write crossbar's select `u_write_xbar.s1_select[248]` packed in 13 x 5 um, and the wire adds 109 ps of delay at FF. No threshold-voltage swap can mend it: only a split net, which needs new routing. The final database has 99 data nets of more than 64 loads. Trial grt-19 (`runs/grt-19.rst`) splits every such net at placement, before the setup repair; it ends the global route at setup -0.0 ps and hold +5.1 ps against -3.3 and -2.4 ps, without overflow. That split is in the flow since the commit after ci-dry-15 (`flow/place_repair.tcl`); no whole run has used it yet, and the trial's detailed routing converged with no violation in five passes (signoff-18: seven), and its final timing read setup -53.2 ps (total -243.2 ps) and hold -0.6 ps before any ECO, against -28.4 ps (total -472.4 ps) and +0.3 ps on signoff-18's base; its extracted slew, ECO and sign-off were not run, so whether the split closes `electrical` is not known. A margin of 35% with a fanout limit of 40 at the global route cost 130 ps of setup (grt-17) and was dropped.
 - `slack` is met (+2.2 ps at SS in signoff-19). Its pending row was removed after signoff-19, in which it was the only item of the check that failed; the check has not run again without the row. The ECO judges hold at the fast corner only: its swaps of registers took hold at TT from 16.6 to 9.6 ps, which sign-off found met.
-- The ECO stage (`make eco`, run by `make signoff`) now changes only masters, LVT to SLVT on the failing setup paths and at the drivers of pins over the slew limit, so that it needs no routing. Its two forerunners, which inserted buffers and resized cells, had to route again: routing every net again cost 45.5 ps of setup (eco-16), and routing only the touched nets stopped three times in the router with DRT-1231 on pins of flops that the ECO had not touched (signoff-17, eco-17); why the router found no access point at pins that it had routed before is not known. The swap-only ECO can reach only what a faster twin of a cell already on the path, its end registers and clock gates included, gives: a path that needs a new buffer or a larger cell stays open. The ECO's log counts the swaps at the ends of paths but does not name them. Swaps change the input capacitance of the swapped cells, and in the ECO's session some nets of swapped cells lose their parasitics (seen on the clock tree's database with estimated wires: setup read up to 2.8 ps better and hold 2.3 ps worse until the parasitics were read again), so the stage reads the extracted parasitics again after each step, and the choice of the variant rests on the eco variant's own extraction. `flow/route_repair.tcl` reads DRT-1231 from the error text, which carries only the message number, so its retry cannot work; it has never been reached.
+- The ECO stage (`make eco`, run by `make signoff`) now changes only masters, LVT to SLVT on the failing setup paths and at the drivers of pins over the slew limit, so that it needs no routing. Its two forerunners, which inserted buffers and resized cells, had to route again: routing every net again cost 45.5 ps of setup (eco-16), and routing only the touched nets stopped three times in the router with DRT-1231 on pins of flops that the ECO had not touched (signoff-17, eco-17); why the router found no access point at pins that it had routed before is not known. The swap-only ECO can reach only what a faster twin of a cell already on the path, its end registers and clock gates included, gives: a path that needs a new buffer or a larger cell stays open. Swaps change the input capacitance of the swapped cells, and in the ECO's session the timing of swapped cells' nets drifts from what a fresh read of the parasitics gives (seen on the clock tree's database with estimated wires: setup read up to 2.8 ps better and hold 2.3 ps worse until the parasitics were read again; in a later trial on a clock tree database, setup read 2.0 ps in the session and -57.9 ps once the wires were estimated again). The stage now swaps through the database (`swapMaster`) instead of the resizer's `replace_cell`, which drops the parasitics of the cell's nets; on that trial both gave the same figures, so the cause of the drift is not traced. The stage therefore reads the extracted parasitics again after each step, takes back a whole round of hold swaps that reads worse after such a read, and the choice of the variant rests on the eco variant's own extraction. `flow/route_repair.tcl` reads DRT-1231 from the error text, which carries only the message number, so its retry cannot work; it has never been reached.
 - No run has gone from an empty build folder to a sign-off verdict in one invocation: signoff-18 took two (`make final`, then `make signoff` with a changed ECO), signoff-19 a third on the same base, signoff-16 three.
 - Views (`doc/integration.rst`, Views): the abstract obstructs M1 to M8, not M1 to M7, because the block's grid has straps on M8. The shift-mode timing models leave `scan_en` free, so their arcs are the worse of the shift and functional paths. The models carry no derates. The hand-off reading of signoff-15's views (`runs/handoff-15.rst`) timed every port group of all six models in a one-instance wrapper and found every arc met, but against an ideal clock, so its figures do not compare one to one with the block's own; the netlist and SPEF were not read into a flat timing run at a top.
 - Mutants: the two survivors force one line-state clock gate open (its test enable inverted, or its update enable stuck at 1), which changes power and no output that the bench can see. Sign-off's proof of that did not finish.
