@@ -519,6 +519,16 @@ Each row is one run of the flow. WNS and TNS are setup slack at the slow corner 
      - -
      - 85,910
      - 326.7 x 165.5
+   * - ci-dry-17
+     - 488a1dd (ECO judging hold at both corners), fresh clone, empty HOME
+     - CI 6 of 6 steps passed in 1,129 s (placement 840 s, setup -9.6 ps as in grt-19), beside signoff-20's global route and first routing passes
+     - -9.6
+     - -199
+     - -13.4 (fast)
+     - -
+     - -
+     - 85,910
+     - 326.7 x 165.5
 
 Records
 -------
