@@ -435,6 +435,124 @@ for {set round 1} {$round <= 5 && [hold_wns] < $hold_floor} {incr round} {
 }
 read_parasitics
 
+# Hold misses with no SLVT cell left on the path: the capturing register's
+# clock arrives earlier if a buffer of the clock path that leads to it goes
+# to its SLVT twin. From the buffer that drives the register's clock pin
+# upward, at most three buffers, none across a clock gate: each is swapped
+# alone and kept only if the worst hold slack of the two corners improves
+# (or stays and their total improves) and setup stays at or above a margin
+# of 1 ps (or where it was, if below), since such a swap moves the clock of
+# every register behind the buffer, both as launch and as capture. The
+# swaps change no wire, and the tree's balance is judged by sign-off's clock
+# checks like the rest.
+proc capture_clock_buffers {inst} {
+    set buffers {}
+    set clock_net ""
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [$iterm isInputSignal]} {
+            set clock_net [$iterm getNet]
+        }
+    }
+    while {$clock_net ne "" && $clock_net ne "NULL" && [llength $buffers] < 3} {
+        set driver [$clock_net getFirstOutput]
+        if {$driver eq "NULL" || $driver eq ""} {
+            break
+        }
+        set cell [$driver getInst]
+        if {![regexp {^BUF[^_]*_ASAP7_75t_(L|SL)$} [[$cell getMaster] getName]]} {
+            break
+        }
+        lappend buffers $cell
+        set clock_net ""
+        foreach iterm [$cell getITerms] {
+            if {[$iterm isInputSignal]} {
+                set clock_net [$iterm getNet]
+            }
+        }
+    }
+    return $buffers
+}
+proc clock_twin {inst} {
+    set name [[$inst getMaster] getName]
+    if {![regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} other]} {
+        return ""
+    }
+    if {[[ord::get_db] findMaster $other] eq "NULL" || [get_lib_cells -quiet $other] eq ""} {
+        return ""
+    }
+    return $other
+}
+set clock_kept 0
+set clock_taken_back 0
+set clock_tried [dict create]
+for {set round 1} {$round <= 3 && [hold_wns] < $hold_floor} {incr round} {
+    # the capturing cells of the failing hold paths, listed before any swap
+    set captures {}
+    foreach corner {fast slow} {
+        foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 100 \
+                              -endpoint_path_count 1 -slack_max $hold_floor -sort_by_slack] {
+            set end [get_property $path_end endpoint]
+            if {![get_property $end is_port]} {
+                set inst [db_cell [get_cells -of_objects $end]]
+                if {$inst ni $captures} {
+                    lappend captures $inst
+                }
+            }
+        }
+    }
+    set tried 0
+    set round_kept {}
+    set round_setup [setup_wns]
+    set round_hold [hold_wns]
+    foreach capture $captures {
+        foreach buffer [capture_clock_buffers $capture] {
+            set other [clock_twin $buffer]
+            if {$other eq "" || [dict exists $clock_tried [$buffer getName]]} {
+                continue
+            }
+            dict set clock_tried [$buffer getName] 1
+            incr tried
+            set setup_before [setup_wns]
+            set hold_before [hold_wns]
+            set hold_tns_before [hold_tns]
+            swap $buffer $other
+            if {[setup_wns] < min(1.0, $setup_before)
+                || [hold_wns] < $hold_before
+                || ([hold_wns] == $hold_before && [hold_tns] <= $hold_tns_before)} {
+                swap $buffer [regsub {_SL$} $other {_L}]
+                incr clock_taken_back
+            } else {
+                lappend round_kept $buffer
+                incr clock_kept
+                puts [format "eco: capture clock %s (clock of %s) to %s, %s, setup %.1f ps (slow)" \
+                    [$buffer getName] [$capture getName] $other [hold_text] [setup_wns]]
+                break
+            }
+        }
+        if {[hold_wns] >= $hold_floor} {
+            break
+        }
+    }
+    read_parasitics
+    puts [format "eco: capture clocks, round %d, %d tried, %d kept in all, %d taken back in all, %s, setup %.1f ps (slow)" \
+        $round $tried $clock_kept $clock_taken_back [hold_text] [setup_wns]]
+    if {[llength $round_kept]
+        && ([setup_wns] < min(1.0, $round_setup) || [hold_wns] < $round_hold)} {
+        foreach buffer $round_kept {
+            swap $buffer [regsub {_SL$} [[$buffer getMaster] getName] {_L}]
+        }
+        incr clock_kept -[llength $round_kept]
+        incr clock_taken_back [llength $round_kept]
+        read_parasitics
+        puts [format "eco: capture clocks, round %d read worse with its parasitics read again, its %d swaps taken back, %s, setup %.1f ps (slow)" \
+            $round [llength $round_kept] [hold_text] [setup_wns]]
+        break
+    }
+    if {!$tried} {
+        break
+    }
+}
+
 # Proof that only masters changed, each to its twin: the same cells in the
 # same places and orientations, and the same wires, entry by entry.
 set changed_masters [eco_prove $block $before]
