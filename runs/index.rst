@@ -3,7 +3,7 @@ Runs
 
 Each row is one run of the flow. WNS and TNS are setup slack at the slow corner (SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty) as the flow reports them, and hold is at the fast corner. A dash means the stage was not reached. The records below the table give the cause and fix of each run that decided something.
 
-``runs/signoff.csv`` is a generated file: ``signoff run --record``, which ``make signoff`` calls, writes the figures of the last whole sign-off run into it (signoff-19).
+``runs/signoff.csv`` is a generated file: ``signoff run --record``, which ``make signoff`` calls, writes the figures of the last whole sign-off run into it (signoff-20).
 
 .. list-table::
    :header-rows: 1
@@ -489,6 +489,16 @@ Each row is one run of the flow. WNS and TNS are setup slack at the slow corner 
      - -
      - 92,838
      - 326.7 x 165.5
+   * - signoff-20
+     - 41d2c80, flow and ECO of a7dbc43 (data nets over 64 loads split at placement), one make signoff from an empty build folder, 8 threads (routing 14)
+     - sign-off of the eco variant (79 cells swapped to SLVT, no wire changed): SIGNOFF FAIL, slack (hold -1.8 ps at SS, -0.6 ps at FF) failed, electrical open (4 pins at SS)
+     - +2.0 (eco; base -53.2)
+     - 0 (eco; base -243.2)
+     - -0.6 (FF)
+     - 0
+     - 0 router violations (5 passes)
+     - 92,838
+     - 326.7 x 165.5
    * - ci-dry-14
      - a79d20f, fresh clone, empty HOME
      - CI 6 of 6 steps passed in 1,587 s, beside the flow's final stage and ECO
@@ -559,3 +569,4 @@ Records
    signoff-18
    signoff-19
    grt-19
+   signoff-20
