@@ -1,11 +1,11 @@
 Floorplan note: banks and the read crossbar
 ===========================================
 
-*Generated file.* ``scripts/bank_note.tcl`` wrote the table below from the final database of run signoff-19 (RTL 41d2c80; the eco variant of commit 262f080 on the routed base database of signoff-18, whose flow is that of signoff-16, commit a772c90), timed at the slow corner (SS) with the parasitics that sign-off extracted from that database. ``scripts/own_checks.sh`` writes it again as ``build/own/bank_note.rst`` on every run. The testbench measures a load-hit latency of 6 cycles on every bank, on the RTL and on the synthesized and final netlists of the same run (sign-off's bench and gatesim checks, 24 gate-level runs), so the latency column of the plan is 6 for every row and is not repeated.
+*Generated file.* ``scripts/bank_note.tcl`` wrote the table below from the final database of run signoff-21 (RTL 41d2c80; the eco variant of commit a972ae9 on the routed base database of signoff-20, which one make signoff made from an empty build folder with the flow of commit a7dbc43), timed at the slow corner (SS) with the parasitics that sign-off extracted from that database. ``scripts/own_checks.sh`` writes it again as ``build/own/bank_note.rst`` on every run. The testbench measures a load-hit latency of 6 cycles on every bank, on the RTL and on the synthesized and final netlists of the same run (sign-off's bench and gatesim checks, 24 gate-level runs), so the latency column of the plan is 6 for every row and is not repeated.
 
 The read crossbar's centre is the mean place of the 512 registers ``u_read_path.s5_data`` that it feeds, at (67.8, 139.6) um. A bank's distance is the Manhattan distance from the middle of its pin edge (west, or east where the macro is mirrored) to that point. Each bank's read path has two register stages: from the macro's clock into the column register (the worst setup path that starts at the macro), then from the column register (``u_read_path.s4_data``, 64 bits a column) through the crossbar. Eight columns serve the 16 banks, banks N and N + 8 sharing column N mod 8, so the second figure repeats within a pair.
 
-The crossbar sits where its loads are. The pin order puts the 16 lanes first from the west, so the response pins that the crossbar drives run from x 45.0 to 153.1 um, the west half of the north edge, while the banks span the whole south edge. Each column register feeds the dword select of all 16 lanes, against one wire from its bank, so the placer pulls the column registers toward the lanes as well: their centre is at (67.4, 73.8) um, not at the mean of the four pin channels (about x 141 um). The east banks pay for this with up to 305.7 um of wire, on paths that keep 166.2 to 335.8 ps of setup slack through the crossbar and 251.5 ps or more into the column register. The crossbar was therefore left where the data flow puts it, and no register was moved.
+The crossbar sits where its loads are. The pin order puts the 16 lanes first from the west, so the response pins that the crossbar drives run from x 45.0 to 153.1 um, the west half of the north edge, while the banks span the whole south edge. Each column register feeds the dword select of all 16 lanes, against one wire from its bank, so the placer pulls the column registers toward the lanes as well: their centre is at (67.4, 73.8) um, not at the mean of the four pin channels (about x 141 um). The east banks pay for this with up to 305.7 um of wire, on paths that keep 166.8 to 336.3 ps of setup slack through the crossbar and 271.7 ps or more into the column register. The crossbar was therefore left where the data flow puts it, and no register was moved.
 
 .. list-table::
    :header-rows: 1
@@ -20,95 +20,95 @@ The crossbar sits where its loads are. The pin order puts the 16 lanes first fro
      - 0
      - MY
      - 122.1
-     - 463.2
-     - 322.2
+     - 467.8
+     - 321.1
    * - 1
      - 1
      - R0
      - 110.1
-     - 459.2
-     - 333.1
+     - 473.0
+     - 336.3
    * - 2
      - 2
      - MY
      - 86.6
-     - 489.1
-     - 335.8
+     - 481.2
+     - 297.8
    * - 3
      - 3
      - R0
      - 98.6
-     - 454.3
-     - 267.7
+     - 452.2
+     - 266.6
    * - 4
      - 4
      - MY
      - 199.6
-     - 346.1
-     - 329.4
+     - 349.6
+     - 327.4
    * - 5
      - 5
      - R0
      - 211.6
-     - 363.9
-     - 329.0
+     - 348.0
+     - 330.0
    * - 6
      - 6
      - MY
      - 250.5
-     - 251.5
-     - 166.2
+     - 293.4
+     - 166.8
    * - 7
      - 7
      - R0
      - 262.5
-     - 280.3
-     - 321.6
+     - 293.8
+     - 298.6
    * - 8
      - 0
      - MY
      - 165.3
-     - 480.1
-     - 322.2
+     - 481.1
+     - 321.1
    * - 9
      - 1
      - R0
      - 153.3
-     - 479.2
-     - 333.1
+     - 490.0
+     - 336.3
    * - 10
      - 2
      - MY
      - 129.8
-     - 532.4
-     - 335.8
+     - 497.3
+     - 297.8
    * - 11
      - 3
      - R0
      - 141.8
-     - 471.2
-     - 267.7
+     - 471.1
+     - 266.6
    * - 12
      - 4
      - MY
      - 242.8
-     - 331.1
-     - 329.4
+     - 319.9
+     - 327.4
    * - 13
      - 5
      - R0
      - 254.8
-     - 363.8
-     - 329.0
+     - 345.3
+     - 330.0
    * - 14
      - 6
      - MY
      - 293.7
-     - 266.4
-     - 166.2
+     - 274.4
+     - 166.8
    * - 15
      - 7
      - R0
      - 305.7
-     - 297.7
-     - 321.6
+     - 271.7
+     - 298.6

@@ -3,7 +3,7 @@ Runs
 
 Each row is one run of the flow. WNS and TNS are setup slack at the slow corner (SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty) as the flow reports them, and hold is at the fast corner. A dash means the stage was not reached. The records below the table give the cause and fix of each run that decided something.
 
-``runs/signoff.csv`` is a generated file: ``signoff run --record``, which ``make signoff`` calls, writes the figures of the last whole sign-off run into it (signoff-20).
+``runs/signoff.csv`` is a generated file: ``signoff run --record``, which ``make signoff`` calls, writes the figures of the last whole sign-off run into it (signoff-21).
 
 .. list-table::
    :header-rows: 1
@@ -499,6 +499,16 @@ Each row is one run of the flow. WNS and TNS are setup slack at the slow corner 
      - 0 router violations (5 passes)
      - 92,838
      - 326.7 x 165.5
+   * - signoff-21
+     - 41d2c80, signoff-20's routed base, ECO of a972ae9, 8 threads
+     - sign-off of the eco variant (82 cells swapped, 3 of them clock buffers into the capturing registers of the hold misses, no wire changed): SIGNOFF OPEN, slack passed, electrical open (4 pins at SS)
+     - +2.0 (eco; base -53.2)
+     - 0 (eco; base -243.2)
+     - +1.2 (FF)
+     - 0
+     - 0 router violations (5 passes)
+     - 92,838
+     - 326.7 x 165.5
    * - ci-dry-14
      - a79d20f, fresh clone, empty HOME
      - CI 6 of 6 steps passed in 1,587 s, beside the flow's final stage and ECO
@@ -570,3 +580,5 @@ Records
    signoff-19
    grt-19
    signoff-20
+   signoff-21
+   route-eco-21

@@ -1,44 +1,44 @@
 # PORCUPINE-L1D
 
-PORCUPINE-L1D is the virtually tagged vector L1 data cache of one GPU compute unit: 32 KB in 4 ways of 128-byte lines, write-through with no write allocate, one coalesced request a cycle, and a 6-cycle load hit on every one of its 16 data banks. It translates only on a miss, at the shared L2 TLB, and takes ranged invalidations from the page-table owner. The block is implemented flat in ASAP7 at 937.5 ps (1.0667 GHz) with OpenROAD-flow-scripts and the project's own Tcl hooks: 18 SRAM macros (16 data banks of 256 x 64, two tag copies of 64 x 256) and 92,371 standard cells in the final database.
+PORCUPINE-L1D is the virtually tagged vector L1 data cache of one GPU compute unit: 32 KB in 4 ways of 128-byte lines, write-through with no write allocate, one coalesced request a cycle, and a 6-cycle load hit on every one of its 16 data banks. It translates only on a miss, at the shared L2 TLB, and takes ranged invalidations from the page-table owner. The block is implemented flat in ASAP7 at 937.5 ps (1.0667 GHz) with OpenROAD-flow-scripts and the project's own Tcl hooks: 18 SRAM macros (16 data banks of 256 x 64, two tag copies of 64 x 256) and 92,857 standard cells in the final database (signoff-21).
 
 ![l1d: the bank columns and the two tag macros along the south edge in blue, the standard cells in grey, and the signal pins in red along the north edge](doc/images/l1d_overview.png)
 
-*Run signoff-16, final database (commit a772c90), 326.7 x 165.5 um: macros in blue, standard cells in grey, signal pins in red (`scripts/overview_picture.py`; drawn again from signoff-19's final database, which has the same placement, the picture came out byte for byte the same). The routed layout of signoff-16, M2 to M7 drawn, is `doc/images/l1d_routed.png` (`scripts/layout_picture.py`); signoff-19's eco variant has the same wires and was not drawn again.*
+*Run signoff-20, final database of its eco variant (flow of commit a7dbc43, made from an empty build folder), 326.7 x 165.5 um: macros in blue, standard cells in grey, signal pins in red (`scripts/overview_picture.py`). The routed layout of the same database, M2 to M7 drawn, is `doc/images/l1d_routed.png` (`scripts/layout_picture.py`); signoff-21's eco variant has the same placement and wires (it differs in the masters of three clock buffers) and was not drawn again.*
 
-**Status: not signed off.** Run signoff-19 (`runs/signoff-19.rst`) is `make signoff` at 262f080 on signoff-18's routed base database (the flow of d13c7c8, which repeated signoff-16 to the last figure: setup -28.4 ps); only the ECO and what follows it were redone. The ECO, which swaps cells to their SLVT twin and changes no wire, now also swaps the registers and clock gates at the ends of failing paths, and took final setup at SS to +2.2 ps (total 0) with hold +0.3 ps at FF. Sign-off on that eco variant met setup and hold at every corner and passed every check but two: `electrical` stays open (data slew over 320 ps at 8 pins at SS, 6 at TT and 34 at FF, all on one net of 127 loads), and `slack` failed only on its pending row from signoff-18, which named a miss that this run no longer has and is removed since. The verdict was SIGNOFF FAIL for that stale row; with it removed, `electrical` is the one open item. The project's own checks passed 8 of 8 on the eco variant. Every other figure of the targets table below is signoff-16's, whose base database signoff-18 repeated. The flow on main has changed since at placement (data nets of more than 64 loads are split, trial grt-19), so the next whole run will not repeat that base. Release 1.0 (commit baf4aaa, run signoff-15, `doc/release_notes.rst`) is the last release.
+**Status: not signed off.** Run signoff-20 (`runs/signoff-20.rst`) is one `make signoff` in a fresh clone of a7dbc43 with an empty build folder, the first that went from an empty build folder to a verdict in one invocation (3 h 01 min): SIGNOFF FAIL, with setup met at every corner (+2.0 ps at SS after the ECO), `slack` failed on two hold misses (-1.8 ps at SS, -0.6 ps at FF) whose paths had only LVT cells, and `electrical` open at 4 pins at SS. Run signoff-21 (`runs/signoff-21.rst`) is `make signoff` at a972ae9 on signoff-20's routed base, with only the ECO and what follows it redone: the ECO also brings the capture clock of such hold misses earlier by swapping a clock buffer to its SLVT twin, and sign-off then passed `slack` (setup +2.0 ps at SS, hold +3.4 / +11.3 / +1.2 ps at SS / TT / FF) and every other check but `electrical`: data slew over 320 ps at 4 pins at SS (worst 342.4 ps), none at TT or FF, on two nets each driven by one `INVx1` across about 28 fF of wire. Verdict SIGNOFF OPEN, 26 checks passed; the project's own checks passed 8 of 8. The targets table below is signoff-21's unless a row says otherwise. No run at the current commit has gone from an empty build folder to a verdict: signoff-20's ECO was that of a7dbc43. Release 1.0 (commit baf4aaa, run signoff-15, `doc/release_notes.rst`) is the last release.
 
 **RTL freeze: commit 41d2c80.** At that commit the bench passes all 12 runs, coverage is 100% of lines and branches, and 29 of 30 and 19 of 20 mutants are caught. Every later RTL change needs a reason from a report, a review row or a failing test; there has been none. The outline is derived from the frozen netlist in `doc/specification.rst` (Floorplan): core 322.38 x 161.19 um, die 326.70 x 165.51 um (54,072.1 um2).
 
 ## Targets and results
 
-Figures are the sign-off command's (`build/signoff/full/report.json`) of run signoff-16, flow of commit a772c90, unless the row says otherwise. Signoff-15 (commit baf4aaa) gave the figures in brackets.
+Figures are the sign-off command's (`build/signoff/full/report.json`) of run signoff-21 (ECO of commit a972ae9 on the routed base of signoff-20, flow of commit a7dbc43), unless the row says otherwise. Signoff-16 (commit a772c90), the run before the fanout split, gave the figures in brackets.
 
 | Target | Specification | Measured | Met |
 |---|---|---|---|
-| Clock, setup at SS 0.63 V 100 C, 5% OCV | 937.5 ps, slack >= 0 | signoff-19, eco variant: +2.2 ps at SS, +91.0 ps at TT, +135.3 ps at FF (sign-off; the flow's final timing +2.2 ps, total 0); signoff-18: -17.2 ps; signoff-16: -28.4 ps (base) [-20.5 ps] | yes |
-| Hold at FF, TT and SS | slack >= 0 | signoff-19: +0.3 ps at FF, +9.6 ps at TT, +16.5 ps at SS; signoff-16: +0.3, +16.6, +16.7 [-17.6 ps at FF] | yes |
-| Clock tree | slew at most 60 ps (TT), port register skew at most 46.9 ps | slew up to 43.0 ps, no pin over [71.1 ps at 10 pins]; port skew 38.5 ps at SS, 30.0 at TT, 25.3 at FF [40.7 ps] | yes |
-| Data slew, port buffers | at most 320 ps; a buffer at every port | signoff-19 and signoff-18: 8 pins over at SS (worst 321.6 ps), 6 at TT, 34 at FF (worst 337.8 ps), all loads of one net of 127 loads; signoff-16: 40 at SS (worst 352.2 ps) [23 at SS]; a buffer at every port | slew no |
+| Clock, setup at SS 0.63 V 100 C, 5% OCV | 937.5 ps, slack >= 0 | +2.0 ps at SS, +98.0 ps at TT, +138.9 ps at FF (the flow's final timing +2.0 ps, total 0; base before the ECO -53.2 ps); signoff-20 the same at SS [-28.4 ps base, +2.2 ps in signoff-19] | yes |
+| Hold at FF, TT and SS | slack >= 0 | +1.2 ps at FF, +11.3 ps at TT, +3.4 ps at SS; signoff-20: -0.6 ps at FF and -1.8 ps at SS [+0.3, +16.6, +16.7] | yes |
+| Clock tree | slew at most 60 ps (TT), port register skew at most 46.9 ps | slew up to 57.8 ps, no pin over [43.0 ps]; port skew 41.0 ps [38.5 ps] | yes |
+| Data slew, port buffers | at most 320 ps; a buffer at every port | 4 pins over at SS (worst 342.4 ps), none at TT or FF, on two `INVx1`-driven nets [40 at SS, worst 352.2 ps; signoff-19: 8 at SS, 34 at FF]; a buffer at every port | slew no |
 | Requests per cycle (sustained workload) | >= 1.0 | 1.0 | yes |
 | Hit, store and fill bytes per cycle | >= 64 each | 64, 64, 64 | yes |
 | Load-hit latency, port register to response register | <= 6 cycles, equal on all 16 banks | 6 on every bank, in RTL and on the synthesized and final netlists (24 gate-level runs) | yes |
-| Cells | planned 50,000 (corrected to 82,000), at most 100,000 | 85,446 placed, 92,371 in the final database (84,217 synthesized); 74,972 without buffers and ties | yes, within the ceiling |
-| SLVT share | <= 32% of cells | 4.05% in signoff-19 (`scripts/vt_share.py`; signoff-16: 3.97%) | yes |
-| Outline | about 2:1, long edge north, 48% at RTL freeze; die at most 54,073 um2 | 326.70 x 165.51 um, 54,072 um2; 48.58% at the start, 52.07% in the final database, 36.2% of the free core against the derived bound of 40% (`scripts/core_util.py`, `scripts/check_floorplan.py`) | yes |
+| Cells | planned 50,000 (corrected to 82,000), at most 100,000 | 85,910 placed, 92,857 in the final database (84,217 synthesized); 74,972 without buffers and ties | yes, within the ceiling |
+| SLVT share | <= 32% of cells | 4.56% (`scripts/vt_share.py`) [3.97%] | yes |
+| Outline | about 2:1, long edge north, 48% at RTL freeze; die at most 54,073 um2 | 326.70 x 165.51 um, 54,072 um2; 48.58% at the start, 52.18% in the final database, 36.3% of the free core against the derived bound of 40% (`scripts/core_util.py`, `scripts/check_floorplan.py`) | yes |
 | Pins | all on the north edge, M5 and M7, spine order | the floorplan check passes on the final database | yes |
 | Scan | 16 chains, every flop | 11,431 flops on 16 chains, 258 lockup latches, a buffer at every scan port; a pattern shifts through every chain of the final netlist (`scripts/scan_shift.sh`) | yes |
 | Reset | no control output unknown after reset | passes on the RTL and on the final netlist (Icarus, four-state) | yes |
 | Constraints | every endpoint constrained, budgets, derates, exceptions | sdc, constrained (52,534 endpoints) and exceptions pass | yes |
 | Logic | equivalence with the synthesized netlist and the RTL, structure, crossings | all pass on the final netlist | yes |
 | Coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 100% of 661 lines and 237 branches; 29 of 30 and 19 of 20 mutants caught | yes |
-| Static IR drop | <= 2.5% per rail | 1.48% on VDD (10.4 mV), 1.42% on VSS | yes |
-| Power | no limit | 112.8 mW on `test=workload` at TT, 78.3 mW of it in the macros (estimate: typical-only SRAM models) | - |
-| Signal layers | M1 to M7, power on M8 and M9 | signals on M2 to M7 (1,165,166 um), no net above M7 | yes |
-| Routing | no violation | none: detailed routing converged in its seventh pass [5 left] | yes |
-| DRC, LVS | no error beyond a stock block's | drc: 0 in 258 rules; lvs: no short or open [one short to VDD] | yes |
+| Static IR drop | <= 2.5% per rail | 1.58% (11.1 mV), worst rail [1.48% on VDD] | yes |
+| Power | no limit | 112.9 mW on `test=workload` at TT, 78.3 mW of it in the macros (estimate: typical-only SRAM models) | - |
+| Signal layers | M1 to M7, power on M8 and M9 | signals on M2 to M7 (1,166,616 um), no net above M7 | yes |
+| Routing | no violation | none: detailed routing converged in its fifth pass [seventh] | yes |
+| DRC, LVS | no error beyond a stock block's | drc: 0 judged violations (48,463 markers in 16 rules that stock blocks break too are not judged); lvs: no short or open | yes |
 
-Closed: function and throughput, latency, coverage and mutants, equivalence, constraints, outline and pins, scan, reset, IR drop, setup and hold, the clock tree's slew and port skew, routing, DRC and LVS. Open: data slew (see Open items).
+Closed: function and throughput, latency, coverage and mutants, equivalence, constraints, outline and pins, scan, reset, IR drop, setup and hold, the clock tree's slew and port skew, routing, DRC and LVS. Open: data slew (see Open items). The sign-off command's `lock` check reports itself not applicable in a clone that has no locked copy beside it, as in signoff-20 and -21; `signoff run --only lock` in the repository passed 2 of 2 items after those runs.
 
 ## Using it
 
@@ -63,7 +63,7 @@ It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` 
 | `make check-floorplan` | holds the placed design and the flow settings to the floorplan and scan targets |
 | `make check-floorplan-bad`, `check-floorplan-routed-bad` | run the floorplan check on its bad inputs, placed and routed, and fail unless it fails on each |
 | `make model` | the protocol models (about nine minutes, outside CI) |
-| `make signoff` | the flow, the views, the whole sign-off on the routed design (recorded in `runs/signoff.csv`) and the project's own checks; it fails unless the command's last line is SIGNOFF PASS (the command itself exits 0 on SIGNOFF OPEN) and every own check passes; about 2 hours 45 minutes from an empty build folder in signoff-16 (the sign-off command 24 minutes, the views 10, the own checks 6), and about 15 minutes more for the ECO stage and the eco variant's final report (signoff-18), outside CI |
+| `make signoff` | the flow, the views, the whole sign-off on the routed design (recorded in `runs/signoff.csv`) and the project's own checks; it fails unless the command's last line is SIGNOFF PASS (the command itself exits 0 on SIGNOFF OPEN) and every own check passes; 3 hours 01 minutes from an empty build folder in signoff-20 with nothing else running (detailed routing 1 hour 11 minutes, peak 40.8 GB; the ECO and the eco variant's final report 14 minutes, the views 7, the sign-off command 23, the own checks 6), outside CI |
 | `make layer-rc` | a diagnostic of the final database: the global route's wire estimate against the extraction, net by net, and per-layer values scaled to it, in `build/flow/layer_rc/`; the flow does not read them (signoff-17 did, and ended 38.7 ps further from setup closure, `runs/signoff-17.rst`) |
 | `scripts/own_checks.sh DB [SPEF]` | the project's own checks of a database, listed below |
 | `scripts/cell_density.py DB` | cell density of a database in tiles of 10 um, to judge a placement before routing |
@@ -77,7 +77,7 @@ The project's own checks, each seen to fail on the bad inputs under `tests/cases
 | Utilization | `scripts/core_util.py` | the frozen netlist fills 48% of the core within 1 point, and the database at most 70% |
 | Floorplan and scan | `scripts/check_floorplan.py` | outline, pins, macros, layers, chains and lockup latches are as planned; the database is near 48% before the clock tree and within 40% of the free core after it |
 | Scan shift | `scripts/scan_shift.sh DB` | a pattern shifts through all 16 chains of the netlist, lockup latches included |
-| Floorplan note | `scripts/bank_note.tcl` | every bank has its distance from the read crossbar and its worst read-path setup slack; the note of signoff-16 is `doc/floorplan_note.rst` |
+| Floorplan note | `scripts/bank_note.tcl` | every bank has its distance from the read crossbar and its worst read-path setup slack; the note of signoff-21 is `doc/floorplan_note.rst` |
 
 On the final database of signoff-16 all eight own checks pass. The block is flat, so no timing script across levels is needed.
 
@@ -100,12 +100,11 @@ On the final database of signoff-16 all eight own checks pass. The block is flat
 
 ## Open items
 
-The block is not signed off. The item below that names a check stands in `signoff/pending` with its figures (`runs/signoff-19.rst`). It was missed by five whole sign-off runs with different flows or ECOs, signoff-14, -15, -16, -18 and -19, each recorded in `runs/`.
+The block is not signed off. The item below that names a check stands in `signoff/pending` with its figures (`runs/signoff-21.rst`). It was missed by seven whole sign-off runs with different flows or ECOs, signoff-14, -15, -16, -18, -19, -20 and -21, and by three attempts at its causes, each recorded in `runs/`.
 
-- `electrical`: data slew over 320 ps at 8 pins at SS (worst 321.6 ps at `_089040_/B`), 6 at TT and 34 at FF (worst 337.8 ps) in signoff-19, all loads of one net: `place20760` (BUFx10, SLVT already) drives 127 loads of the write crossbar's select `u_write_xbar.s1_select[248]` packed in 13 x 5 um, and the wire adds 109 ps of delay at FF. No threshold-voltage swap can mend it: only a split net, which needs new routing. The final database has 99 data nets of more than 64 loads. Trial grt-19 (`runs/grt-19.rst`) splits every such net at placement, before the setup repair; it ends the global route at setup -0.0 ps and hold +5.1 ps against -3.3 and -2.4 ps, without overflow. That split is in the flow since the commit after ci-dry-15 (`flow/place_repair.tcl`); no whole run has used it yet, and the trial's detailed routing converged with no violation in five passes (signoff-18: seven), and its final timing read setup -53.2 ps (total -243.2 ps) and hold -0.6 ps before any ECO, against -28.4 ps (total -472.4 ps) and +0.3 ps on signoff-18's base; its extracted slew, ECO and sign-off were not run, so whether the split closes `electrical` is not known. A margin of 35% with a fanout limit of 40 at the global route cost 130 ps of setup (grt-17) and was dropped.
-- `slack` is met (+2.2 ps at SS in signoff-19). Its pending row was removed after signoff-19, in which it was the only item of the check that failed; the check has not run again without the row. The ECO judges hold at the fast corner only: its swaps of registers took hold at TT from 16.6 to 9.6 ps, which sign-off found met.
-- The ECO stage (`make eco`, run by `make signoff`) now changes only masters, LVT to SLVT on the failing setup paths and at the drivers of pins over the slew limit, so that it needs no routing. Its two forerunners, which inserted buffers and resized cells, had to route again: routing every net again cost 45.5 ps of setup (eco-16), and routing only the touched nets stopped three times in the router with DRT-1231 on pins of flops that the ECO had not touched (signoff-17, eco-17); why the router found no access point at pins that it had routed before is not known. The swap-only ECO can reach only what a faster twin of a cell already on the path, its end registers and clock gates included, gives: a path that needs a new buffer or a larger cell stays open. Swaps change the input capacitance of the swapped cells, and in the ECO's session the timing of swapped cells' nets drifts from what a fresh read of the parasitics gives (seen on the clock tree's database with estimated wires: setup read up to 2.8 ps better and hold 2.3 ps worse until the parasitics were read again; in a later trial on a clock tree database, setup read 2.0 ps in the session and -57.9 ps once the wires were estimated again). The stage now swaps through the database (`swapMaster`) instead of the resizer's `replace_cell`, which drops the parasitics of the cell's nets; on that trial both gave the same figures, so the cause of the drift is not traced. The stage therefore reads the extracted parasitics again after each step, takes back a whole round of hold swaps that reads worse after such a read, and the choice of the variant rests on the eco variant's own extraction. `flow/route_repair.tcl` reads DRT-1231 from the error text, which carries only the message number, so its retry cannot work; it has never been reached.
-- No run has gone from an empty build folder to a sign-off verdict in one invocation: signoff-18 took two (`make final`, then `make signoff` with a changed ECO), signoff-19 a third on the same base, signoff-16 three.
+- `electrical`: data slew over 320 ps at 4 pins at SS (worst 342.4 ps at `place11688/A`), none at TT or FF, in signoff-20 and -21. The pins are on two nets, each driven by one `INVx1` (SLVT after the ECO) across about 28 fF of wire to two loads (`net1695` from `_079803_`, `net1591` from `_079709_`, both near x 201 um). No threshold-voltage twin drives harder: a larger driver or a buffer needs new routing of those nets, which the swap-only ECO does not do. The split of data nets over 64 loads at placement (trial grt-19, whole runs signoff-20 and -21) removed every pin of signoff-19's misses (8 at SS, 34 at FF, all loads of one 127-load net); these two nets appeared with it. The global route's repair, which aims 20% under the limit, passed them on the estimated wires. A trial that resized both drivers to `INVx3` on the routed database and routed only their four nets again is recorded in `runs/route-eco-21.rst`.
+- The ECO stage (`make eco`, run by `make signoff`) changes only masters: LVT to SLVT on the failing setup paths, at the ends of those paths (registers and clock gates) and at the drivers of pins over the slew limit; SLVT to LVT on failing hold paths; and, where a hold miss has no SLVT cell left, a clock buffer into the capturing register to SLVT. It needs no routing. Its two forerunners, which inserted buffers and resized cells, had to route again: routing every net again cost 45.5 ps of setup (eco-16), and routing only the touched nets stopped three times in the router with DRT-1231 on pins of flops that the ECO had not touched (signoff-17, eco-17); why the router found no access point at pins that it had routed before is not known. The swap-only ECO can reach only what a twin of a cell already on the path gives: a path or net that needs a new buffer or a larger cell stays open. The clock-buffer swaps moved the arrival of every register behind the three swapped buffers; sign-off's clock checks passed (clock slew 57.8 ps, port skew 41.0 ps, as in signoff-20). Swaps change the input capacitance of the swapped cells, and in the ECO's session the timing of swapped cells' nets drifts from what a fresh read of the parasitics gives (seen on the clock tree's database with estimated wires: setup read up to 2.8 ps better and hold 2.3 ps worse until the parasitics were read again; in a later trial on a clock tree database, setup read 2.0 ps in the session and -57.9 ps once the wires were estimated again). The stage now swaps through the database (`swapMaster`) instead of the resizer's `replace_cell`, which drops the parasitics of the cell's nets; on that trial both gave the same figures, so the cause of the drift is not traced. The stage therefore reads the extracted parasitics again after each step, takes back a whole round of hold or clock swaps that reads worse after such a read, and the choice of the variant rests on the eco variant's own extraction. On signoff-20's and -21's routed base the session and the eco variant's extraction agreed (setup +2.0 ps in both). The hold steps were exercised on a real miss only in signoff-21 (clock swaps) and on a clock tree database with a raised hold floor (SLVT to LVT); `flow/eco.tcl` repeats one block of its round take-back in two steps. `flow/route_repair.tcl` reads DRT-1231 from the error text, which carries only the message number, so its retry cannot work; it has never been reached.
+- One `make signoff` from an empty build folder gave a verdict in signoff-20 (a7dbc43, SIGNOFF FAIL); the ECO that turned `slack` to a pass came after it, and signoff-21 ran it on signoff-20's routed base. No single run at the current commit has gone from an empty build folder to a verdict; by the stage stamps it would repeat signoff-20 up to the ECO and signoff-21 from there, but that was not run. On this machine such a run takes about 3 hours with nothing beside it (detailed routing 1 h 11 min at 14 threads, peak 40.8 GB; 2 h 57 min when it shared the machine).
 - Views (`doc/integration.rst`, Views): the abstract obstructs M1 to M8, not M1 to M7, because the block's grid has straps on M8. The shift-mode timing models leave `scan_en` free, so their arcs are the worse of the shift and functional paths. The models carry no derates. The hand-off reading of signoff-15's views (`runs/handoff-15.rst`) timed every port group of all six models in a one-instance wrapper and found every arc met, but against an ideal clock, so its figures do not compare one to one with the block's own; the netlist and SPEF were not read into a flat timing run at a top.
 - Mutants: the two survivors force one line-state clock gate open (its test enable inverted, or its update enable stuck at 1), which changes power and no output that the bench can see. Sign-off's proof of that did not finish.
 - The bench's model still accepts either outcome for fills into a full set (it does not track the victim way), around refetches of a present line, and for loads in the two cycles before an invalidation to no permission. The windows round `inv_ack` and CTRL writes are now exact or stated as free in `doc/interface.rst`.
