@@ -549,6 +549,16 @@ Each row is one run of the flow. WNS and TNS are setup slack at the slow corner 
      - -
      - 85,910
      - 326.7 x 165.5
+   * - ci-dry-18
+     - 415377a, fresh clone, empty HOME
+     - CI 6 of 6 steps passed in 1,086 s (placement 804 s, setup -9.6 ps as in signoff-20), beside trial route-eco-21's detailed routing on 8 threads
+     - -9.6
+     - -199
+     - -13.4 (fast)
+     - -
+     - -
+     - 85,910
+     - 326.7 x 165.5
 
 Records
 -------
