@@ -509,6 +509,16 @@ Each row is one run of the flow. WNS and TNS are setup slack at the slow corner 
      - 0 router violations (5 passes)
      - 92,838
      - 326.7 x 165.5
+   * - route-eco-21
+     - signoff-20's eco variant, two drivers resized to INVx3 and their four nets routed again (trial script, not in the flow), 8 threads
+     - detailed routing stopped with DRT-1231 on an untouched flop's scan enable as its third pass began (1,722 and 1,714 violations after passes 0 and 1); no routed database
+     - -
+     - -
+     - -
+     - -
+     - 1,714 router violations when stopped
+     - -
+     - 326.7 x 165.5
    * - ci-dry-14
      - a79d20f, fresh clone, empty HOME
      - CI 6 of 6 steps passed in 1,587 s, beside the flow's final stage and ECO

@@ -14,9 +14,15 @@ Steps
 Router
 ------
 
-The router's first pass went over the whole block, as in eco-17, although only four nets had no wires: 36 to 37 GB of memory, 30 minutes to 90% of the block, with 1,533 violations at that point.
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 1722.
+   [INFO DRT-0199]   Number of violations = 1714.
+   [ERROR DRT-1231] Pin u_read_path.s5_data\[208\]$_DFF_P_/SE does not have access point
+
+The router read guides for every net and went over the whole block in each pass, although only four nets had no wires: its first pass took 33 minutes (peak 37.7 GB) and left 1,722 violations, its second 1,714, and it stopped as its third pass began with DRT-1231 on the scan enable of a flop that the trial had not touched, 1 h 10 min after the start (peak 39.1 GB). That is eco-17's failure (``runs/eco-17.rst``) with four touched nets instead of 653: the stop does not come from the size of the change.
 
 Result
 ------
 
-Not known when this record was written: the router was still in its first pass. The slew, timing and routing of the result were not read. The trial does not change the flow.
+No routed database: the slew of the two resized drivers on real wires was not read. A routing ECO on the written database, in a session of its own, stops in the router on untouched pins whatever its size, and costs over an hour before it does; the ECO stage stays swap-only. What was not tried: resizing and routing in the session that routed the design (before its database is written), or giving the global route's repair a margin or a wire-length bound that catches such nets before detailed routing. The trial does not change the flow.

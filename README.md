@@ -102,7 +102,7 @@ On the final database of signoff-16 all eight own checks pass. The block is flat
 
 The block is not signed off. The item below that names a check stands in `signoff/pending` with its figures (`runs/signoff-21.rst`). It was missed by seven whole sign-off runs with different flows or ECOs, signoff-14, -15, -16, -18, -19, -20 and -21, and by three attempts at its causes, each recorded in `runs/`.
 
-- `electrical`: data slew over 320 ps at 4 pins at SS (worst 342.4 ps at `place11688/A`), none at TT or FF, in signoff-20 and -21. The pins are on two nets, each driven by one `INVx1` (SLVT after the ECO) across about 28 fF of wire to two loads (`net1695` from `_079803_`, `net1591` from `_079709_`, both near x 201 um). No threshold-voltage twin drives harder: a larger driver or a buffer needs new routing of those nets, which the swap-only ECO does not do. The split of data nets over 64 loads at placement (trial grt-19, whole runs signoff-20 and -21) removed every pin of signoff-19's misses (8 at SS, 34 at FF, all loads of one 127-load net); these two nets appeared with it. The global route's repair, which aims 20% under the limit, passed them on the estimated wires. A trial that resized both drivers to `INVx3` on the routed database and routed only their four nets again is recorded in `runs/route-eco-21.rst`.
+- `electrical`: data slew over 320 ps at 4 pins at SS (worst 342.4 ps at `place11688/A`), none at TT or FF, in signoff-20 and -21. The pins are on two nets, each driven by one `INVx1` (SLVT after the ECO) across about 28 fF of wire to two loads (`net1695` from `_079803_`, `net1591` from `_079709_`, both near x 201 um). No threshold-voltage twin drives harder: a larger driver or a buffer needs new routing of those nets, which the swap-only ECO does not do. The split of data nets over 64 loads at placement (trial grt-19, whole runs signoff-20 and -21) removed every pin of signoff-19's misses (8 at SS, 34 at FF, all loads of one 127-load net); these two nets appeared with it. The global route's repair, which aims 20% under the limit, passed them on the estimated wires. A trial that resized both drivers to `INVx3` on the routed database and routed only their four nets again (`runs/route-eco-21.rst`) stopped in the router with DRT-1231 on an untouched flop's scan enable after 1 h 10 min, as eco-17 did with 653 nets, and gave no routed database.
 - The ECO stage (`make eco`, run by `make signoff`) changes only masters: LVT to SLVT on the failing setup paths, at the ends of those paths (registers and clock gates) and at the drivers of pins over the slew limit; SLVT to LVT on failing hold paths; and, where a hold miss has no SLVT cell left, a clock buffer into the capturing register to SLVT. It needs no routing. Its two forerunners, which inserted buffers and resized cells, had to route again: routing every net again cost 45.5 ps of setup (eco-16), and routing only the touched nets stopped three times in the router with DRT-1231 on pins of flops that the ECO had not touched (signoff-17, eco-17); why the router found no access point at pins that it had routed before is not known. The swap-only ECO can reach only what a twin of a cell already on the path gives: a path or net that needs a new buffer or a larger cell stays open. The clock-buffer swaps moved the arrival of every register behind the three swapped buffers; sign-off's clock checks passed (clock slew 57.8 ps, port skew 41.0 ps, as in signoff-20). Swaps change the input capacitance of the swapped cells, and in the ECO's session the timing of swapped cells' nets drifts from what a fresh read of the parasitics gives (seen on the clock tree's database with estimated wires: setup read up to 2.8 ps better and hold 2.3 ps worse until the parasitics were read again; in a later trial on a clock tree database, setup read 2.0 ps in the session and -57.9 ps once the wires were estimated again). The stage now swaps through the database (`swapMaster`) instead of the resizer's `replace_cell`, which drops the parasitics of the cell's nets; on that trial both gave the same figures, so the cause of the drift is not traced. The stage therefore reads the extracted parasitics again after each step, takes back a whole round of hold or clock swaps that reads worse after such a read, and the choice of the variant rests on the eco variant's own extraction. On signoff-20's and -21's routed base the session and the eco variant's extraction agreed (setup +2.0 ps in both). The hold steps were exercised on a real miss only in signoff-21 (clock swaps) and on a clock tree database with a raised hold floor (SLVT to LVT); `flow/eco.tcl` repeats one block of its round take-back in two steps. `flow/route_repair.tcl` reads DRT-1231 from the error text, which carries only the message number, so its retry cannot work; it has never been reached.
 - One `make signoff` from an empty build folder gave a verdict in signoff-20 (a7dbc43, SIGNOFF FAIL); the ECO that turned `slack` to a pass came after it, and signoff-21 ran it on signoff-20's routed base. No single run at the current commit has gone from an empty build folder to a verdict; by the stage stamps it would repeat signoff-20 up to the ECO and signoff-21 from there, but that was not run. On this machine such a run takes about 3 hours with nothing beside it (detailed routing 1 h 11 min at 14 threads, peak 40.8 GB; 2 h 57 min when it shared the machine).
 - Views (`doc/integration.rst`, Views): the abstract obstructs M1 to M8, not M1 to M7, because the block's grid has straps on M8. The shift-mode timing models leave `scan_en` free, so their arcs are the worse of the shift and functional paths. The models carry no derates. The hand-off reading of signoff-15's views (`runs/handoff-15.rst`) timed every port group of all six models in a one-instance wrapper and found every arc met, but against an ideal clock, so its figures do not compare one to one with the block's own; the netlist and SPEF were not read into a flat timing run at a top.
