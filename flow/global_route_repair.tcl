@@ -72,16 +72,28 @@ report_repair "after hold repair"
 # away, with slews of up to 417 ps at sign-off. Every port buffer is put
 # back on its pin, where its wire is shortest, and the logic side takes the
 # wire, which repair_design then buffers.
-place_port_buffers
-repair_design_helper
-report_repair "after slew repair"
-
-# legalise the new cells and route their nets
+#
+# The global router marks a net for rerouting only when one of its cells
+# moves inside an incremental session, and the repair's parasitics come
+# from the routes it holds. In signoff-20 the port buffer of
+# l2_req_data[386] went 125 um up to its pin in this stage (the guides
+# written before the stage ran its input net over about 1 um), the INVx1
+# that drives that net was left as it was, and it read 342 ps at SS at
+# sign-off, with 28 fF of wire. Every move is now made inside an
+# incremental session that ends, rerouting the moved nets, before a repair
+# reads them.
 global_route -start_incremental
+place_port_buffers
+global_route -end_incremental
+report_repair "after the port buffers' nets are routed again"
+
+# repair on the new routes, legalise the new cells and route their nets
+global_route -start_incremental
+repair_design_helper
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
-report_repair "after legalisation and incremental route"
+report_repair "after slew repair, legalisation and incremental route"
 
 # Until the incremental route, the new cells' nets are estimated from the
 # placement, so the first round sees them short. In signoff-14 setup lost
@@ -96,6 +108,8 @@ report_repair "after legalisation and incremental route"
 global_route -start_incremental
 repair_timing_helper -setup -repair_tns 10
 place_port_buffers
+global_route -end_incremental
+global_route -start_incremental
 repair_design_helper
 repair_timing_helper -hold -max_buffer_percent 1 -max_iterations 200
 repair_design_helper
@@ -103,6 +117,18 @@ detailed_placement
 global_route -end_incremental
 check_placement -verbose
 report_repair "after the second round"
+
+# The last legalisation moves cells, and their nets are routed again only
+# when the session ends, after the last repair. One more slew repair reads
+# every net on its final route; its new cells are legalised and routed.
+global_route -start_incremental
+repair_design_helper
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+report_repair "after the last slew repair"
+puts [format "global_route_repair: %d pins over their slew limit, %d over their capacitance limit, on global-route parasitics" \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 
 # supply connections of the new cells
 global_connect
