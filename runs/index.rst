@@ -3,7 +3,7 @@ Runs
 
 Each row is one run of the flow. WNS and TNS are setup slack at the slow corner (SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty) as the flow reports them, and hold is at the fast corner. A dash means the stage was not reached. The records below the table give the cause and fix of each run that decided something.
 
-``runs/signoff.csv`` is a generated file: ``signoff run --record``, which ``make signoff`` calls, writes the figures of the last whole sign-off run into it (signoff-21).
+``runs/signoff.csv`` is a generated file: ``signoff run --record``, which ``make signoff`` calls, writes the figures of the last whole sign-off run into it (signoff-23).
 
 .. list-table::
    :header-rows: 1
@@ -519,6 +519,26 @@ Each row is one run of the flow. WNS and TNS are setup slack at the slow corner 
      - 1,714 router violations when stopped
      - -
      - 326.7 x 165.5
+   * - signoff-22
+     - 41d2c80, flow and ECO of 35f80dd (port buffers' nets routed again before the slew repair reads them), one make signoff from an empty build folder, 8 threads (routing 14)
+     - sign-off of the eco variant (70 cells swapped, 2 of them clock buffers, no wire changed): SIGNOFF FAIL, every item of every check passed but the open-item row of electrical, which had nothing left under it
+     - +2.8 (eco; base -44.9)
+     - 0 (eco; base -226.7)
+     - +0.2 (FF)
+     - 0
+     - 0 router violations (7 passes)
+     - 92,831
+     - 326.7 x 165.5
+   * - signoff-23
+     - 41d2c80, commit 57f5869 (the electrical row removed), make signoff on a copy of signoff-22's build folder, 8 threads
+     - SIGNOFF PASS for l1d, 27 checks passed (lock, frozen, antenna, rebuilt, levels, faults and record not applicable); own checks 8 of 8
+     - +2.8 (eco; base -44.9)
+     - 0 (eco; base -226.7)
+     - +0.2 (FF)
+     - 0
+     - 0 router violations (7 passes)
+     - 92,831
+     - 326.7 x 165.5
    * - ci-dry-14
      - a79d20f, fresh clone, empty HOME
      - CI 6 of 6 steps passed in 1,587 s, beside the flow's final stage and ECO
@@ -569,6 +589,16 @@ Each row is one run of the flow. WNS and TNS are setup slack at the slow corner 
      - -
      - 85,910
      - 326.7 x 165.5
+   * - ci-dry-19
+     - 57f5869, fresh clone, empty HOME
+     - CI 5 of 6 steps passed in 847 s, beside signoff-23's sign-off: the function step failed when the sign-off command's mutants check could not start its first bench (``prlimit: failed to execute .../mutants/bench0/test=replacement.sh: Text file busy``); placement 694 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Records
 -------
@@ -602,3 +632,5 @@ Records
    signoff-20
    signoff-21
    route-eco-21
+   signoff-22
+   signoff-23

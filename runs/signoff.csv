@@ -12,10 +12,10 @@ l1d,die_area_um2,54072.1
 l1d,excepted_endpoints,0
 l1d,exceptions,1
 l1d,hit_latency_spread,0
-l1d,hold_slack_ns,0.001241
+l1d,hold_slack_ns,0.000182
 l1d,period_ns,0.9375
-l1d,power_mw,112.875
-l1d,setup_slack_ns,0.002032
+l1d,power_mw,112.853
+l1d,setup_slack_ns,0.002774
 l1d,synth_cells,84217
 l1d,timed_endpoints,52534
-l1d,wire_length_um,1.16662e+06
+l1d,wire_length_um,1.16652e+06

@@ -1,29 +1,29 @@
 # PORCUPINE-L1D
 
-PORCUPINE-L1D is the virtually tagged vector L1 data cache of one GPU compute unit: 32 KB in 4 ways of 128-byte lines, write-through with no write allocate, one coalesced request a cycle, and a 6-cycle load hit on every one of its 16 data banks. It translates only on a miss, at the shared L2 TLB, and takes ranged invalidations from the page-table owner. The block is implemented flat in ASAP7 at 937.5 ps (1.0667 GHz) with OpenROAD-flow-scripts and the project's own Tcl hooks: 18 SRAM macros (16 data banks of 256 x 64, two tag copies of 64 x 256) and 92,857 standard cells in the final database (signoff-21).
+PORCUPINE-L1D is the virtually tagged vector L1 data cache of one GPU compute unit: 32 KB in 4 ways of 128-byte lines, write-through with no write allocate, one coalesced request a cycle, and a 6-cycle load hit on every one of its 16 data banks. It translates only on a miss, at the shared L2 TLB, and takes ranged invalidations from the page-table owner. The block is implemented flat in ASAP7 at 937.5 ps (1.0667 GHz) with OpenROAD-flow-scripts and the project's own Tcl hooks: 18 SRAM macros (16 data banks of 256 x 64, two tag copies of 64 x 256) and 92,850 standard cells in the final database (signoff-23).
 
 ![l1d: the bank columns and the two tag macros along the south edge in blue, the standard cells in grey, and the signal pins in red along the north edge](doc/images/l1d_overview.png)
 
-*Run signoff-20, final database of its eco variant (flow of commit a7dbc43, made from an empty build folder), 326.7 x 165.5 um: macros in blue, standard cells in grey, signal pins in red (`scripts/overview_picture.py`). The routed layout of the same database, M2 to M7 drawn, is `doc/images/l1d_routed.png` (`scripts/layout_picture.py`); signoff-21's eco variant has the same placement and wires (it differs in the masters of three clock buffers) and was not drawn again.*
+*Run signoff-22, final database of its eco variant (commit 35f80dd, made from an empty build folder; signoff-23 signed off the same database), 326.7 x 165.5 um: macros in blue, standard cells in grey, signal pins in red (`scripts/overview_picture.py`). The routed layout of the same database, M2 to M7 drawn, is `doc/images/l1d_routed.png` (`scripts/layout_picture.py`).*
 
-**Status: not signed off.** Run signoff-20 (`runs/signoff-20.rst`) is one `make signoff` in a fresh clone of a7dbc43 with an empty build folder, the first that went from an empty build folder to a verdict in one invocation (3 h 01 min): SIGNOFF FAIL, with setup met at every corner (+2.0 ps at SS after the ECO), `slack` failed on two hold misses (-1.8 ps at SS, -0.6 ps at FF) whose paths had only LVT cells, and `electrical` open at 4 pins at SS. Run signoff-21 (`runs/signoff-21.rst`) is `make signoff` at a972ae9 on signoff-20's routed base, with only the ECO and what follows it redone: the ECO also brings the capture clock of such hold misses earlier by swapping a clock buffer to its SLVT twin, and sign-off then passed `slack` (setup +2.0 ps at SS, hold +3.4 / +11.3 / +1.2 ps at SS / TT / FF) and every other check but `electrical`: data slew over 320 ps at 4 pins at SS (worst 342.4 ps), none at TT or FF, on two nets each driven by one `INVx1` across about 28 fF of wire. Verdict SIGNOFF OPEN, 26 checks passed; the project's own checks passed 8 of 8. The targets table below is signoff-21's unless a row says otherwise. No run at the current commit has gone from an empty build folder to a verdict: signoff-20's ECO was that of a7dbc43. Release 1.0 (commit baf4aaa, run signoff-15, `doc/release_notes.rst`) is the last release.
+**Status: SIGNOFF PASS (signoff-23, commit 57f5869).** Run signoff-22 (`runs/signoff-22.rst`) is one `make signoff` in a fresh clone of 35f80dd with an empty build folder (3 h 20 min): every item of every sign-off check passed, setup +2.8 / +105.6 / +148.6 ps and hold +4.0 / +11.6 / +0.2 ps at SS / TT / FF, no pin over the slew limit at any corner (worst 319.4 ps at SS), and the project's own checks passed 8 of 8; its verdict was SIGNOFF FAIL only because the open-item row of `electrical`, which signoff-21 had left, no longer had anything under it, and the command requires such a row to be removed. Commit 57f5869 removed the row, and run signoff-23 (`runs/signoff-23.rst`) is `make signoff` at that commit on a copy of signoff-22's build folder, which by the flow's content stamps redid only the views, the sign-off and the own checks: SIGNOFF PASS for `l1d`, 27 checks passed (lock, frozen, antenna, rebuilt, levels, faults and record not applicable there), and the project's own checks passed 8 of 8. No single run at the current commit has gone from an empty build folder to the verdict: signoff-22's commit differs from it only in `signoff/pending` and the records, and a clean run at the current commit (about 3 h 20 min) was not made. The targets table below is signoff-23's unless a row says otherwise. Release 1.0 (commit baf4aaa, run signoff-15, `doc/release_notes.rst`) is the last release.
 
 **RTL freeze: commit 41d2c80.** At that commit the bench passes all 12 runs, coverage is 100% of lines and branches, and 29 of 30 and 19 of 20 mutants are caught. Every later RTL change needs a reason from a report, a review row or a failing test; there has been none. The outline is derived from the frozen netlist in `doc/specification.rst` (Floorplan): core 322.38 x 161.19 um, die 326.70 x 165.51 um (54,072.1 um2).
 
 ## Targets and results
 
-Figures are the sign-off command's (`build/signoff/full/report.json`) of run signoff-21 (ECO of commit a972ae9 on the routed base of signoff-20, flow of commit a7dbc43), unless the row says otherwise. Signoff-16 (commit a772c90), the run before the fanout split, gave the figures in brackets.
+Figures are the sign-off command's (`build/signoff/full/report.json`) of run signoff-23 (commit 57f5869, on the database that signoff-22 made from an empty build folder with the flow and ECO of commit 35f80dd), unless the row says otherwise. Signoff-16 (commit a772c90), the run before the fanout split, gave the figures in brackets.
 
 | Target | Specification | Measured | Met |
 |---|---|---|---|
-| Clock, setup at SS 0.63 V 100 C, 5% OCV | 937.5 ps, slack >= 0 | +2.0 ps at SS, +98.0 ps at TT, +138.9 ps at FF (the flow's final timing +2.0 ps, total 0; base before the ECO -53.2 ps); signoff-20 the same at SS [-28.4 ps base, +2.2 ps in signoff-19] | yes |
-| Hold at FF, TT and SS | slack >= 0 | +1.2 ps at FF, +11.3 ps at TT, +3.4 ps at SS; signoff-20: -0.6 ps at FF and -1.8 ps at SS [+0.3, +16.6, +16.7] | yes |
-| Clock tree | slew at most 60 ps (TT), port register skew at most 46.9 ps | slew up to 57.8 ps, no pin over [43.0 ps]; port skew 41.0 ps [38.5 ps] | yes |
-| Data slew, port buffers | at most 320 ps; a buffer at every port | 4 pins over at SS (worst 342.4 ps), none at TT or FF, on two `INVx1`-driven nets [40 at SS, worst 352.2 ps; signoff-19: 8 at SS, 34 at FF]; a buffer at every port | slew no |
+| Clock, setup at SS 0.63 V 100 C, 5% OCV | 937.5 ps, slack >= 0 | +2.8 ps at SS, +105.6 ps at TT, +148.6 ps at FF (the flow's final timing +2.8 ps, total 0; base before the ECO -44.9 ps); signoff-21: +2.0 ps at SS [-28.4 ps base, +2.2 ps in signoff-19] | yes |
+| Hold at FF, TT and SS | slack >= 0 | +0.2 ps at FF, +11.6 ps at TT, +4.0 ps at SS (base before the ECO -2.4 ps at FF; two clock-buffer swaps of the ECO); signoff-21: +1.2, +11.3, +3.4 [+0.3, +16.6, +16.7] | yes, by 0.2 ps at FF |
+| Clock tree | slew at most 60 ps (TT), port register skew at most 46.9 ps | slew up to 57.0 ps, no pin over [43.0 ps]; port skew 39.7 ps [38.5 ps] | yes |
+| Data slew, port buffers | at most 320 ps; a buffer at every port | no pin over at SS, TT or FF; worst 319.4 ps at SS (`place23679/A`), 285.1 ps at TT, 279.6 ps at FF; signoff-21: 4 pins over at SS, worst 342.4 ps [40 at SS, worst 352.2 ps]; a buffer at every port | yes, by 0.6 ps at SS |
 | Requests per cycle (sustained workload) | >= 1.0 | 1.0 | yes |
 | Hit, store and fill bytes per cycle | >= 64 each | 64, 64, 64 | yes |
 | Load-hit latency, port register to response register | <= 6 cycles, equal on all 16 banks | 6 on every bank, in RTL and on the synthesized and final netlists (24 gate-level runs) | yes |
-| Cells | planned 50,000 (corrected to 82,000), at most 100,000 | 85,910 placed, 92,857 in the final database (84,217 synthesized); 74,972 without buffers and ties | yes, within the ceiling |
+| Cells | planned 50,000 (corrected to 82,000), at most 100,000 | 85,910 placed, 92,850 in the final database (84,217 synthesized); 74,972 without buffers and ties | yes, within the ceiling |
 | SLVT share | <= 32% of cells | 4.56% (`scripts/vt_share.py`) [3.97%] | yes |
 | Outline | about 2:1, long edge north, 48% at RTL freeze; die at most 54,073 um2 | 326.70 x 165.51 um, 54,072 um2; 48.58% at the start, 52.18% in the final database, 36.3% of the free core against the derived bound of 40% (`scripts/core_util.py`, `scripts/check_floorplan.py`) | yes |
 | Pins | all on the north edge, M5 and M7, spine order | the floorplan check passes on the final database | yes |
@@ -32,13 +32,13 @@ Figures are the sign-off command's (`build/signoff/full/report.json`) of run sig
 | Constraints | every endpoint constrained, budgets, derates, exceptions | sdc, constrained (52,534 endpoints) and exceptions pass | yes |
 | Logic | equivalence with the synthesized netlist and the RTL, structure, crossings | all pass on the final netlist | yes |
 | Coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 100% of 661 lines and 237 branches; 29 of 30 and 19 of 20 mutants caught | yes |
-| Static IR drop | <= 2.5% per rail | 1.58% (11.1 mV), worst rail [1.48% on VDD] | yes |
+| Static IR drop | <= 2.5% per rail | 1.58% (11.0 mV), worst rail [1.48% on VDD] | yes |
 | Power | no limit | 112.9 mW on `test=workload` at TT, 78.3 mW of it in the macros (estimate: typical-only SRAM models) | - |
-| Signal layers | M1 to M7, power on M8 and M9 | signals on M2 to M7 (1,166,616 um), no net above M7 | yes |
-| Routing | no violation | none: detailed routing converged in its fifth pass [seventh] | yes |
-| DRC, LVS | no error beyond a stock block's | drc: 0 judged violations (48,463 markers in 16 rules that stock blocks break too are not judged); lvs: no short or open | yes |
+| Signal layers | M1 to M7, power on M8 and M9 | signals on M2 to M7 (1,166,515 um), no net above M7 | yes |
+| Routing | no violation | none: detailed routing converged in its seventh pass (signoff-22) [seventh] | yes |
+| DRC, LVS | no error beyond a stock block's | drc: 0 judged violations (48,654 markers in 16 rules that stock blocks break too are not judged); lvs: no short or open | yes |
 
-Closed: function and throughput, latency, coverage and mutants, equivalence, constraints, outline and pins, scan, reset, IR drop, setup and hold, the clock tree's slew and port skew, routing, DRC and LVS. Open: data slew (see Open items). The sign-off command's `lock` check reports itself not applicable in a clone that has no locked copy beside it, as in signoff-20 and -21; `signoff run --only lock` in the repository passed 2 of 2 items after those runs.
+Closed: function and throughput, latency, coverage and mutants, equivalence, constraints, outline and pins, scan, reset, IR drop, setup and hold, the clock tree's slew and port skew, data slew and port buffers, routing, DRC and LVS. The sign-off command's `lock` check reports itself not applicable in a clone that has no locked copy beside it, as in signoff-20 to -23; `signoff run --only lock` in the repository passed 2 of 2 items at 57f5869.
 
 ## Using it
 
@@ -55,7 +55,7 @@ It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` 
 | Target | What it does |
 |---|---|
 | `make bench` | sign-off's `lock`, `design` and `bench` checks on the RTL |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow in `build/flow` on 8 threads (detailed routing and its repair stage on 14; routing to iteration 16 at most, the repair to iteration 3 and only for 50 violations or fewer), each stage redone when the content of its inputs changes; about 2 hours 15 minutes from an empty folder (signoff-16: 18 minutes to the clock tree, 25 for the global route, 74 for detailed routing) |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow in `build/flow` on 8 threads (detailed routing and its repair stage on 14; routing to iteration 16 at most, the repair to iteration 3 and only for 50 violations or fewer), each stage redone when the content of its inputs changes; about 2 hours 20 minutes from an empty folder (signoff-22: 17 minutes to the clock tree, 32 for the global route, 84 for detailed routing) |
 | `make views` (also `make`) | GDS, LEF abstract, netlist, SPEF at SS, TT and FF, SDC of both modes and Liberty of both modes at SS, TT and FF in `build/views` (integration notes, Views) |
 | `make eco` | timing ECO on the final database with its extracted parasitics (`flow/eco.tcl`): cells on the failing setup paths and the drivers of pins over the slew limit are swapped from LVT to their SLVT twin, which has the same outline, pins and routing blockages; where no LVT cell is left between a failing path's ends, its launching register and then its capturing register or clock gate are swapped one at a time, each kept only if setup improves and hold at the slow and fast corners stays at or above zero; swaps that break hold are taken back; where the base itself misses hold at either corner, SLVT cells on the failing hold paths (data cells and registers, never clock buffers, clock gates or lockup latches) go to their LVT twin one at a time, each kept only if hold improves and setup stays at or above zero; where a hold miss has no SLVT cell left on its path, a buffer of the clock path into the capturing register (from the one that drives its clock pin upward, at most three, never across a clock gate) goes to its SLVT twin, so that the capture clock arrives earlier, kept only if hold improves and setup stays at or above 1 ps; the log names every swap at a path end, for hold and on a clock path; no cell moves and no wire changes, which the stage proves cell by cell and wire by wire before it writes the `eco` variant; `make signoff` runs it, and `scripts/eco_choice.py` then names the variant that the views, sign-off and the own checks read: the ECO's only if its log holds that proof and its final setup and hold, extracted again, are no worse than the base's |
 | `make check-eco-choice` | runs that choice on the logs under `tests/cases/eco_choice/` and fails unless it picks the ECO only on the clean case and stops on each unreadable log or a log without the proof |
@@ -63,7 +63,7 @@ It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` 
 | `make check-floorplan` | holds the placed design and the flow settings to the floorplan and scan targets |
 | `make check-floorplan-bad`, `check-floorplan-routed-bad` | run the floorplan check on its bad inputs, placed and routed, and fail unless it fails on each |
 | `make model` | the protocol models (about nine minutes, outside CI) |
-| `make signoff` | the flow, the views, the whole sign-off on the routed design (recorded in `runs/signoff.csv`) and the project's own checks; it fails unless the command's last line is SIGNOFF PASS (the command itself exits 0 on SIGNOFF OPEN) and every own check passes; 3 hours 01 minutes from an empty build folder in signoff-20 with nothing else running (detailed routing 1 hour 11 minutes, peak 40.8 GB; the ECO and the eco variant's final report 14 minutes, the views 7, the sign-off command 23, the own checks 6), outside CI |
+| `make signoff` | the flow, the views, the whole sign-off on the routed design (recorded in `runs/signoff.csv`) and the project's own checks; it fails unless the command's last line is SIGNOFF PASS (the command itself exits 0 on SIGNOFF OPEN) and every own check passes; 3 hours 20 minutes from an empty build folder in signoff-22 with nothing else running (global route and its repair 32 minutes, detailed routing 1 hour 24 minutes, peak 39.5 GB; the ECO and the eco variant's final report 16 minutes, the views 11, the sign-off command 25, the own checks 5; signoff-20 took 3 hours 01 minutes with 1 hour 11 minutes of detailed routing), outside CI |
 | `make layer-rc` | a diagnostic of the final database: the global route's wire estimate against the extraction, net by net, and per-layer values scaled to it, in `build/flow/layer_rc/`; the flow does not read them (signoff-17 did, and ended 38.7 ps further from setup closure, `runs/signoff-17.rst`) |
 | `scripts/own_checks.sh DB [SPEF]` | the project's own checks of a database, listed below |
 | `scripts/cell_density.py DB` | cell density of a database in tiles of 10 um, to judge a placement before routing |
@@ -77,9 +77,9 @@ The project's own checks, each seen to fail on the bad inputs under `tests/cases
 | Utilization | `scripts/core_util.py` | the frozen netlist fills 48% of the core within 1 point, and the database at most 70% |
 | Floorplan and scan | `scripts/check_floorplan.py` | outline, pins, macros, layers, chains and lockup latches are as planned; the database is near 48% before the clock tree and within 40% of the free core after it |
 | Scan shift | `scripts/scan_shift.sh DB` | a pattern shifts through all 16 chains of the netlist, lockup latches included |
-| Floorplan note | `scripts/bank_note.tcl` | every bank has its distance from the read crossbar and its worst read-path setup slack; the note of signoff-21 is `doc/floorplan_note.rst` |
+| Floorplan note | `scripts/bank_note.tcl` | every bank has its distance from the read crossbar and its worst read-path setup slack; the note of signoff-23 is `doc/floorplan_note.rst` |
 
-On the final database of signoff-16 all eight own checks pass. The block is flat, so no timing script across levels is needed.
+On the final database of signoff-22, read again in signoff-23, all eight own checks pass. The block is flat, so no timing script across levels is needed.
 
 `build/` holds every result and is not kept in git.
 
@@ -100,11 +100,13 @@ On the final database of signoff-16 all eight own checks pass. The block is flat
 
 ## Open items
 
-The block is not signed off. The item below that names a check stands in `signoff/pending` with its figures (`runs/signoff-21.rst`). It was missed by seven whole sign-off runs with different flows or ECOs, signoff-14, -15, -16, -18, -19, -20 and -21, and by three attempts at its causes, each recorded in `runs/`.
+`signoff/pending` is empty: no sign-off check is left open. What follows is what a receiving team should know about the margins, the flow and the verification.
 
-- `electrical`: data slew over 320 ps at 4 pins at SS (worst 342.4 ps at `place11688/A`), none at TT or FF, in signoff-20 and -21. The pins are on two nets, each driven by one `INVx1` (SLVT after the ECO) across about 28 fF of wire to two loads (`net1695` from `_079803_`, `net1591` from `_079709_`, both near x 201 um). No threshold-voltage twin drives harder: a larger driver or a buffer needs new routing of those nets, which the swap-only ECO does not do. The split of data nets over 64 loads at placement (trial grt-19, whole runs signoff-20 and -21) removed every pin of signoff-19's misses (8 at SS, 34 at FF, all loads of one 127-load net); these two nets appeared with it. The global route's repair, which aims 20% under the limit, passed them on the estimated wires. A trial that resized both drivers to `INVx3` on the routed database and routed only their four nets again (`runs/route-eco-21.rst`) stopped in the router with DRT-1231 on an untouched flop's scan enable after 1 h 10 min, as eco-17 did with 653 nets, and gave no routed database.
-- The ECO stage (`make eco`, run by `make signoff`) changes only masters: LVT to SLVT on the failing setup paths, at the ends of those paths (registers and clock gates) and at the drivers of pins over the slew limit; SLVT to LVT on failing hold paths; and, where a hold miss has no SLVT cell left, a clock buffer into the capturing register to SLVT. It needs no routing. Its two forerunners, which inserted buffers and resized cells, had to route again: routing every net again cost 45.5 ps of setup (eco-16), and routing only the touched nets stopped three times in the router with DRT-1231 on pins of flops that the ECO had not touched (signoff-17, eco-17); why the router found no access point at pins that it had routed before is not known. The swap-only ECO can reach only what a twin of a cell already on the path gives: a path or net that needs a new buffer or a larger cell stays open. The clock-buffer swaps moved the arrival of every register behind the three swapped buffers; sign-off's clock checks passed (clock slew 57.8 ps, port skew 41.0 ps, as in signoff-20). Swaps change the input capacitance of the swapped cells, and in the ECO's session the timing of swapped cells' nets drifts from what a fresh read of the parasitics gives (seen on the clock tree's database with estimated wires: setup read up to 2.8 ps better and hold 2.3 ps worse until the parasitics were read again; in a later trial on a clock tree database, setup read 2.0 ps in the session and -57.9 ps once the wires were estimated again). The stage now swaps through the database (`swapMaster`) instead of the resizer's `replace_cell`, which drops the parasitics of the cell's nets; on that trial both gave the same figures, so the cause of the drift is not traced. The stage therefore reads the extracted parasitics again after each step, takes back a whole round of hold or clock swaps that reads worse after such a read, and the choice of the variant rests on the eco variant's own extraction. On signoff-20's and -21's routed base the session and the eco variant's extraction agreed (setup +2.0 ps in both). The hold steps were exercised on a real miss only in signoff-21 (clock swaps) and on a clock tree database with a raised hold floor (SLVT to LVT); `flow/eco.tcl` repeats one block of its round take-back in two steps. `flow/route_repair.tcl` reads DRT-1231 from the error text, which carries only the message number, so its retry cannot work; it has never been reached.
-- One `make signoff` from an empty build folder gave a verdict in signoff-20 (a7dbc43, SIGNOFF FAIL); the ECO that turned `slack` to a pass came after it, and signoff-21 ran it on signoff-20's routed base. No single run at the current commit has gone from an empty build folder to a verdict; by the stage stamps it would repeat signoff-20 up to the ECO and signoff-21 from there, but that was not run. On this machine such a run takes about 3 hours with nothing beside it (detailed routing 1 h 11 min at 14 threads, peak 40.8 GB; 2 h 57 min when it shared the machine).
+- Margins: hold at FF passes by 0.2 ps and the worst data slew at SS by 0.6 ps (319.4 ps at `place23679/A`, limit 320) in signoff-22 and -23. The ECO stops at zero hold slack and the slew limit carries no margin of the project's own at sign-off, so a small change of wires or a different extraction can reopen either.
+- Data slew was closed in the global route's repair (35f80dd, `runs/signoff-22.rst`): the port buffers were moved to their pins outside an incremental session of the global router, so their input nets kept the routes from before the move and no repair read their new wires. In signoff-20 and -21 two such nets, each driven by an `INVx1` across about 28 fF, read 342.4 and 331.2 ps at SS. Earlier attempts at the slew misses are recorded in `runs/` (signoff-14: port buffers at their pins; signoff-18 and -19: the ECO's slew swaps; signoff-20 and -21: the fanout split; route-eco-21: resizing and routing the two nets again on the routed database, which stopped in the router with DRT-1231).
+- The ECO stage (`make eco`, run by `make signoff`) changes only masters: LVT to SLVT on the failing setup paths, at the ends of those paths (registers and clock gates) and at the drivers of pins over the slew limit; SLVT to LVT on failing hold paths; and, where a hold miss has no SLVT cell left, a clock buffer into the capturing register to SLVT. It needs no routing. Its two forerunners, which inserted buffers and resized cells, had to route again: routing every net again cost 45.5 ps of setup (eco-16), and routing only the touched nets stopped three times in the router with DRT-1231 on pins of flops that the ECO had not touched (signoff-17, eco-17); why the router found no access point at pins that it had routed before is not known. The swap-only ECO can reach only what a twin of a cell already on the path gives: a path or net that needs a new buffer or a larger cell stays open. The clock-buffer swaps moved the arrival of every register behind the three swapped buffers; sign-off's clock checks passed (signoff-21: clock slew 57.8 ps, port skew 41.0 ps, as in signoff-20; signoff-22 after two such swaps: 57.0 ps and 39.7 ps). Swaps change the input capacitance of the swapped cells, and in the ECO's session the timing of swapped cells' nets drifts from what a fresh read of the parasitics gives (seen on the clock tree's database with estimated wires: setup read up to 2.8 ps better and hold 2.3 ps worse until the parasitics were read again; in a later trial on a clock tree database, setup read 2.0 ps in the session and -57.9 ps once the wires were estimated again). The stage now swaps through the database (`swapMaster`) instead of the resizer's `replace_cell`, which drops the parasitics of the cell's nets; on that trial both gave the same figures, so the cause of the drift is not traced. The stage therefore reads the extracted parasitics again after each step, takes back a whole round of hold or clock swaps that reads worse after such a read, and the choice of the variant rests on the eco variant's own extraction. On signoff-20's and -21's routed base the session and the eco variant's extraction agreed (setup +2.0 ps in both), and on signoff-22's (setup +2.8 ps, hold +0.2 ps at FF in both). The hold steps were exercised on a real miss only in signoff-21 and -22 (clock swaps) and on a clock tree database with a raised hold floor (SLVT to LVT); `flow/eco.tcl` repeats one block of its round take-back in two steps. `flow/route_repair.tcl` reads DRT-1231 from the error text, which carries only the message number, so its retry cannot work; it has never been reached.
+- One `make signoff` from an empty build folder at 35f80dd (signoff-22, 3 h 20 min) passed every item of every check and ended in SIGNOFF FAIL only on the open-item row that it had made stale; the SIGNOFF PASS is that of signoff-23, at 57f5869 on a copy of signoff-22's build folder, with only the views, the sign-off and the own checks redone. No single run at the current commit has gone from an empty build folder to the verdict. By the flow's content stamps such a run would repeat signoff-22 up to the views and signoff-23 from there, but that was not run (about 3 h 20 min on this machine with nothing beside it; detailed routing peaks at about 40 GB).
+- CI: in the dry run at 57f5869 (ci-dry-19), beside signoff-23, the sign-off command's `mutants` check stopped with an error before its first bench (`prlimit: failed to execute .../mutants/bench0/test=replacement.sh: Text file busy`), a fault of the command's own start of the bench, so the function step failed (5 of 6 steps passed, 847 s). The project does not retry the step; the fault lies in the command, which the project does not change.
 - Views (`doc/integration.rst`, Views): the abstract obstructs M1 to M8, not M1 to M7, because the block's grid has straps on M8. The shift-mode timing models leave `scan_en` free, so their arcs are the worse of the shift and functional paths. The models carry no derates. The hand-off reading of signoff-15's views (`runs/handoff-15.rst`) timed every port group of all six models in a one-instance wrapper and found every arc met, but against an ideal clock, so its figures do not compare one to one with the block's own; the netlist and SPEF were not read into a flat timing run at a top.
 - Mutants: the two survivors force one line-state clock gate open (its test enable inverted, or its update enable stuck at 1), which changes power and no output that the bench can see. Sign-off's proof of that did not finish.
 - The bench's model still accepts either outcome for fills into a full set (it does not track the victim way), around refetches of a present line, and for loads in the two cycles before an invalidation to no permission. The windows round `inv_ack` and CTRL writes are now exact or stated as free in `doc/interface.rst`.
