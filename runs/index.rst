@@ -599,6 +599,16 @@ Each row is one run of the flow. WNS and TNS are setup slack at the slow corner 
      - -
      - -
      - -
+   * - ci-dry-20
+     - 57f5869, fresh clone, empty HOME
+     - CI 6 of 6 steps passed in 863 s with nothing else running (function step 144 s, placement 634 s)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Records
 -------

@@ -50,7 +50,7 @@ The test command, which CI runs, is:
 make test
 ```
 
-It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` on the RTL, the flow through placement (`make place`), `signoff run --early` on the placed database, the floorplan and scan check, the ECO's proof on the placed database, and the ECO choice on its test logs. Each step logs to `build/ci/`, and the last line counts the steps that passed and failed. It took 2,120 s on 8 threads on a fresh clone of a8bf842 with an empty HOME, with a trial's detailed routing on 14 threads beside it (run ci-dry-16 in `runs/`; 2,079 s at 95a954e in the same conditions, ci-dry-15; 1,587 s beside the flow's final stage at a79d20f, ci-dry-14; 975 s alone at d69738e, ci-dry-12), most of it in placement.
+It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` on the RTL, the flow through placement (`make place`), `signoff run --early` on the placed database, the floorplan and scan check, the ECO's proof on the placed database, and the ECO choice on its test logs. Each step logs to `build/ci/`, and the last line counts the steps that passed and failed. It took 863 s on 8 threads on a fresh clone of 57f5869 with an empty HOME and nothing else running (run ci-dry-20 in `runs/`; the run before it at the same commit, ci-dry-19, beside a sign-off run, failed its function step on an error of the sign-off command, see Open items; 2,120 s at a8bf842 beside a trial's detailed routing, ci-dry-16; 2,079 s at 95a954e in the same conditions, ci-dry-15; 1,587 s beside the flow's final stage at a79d20f, ci-dry-14; 975 s alone at d69738e, ci-dry-12), most of it in placement.
 
 | Target | What it does |
 |---|---|
@@ -106,7 +106,7 @@ On the final database of signoff-22, read again in signoff-23, all eight own che
 - Data slew was closed in the global route's repair (35f80dd, `runs/signoff-22.rst`): the port buffers were moved to their pins outside an incremental session of the global router, so their input nets kept the routes from before the move and no repair read their new wires. In signoff-20 and -21 two such nets, each driven by an `INVx1` across about 28 fF, read 342.4 and 331.2 ps at SS. Earlier attempts at the slew misses are recorded in `runs/` (signoff-14: port buffers at their pins; signoff-18 and -19: the ECO's slew swaps; signoff-20 and -21: the fanout split; route-eco-21: resizing and routing the two nets again on the routed database, which stopped in the router with DRT-1231).
 - The ECO stage (`make eco`, run by `make signoff`) changes only masters: LVT to SLVT on the failing setup paths, at the ends of those paths (registers and clock gates) and at the drivers of pins over the slew limit; SLVT to LVT on failing hold paths; and, where a hold miss has no SLVT cell left, a clock buffer into the capturing register to SLVT. It needs no routing. Its two forerunners, which inserted buffers and resized cells, had to route again: routing every net again cost 45.5 ps of setup (eco-16), and routing only the touched nets stopped three times in the router with DRT-1231 on pins of flops that the ECO had not touched (signoff-17, eco-17); why the router found no access point at pins that it had routed before is not known. The swap-only ECO can reach only what a twin of a cell already on the path gives: a path or net that needs a new buffer or a larger cell stays open. The clock-buffer swaps moved the arrival of every register behind the three swapped buffers; sign-off's clock checks passed (signoff-21: clock slew 57.8 ps, port skew 41.0 ps, as in signoff-20; signoff-22 after two such swaps: 57.0 ps and 39.7 ps). Swaps change the input capacitance of the swapped cells, and in the ECO's session the timing of swapped cells' nets drifts from what a fresh read of the parasitics gives (seen on the clock tree's database with estimated wires: setup read up to 2.8 ps better and hold 2.3 ps worse until the parasitics were read again; in a later trial on a clock tree database, setup read 2.0 ps in the session and -57.9 ps once the wires were estimated again). The stage now swaps through the database (`swapMaster`) instead of the resizer's `replace_cell`, which drops the parasitics of the cell's nets; on that trial both gave the same figures, so the cause of the drift is not traced. The stage therefore reads the extracted parasitics again after each step, takes back a whole round of hold or clock swaps that reads worse after such a read, and the choice of the variant rests on the eco variant's own extraction. On signoff-20's and -21's routed base the session and the eco variant's extraction agreed (setup +2.0 ps in both), and on signoff-22's (setup +2.8 ps, hold +0.2 ps at FF in both). The hold steps were exercised on a real miss only in signoff-21 and -22 (clock swaps) and on a clock tree database with a raised hold floor (SLVT to LVT); `flow/eco.tcl` repeats one block of its round take-back in two steps. `flow/route_repair.tcl` reads DRT-1231 from the error text, which carries only the message number, so its retry cannot work; it has never been reached.
 - One `make signoff` from an empty build folder at 35f80dd (signoff-22, 3 h 20 min) passed every item of every check and ended in SIGNOFF FAIL only on the open-item row that it had made stale; the SIGNOFF PASS is that of signoff-23, at 57f5869 on a copy of signoff-22's build folder, with only the views, the sign-off and the own checks redone. No single run at the current commit has gone from an empty build folder to the verdict. By the flow's content stamps such a run would repeat signoff-22 up to the views and signoff-23 from there, but that was not run (about 3 h 20 min on this machine with nothing beside it; detailed routing peaks at about 40 GB).
-- CI: in the dry run at 57f5869 (ci-dry-19), beside signoff-23, the sign-off command's `mutants` check stopped with an error before its first bench (`prlimit: failed to execute .../mutants/bench0/test=replacement.sh: Text file busy`), a fault of the command's own start of the bench, so the function step failed (5 of 6 steps passed, 847 s). The project does not retry the step; the fault lies in the command, which the project does not change.
+- CI: in the dry run at 57f5869 (ci-dry-19), beside signoff-23, the sign-off command's `mutants` check stopped with an error before its first bench (`prlimit: failed to execute .../mutants/bench0/test=replacement.sh: Text file busy`), a fault of the command's own start of the bench, so the function step failed (5 of 6 steps passed, 847 s). The project does not retry the step; the fault lies in the command, which the project does not change. The next dry run at the same commit with nothing beside it (ci-dry-20) passed 6 of 6 steps in 863 s; the error was seen once and its cause inside the command is not known.
 - Views (`doc/integration.rst`, Views): the abstract obstructs M1 to M8, not M1 to M7, because the block's grid has straps on M8. The shift-mode timing models leave `scan_en` free, so their arcs are the worse of the shift and functional paths. The models carry no derates. The hand-off reading of signoff-15's views (`runs/handoff-15.rst`) timed every port group of all six models in a one-instance wrapper and found every arc met, but against an ideal clock, so its figures do not compare one to one with the block's own; the netlist and SPEF were not read into a flat timing run at a top.
 - Mutants: the two survivors force one line-state clock gate open (its test enable inverted, or its update enable stuck at 1), which changes power and no output that the bench can see. Sign-off's proof of that did not finish.
 - The bench's model still accepts either outcome for fills into a full set (it does not track the victim way), around refetches of a present line, and for loads in the two cycles before an invalidation to no permission. The windows round `inv_ack` and CTRL writes are now exact or stated as free in `doc/interface.rst`.
