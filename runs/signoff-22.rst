@@ -6,14 +6,14 @@ Run signoff-22 is one ``make signoff`` in a fresh clone of 35f80dd with an empty
 Cause
 -----
 
-Signoff-21 left ``electrical`` open at four pins at SS (worst ``place11688/A``, 342.4 ps, ``runs/signoff-21.rst``). Both nets are the input nets of two output-port buffers, ``place11688`` (``l2_req_data[386]``) and ``place11710`` (``l2_req_data[292]``). Read on signoff-20's databases (placement-estimated parasitics at the slow corner):
+Signoff-21 left ``electrical`` open at four pins at SS (worst ``place11688/A``, 342.4 ps, ``runs/signoff-21.rst``). Both nets are the input nets of two output-port buffers, ``place11688`` (``l2_req_data[386]``) and ``place11710`` (``l2_req_data[292]``). Read on signoff-20's databases with a diagnostic script outside the flow, not kept in the repository (placement-estimated parasitics at the slow corner):
 
 .. code-block:: text
 
    clock tree database     place11688 at (200.9, 38.1) um, next to its INVx1 driver; net1695 0.3 fF of wire; the port net 22.1 fF
    global route database   place11688 at (202.3, 162.5) um, on its pin; net1695 22.1 fF of wire, 318.6 ps at place11688/A; the port net 0.7 fF
 
-The global route's repair moves every port buffer onto its pin (``place_port_buffers``), so the buffer's input net takes the wire. In signoff-20's flow the first such move was made outside an incremental session of the global router, which marks a net for rerouting only when one of its cells moves inside one, and the slew repair that followed read the nets' parasitics from the routes held before the move; the route file written before the stage runs ``net1695`` over about 1 um. Nothing after the move resized the ``INVx1`` that drives it, and it read 342 ps at SS at sign-off across 28 fF of routed wire.
+The global route's repair moves every port buffer onto its pin (``place_port_buffers``), so the buffer's input net takes the wire. In signoff-20's flow the first such move was made outside an incremental session of the global router, which marks a net for rerouting only when one of its cells moves inside one, and the slew repair that followed read the nets' parasitics from the routes held before the move; the route file written before the stage runs ``net1695`` over about 1 um. Nothing after the move resized the ``INVx1`` that drives it, and it read 342 ps at SS at sign-off across 28 fF of routed wire. A direct reading of the router's routes before and after a move inside a session was started on signoff-20's global route database and stopped unfinished (its global route alone ran over 40 minutes); the cause rests on the router's documented incremental behaviour and on the repair counts below.
 
 Fix
 ---
