@@ -3,7 +3,7 @@ Runs
 
 Each row is one run of the flow. WNS and TNS are setup slack at the slow corner (SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty) as the flow reports them, and hold is at the fast corner. A dash means the stage was not reached. The records below the table give the cause and fix of each run that decided something.
 
-``runs/signoff.csv`` is a generated file: ``signoff run --record``, which ``make signoff`` calls, writes the figures of the last whole sign-off run into it (signoff-23).
+``runs/signoff.csv`` is a generated file: ``signoff run --record``, which ``make signoff`` calls, writes the figures of the last whole sign-off run into it (signoff-24).
 
 .. list-table::
    :header-rows: 1
@@ -539,6 +539,16 @@ Each row is one run of the flow. WNS and TNS are setup slack at the slow corner 
      - 0 router violations (7 passes)
      - 92,831
      - 326.7 x 165.5
+   * - signoff-24
+     - 41d2c80, commit 4891011, one make signoff in a fresh clone with an empty build folder, 8 threads (routing 14), nothing else running
+     - SIGNOFF PASS for l1d, 27 checks passed (lock, frozen, antenna, rebuilt, levels, faults and record not applicable); own checks 8 of 8; make signoff exit 0; every figure equal to signoff-22's and -23's
+     - +2.8 (eco; base -44.9)
+     - 0 (eco; base -226.7)
+     - +0.2 (FF)
+     - 0
+     - 0 router violations (7 passes)
+     - 92,831
+     - 326.7 x 165.5
    * - ci-dry-14
      - a79d20f, fresh clone, empty HOME
      - CI 6 of 6 steps passed in 1,587 s, beside the flow's final stage and ECO
@@ -644,3 +654,4 @@ Records
    route-eco-21
    signoff-22
    signoff-23
+   signoff-24

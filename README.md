@@ -1,18 +1,18 @@
 # PORCUPINE-L1D
 
-PORCUPINE-L1D is the virtually tagged vector L1 data cache of one GPU compute unit: 32 KB in 4 ways of 128-byte lines, write-through with no write allocate, one coalesced request a cycle, and a 6-cycle load hit on every one of its 16 data banks. It translates only on a miss, at the shared L2 TLB, and takes ranged invalidations from the page-table owner. The block is implemented flat in ASAP7 at 937.5 ps (1.0667 GHz) with OpenROAD-flow-scripts and the project's own Tcl hooks: 18 SRAM macros (16 data banks of 256 x 64, two tag copies of 64 x 256) and 92,850 standard cells in the final database (signoff-23).
+PORCUPINE-L1D is the virtually tagged vector L1 data cache of one GPU compute unit: 32 KB in 4 ways of 128-byte lines, write-through with no write allocate, one coalesced request a cycle, and a 6-cycle load hit on every one of its 16 data banks. It translates only on a miss, at the shared L2 TLB, and takes ranged invalidations from the page-table owner. The block is implemented flat in ASAP7 at 937.5 ps (1.0667 GHz) with OpenROAD-flow-scripts and the project's own Tcl hooks: 18 SRAM macros (16 data banks of 256 x 64, two tag copies of 64 x 256) and 92,850 standard cells in the final database (signoff-24).
 
 ![l1d: the bank columns and the two tag macros along the south edge in blue, the standard cells in grey, and the signal pins in red along the north edge](doc/images/l1d_overview.png)
 
-*Run signoff-22, final database of its eco variant (commit 35f80dd, made from an empty build folder; signoff-23 signed off the same database), 326.7 x 165.5 um: macros in blue, standard cells in grey, signal pins in red (`scripts/overview_picture.py`). The routed layout of the same database, M2 to M7 drawn, is `doc/images/l1d_routed.png` (`scripts/layout_picture.py`).*
+*Run signoff-24, final database of its eco variant (commit 4891011, made from an empty build folder), 326.7 x 165.5 um: macros in blue, standard cells in grey, signal pins in red (`scripts/overview_picture.py`). The routed layout of the same database, M2 to M7 drawn, is `doc/images/l1d_routed.png` (`scripts/layout_picture.py`).*
 
-**Status: SIGNOFF PASS (signoff-23, commit 57f5869).** Run signoff-22 (`runs/signoff-22.rst`) is one `make signoff` in a fresh clone of 35f80dd with an empty build folder (3 h 20 min): every item of every sign-off check passed, setup +2.8 / +105.6 / +148.6 ps and hold +4.0 / +11.6 / +0.2 ps at SS / TT / FF, no pin over the slew limit at any corner (worst 319.4 ps at SS), and the project's own checks passed 8 of 8; its verdict was SIGNOFF FAIL only because the open-item row of `electrical`, which signoff-21 had left, no longer had anything under it, and the command requires such a row to be removed. Commit 57f5869 removed the row, and run signoff-23 (`runs/signoff-23.rst`) is `make signoff` at that commit on a copy of signoff-22's build folder, which by the flow's content stamps redid only the views, the sign-off and the own checks: SIGNOFF PASS for `l1d`, 27 checks passed (lock, frozen, antenna, rebuilt, levels, faults and record not applicable there), and the project's own checks passed 8 of 8. No single run at the current commit has gone from an empty build folder to the verdict: signoff-22's commit differs from it only in `signoff/pending` and the records, and a clean run at the current commit (about 3 h 20 min) was not made. The targets table below is signoff-23's unless a row says otherwise. Release 1.0 (commit baf4aaa, run signoff-15, `doc/release_notes.rst`) is the last release.
+**Status: SIGNOFF PASS (signoff-24, commit 4891011).** Run signoff-24 (`runs/signoff-24.rst`) is one `make signoff` in a fresh clone of 4891011 with an empty build folder (3 h 11 min, nothing else running): SIGNOFF PASS for `l1d`, 27 checks passed (lock, frozen, antenna, rebuilt, levels, faults and record not applicable in a clone), the project's own checks passed 8 of 8, and `make signoff` exited 0. Setup +2.8 / +105.6 / +148.6 ps and hold +4.0 / +11.6 / +0.2 ps at SS / TT / FF, no pin over the slew limit at any corner (worst 319.4 ps at SS). Every figure equals those of signoff-22 (35f80dd, same flow, failed only on a stale open-item row) and signoff-23 (57f5869, the row removed, on a copy of signoff-22's build). `signoff run --only lock` in the repository passed 2 of 2 items at 4891011. The targets table below is signoff-24's unless a row says otherwise. Release 1.0 (commit baf4aaa, run signoff-15, `doc/release_notes.rst`) is the last release.
 
 **RTL freeze: commit 41d2c80.** At that commit the bench passes all 12 runs, coverage is 100% of lines and branches, and 29 of 30 and 19 of 20 mutants are caught. Every later RTL change needs a reason from a report, a review row or a failing test; there has been none. The outline is derived from the frozen netlist in `doc/specification.rst` (Floorplan): core 322.38 x 161.19 um, die 326.70 x 165.51 um (54,072.1 um2).
 
 ## Targets and results
 
-Figures are the sign-off command's (`build/signoff/full/report.json`) of run signoff-23 (commit 57f5869, on the database that signoff-22 made from an empty build folder with the flow and ECO of commit 35f80dd), unless the row says otherwise. Signoff-16 (commit a772c90), the run before the fanout split, gave the figures in brackets.
+Figures are the sign-off command's (`build/signoff/full/report.json`) of run signoff-24 (commit 4891011, one make signoff from an empty build folder; signoff-22 and -23 gave the same figures), unless the row says otherwise. Signoff-16 (commit a772c90), the run before the fanout split, gave the figures in brackets.
 
 | Target | Specification | Measured | Met |
 |---|---|---|---|
@@ -35,10 +35,10 @@ Figures are the sign-off command's (`build/signoff/full/report.json`) of run sig
 | Static IR drop | <= 2.5% per rail | 1.58% (11.0 mV), worst rail [1.48% on VDD] | yes |
 | Power | no limit | 112.9 mW on `test=workload` at TT, 78.3 mW of it in the macros (estimate: typical-only SRAM models) | - |
 | Signal layers | M1 to M7, power on M8 and M9 | signals on M2 to M7 (1,166,515 um), no net above M7 | yes |
-| Routing | no violation | none: detailed routing converged in its seventh pass (signoff-22) [seventh] | yes |
+| Routing | no violation | none: detailed routing converged in its seventh pass (signoff-24, as in signoff-22) [seventh] | yes |
 | DRC, LVS | no error beyond a stock block's | drc: 0 judged violations (48,654 markers in 16 rules that stock blocks break too are not judged); lvs: no short or open | yes |
 
-Closed: function and throughput, latency, coverage and mutants, equivalence, constraints, outline and pins, scan, reset, IR drop, setup and hold, the clock tree's slew and port skew, data slew and port buffers, routing, DRC and LVS. The sign-off command's `lock` check reports itself not applicable in a clone that has no locked copy beside it, as in signoff-20 to -23; `signoff run --only lock` in the repository passed 2 of 2 items at 57f5869.
+Closed: function and throughput, latency, coverage and mutants, equivalence, constraints, outline and pins, scan, reset, IR drop, setup and hold, the clock tree's slew and port skew, data slew and port buffers, routing, DRC and LVS. The sign-off command's `lock` check reports itself not applicable in a clone that has no locked copy beside it, as in signoff-20 to -24; `signoff run --only lock` in the repository passed 2 of 2 items at 4891011.
 
 ## Using it
 
@@ -63,7 +63,7 @@ It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` 
 | `make check-floorplan` | holds the placed design and the flow settings to the floorplan and scan targets |
 | `make check-floorplan-bad`, `check-floorplan-routed-bad` | run the floorplan check on its bad inputs, placed and routed, and fail unless it fails on each |
 | `make model` | the protocol models (about nine minutes, outside CI) |
-| `make signoff` | the flow, the views, the whole sign-off on the routed design (recorded in `runs/signoff.csv`) and the project's own checks; it fails unless the command's last line is SIGNOFF PASS (the command itself exits 0 on SIGNOFF OPEN) and every own check passes; 3 hours 20 minutes from an empty build folder in signoff-22 with nothing else running (global route and its repair 32 minutes, detailed routing 1 hour 24 minutes, peak 39.5 GB; the ECO and the eco variant's final report 16 minutes, the views 11, the sign-off command 25, the own checks 5; signoff-20 took 3 hours 01 minutes with 1 hour 11 minutes of detailed routing), outside CI |
+| `make signoff` | the flow, the views, the whole sign-off on the routed design (recorded in `runs/signoff.csv`) and the project's own checks; it fails unless the command's last line is SIGNOFF PASS (the command itself exits 0 on SIGNOFF OPEN) and every own check passes; 3 hours 11 minutes from an empty build folder in signoff-24 with nothing else running (3 hours 20 minutes in signoff-22) (global route and its repair 32 minutes, detailed routing 1 hour 24 minutes, peak 39.5 GB; the ECO and the eco variant's final report 16 minutes, the views 11, the sign-off command 25, the own checks 5; signoff-20 took 3 hours 01 minutes with 1 hour 11 minutes of detailed routing), outside CI |
 | `make layer-rc` | a diagnostic of the final database: the global route's wire estimate against the extraction, net by net, and per-layer values scaled to it, in `build/flow/layer_rc/`; the flow does not read them (signoff-17 did, and ended 38.7 ps further from setup closure, `runs/signoff-17.rst`) |
 | `scripts/own_checks.sh DB [SPEF]` | the project's own checks of a database, listed below |
 | `scripts/cell_density.py DB` | cell density of a database in tiles of 10 um, to judge a placement before routing |
@@ -77,9 +77,9 @@ The project's own checks, each seen to fail on the bad inputs under `tests/cases
 | Utilization | `scripts/core_util.py` | the frozen netlist fills 48% of the core within 1 point, and the database at most 70% |
 | Floorplan and scan | `scripts/check_floorplan.py` | outline, pins, macros, layers, chains and lockup latches are as planned; the database is near 48% before the clock tree and within 40% of the free core after it |
 | Scan shift | `scripts/scan_shift.sh DB` | a pattern shifts through all 16 chains of the netlist, lockup latches included |
-| Floorplan note | `scripts/bank_note.tcl` | every bank has its distance from the read crossbar and its worst read-path setup slack; the note of signoff-23 is `doc/floorplan_note.rst` |
+| Floorplan note | `scripts/bank_note.tcl` | every bank has its distance from the read crossbar and its worst read-path setup slack; the note of signoff-24 is `doc/floorplan_note.rst` |
 
-On the final database of signoff-22, read again in signoff-23, all eight own checks pass. The block is flat, so no timing script across levels is needed.
+On the final database of signoff-24 all eight own checks pass. The block is flat, so no timing script across levels is needed.
 
 `build/` holds every result and is not kept in git.
 
@@ -102,10 +102,10 @@ On the final database of signoff-22, read again in signoff-23, all eight own che
 
 `signoff/pending` is empty: no sign-off check is left open. What follows is what a receiving team should know about the margins, the flow and the verification.
 
-- Margins: hold at FF passes by 0.2 ps and the worst data slew at SS by 0.6 ps (319.4 ps at `place23679/A`, limit 320) in signoff-22 and -23. The ECO stops at zero hold slack and the slew limit carries no margin of the project's own at sign-off, so a small change of wires or a different extraction can reopen either.
+- Margins: hold at FF passes by 0.2 ps and the worst data slew at SS by 0.6 ps (319.4 ps at `place23679/A`, limit 320) in signoff-22 to -24. The ECO stops at zero hold slack and the slew limit carries no margin of the project's own at sign-off, so a small change of wires or a different extraction can reopen either.
 - Data slew was closed in the global route's repair (35f80dd, `runs/signoff-22.rst`): the port buffers were moved to their pins outside an incremental session of the global router, so their input nets kept the routes from before the move and no repair read their new wires. In signoff-20 and -21 two such nets, each driven by an `INVx1` across about 28 fF, read 342.4 and 331.2 ps at SS. Earlier attempts at the slew misses are recorded in `runs/` (signoff-14: port buffers at their pins; signoff-18 and -19: the ECO's slew swaps; signoff-20 and -21: the fanout split; route-eco-21: resizing and routing the two nets again on the routed database, which stopped in the router with DRT-1231).
 - The ECO stage (`make eco`, run by `make signoff`) changes only masters: LVT to SLVT on the failing setup paths, at the ends of those paths (registers and clock gates) and at the drivers of pins over the slew limit; SLVT to LVT on failing hold paths; and, where a hold miss has no SLVT cell left, a clock buffer into the capturing register to SLVT. It needs no routing. Its two forerunners, which inserted buffers and resized cells, had to route again: routing every net again cost 45.5 ps of setup (eco-16), and routing only the touched nets stopped three times in the router with DRT-1231 on pins of flops that the ECO had not touched (signoff-17, eco-17); why the router found no access point at pins that it had routed before is not known. The swap-only ECO can reach only what a twin of a cell already on the path gives: a path or net that needs a new buffer or a larger cell stays open. The clock-buffer swaps moved the arrival of every register behind the three swapped buffers; sign-off's clock checks passed (signoff-21: clock slew 57.8 ps, port skew 41.0 ps, as in signoff-20; signoff-22 after two such swaps: 57.0 ps and 39.7 ps). Swaps change the input capacitance of the swapped cells, and in the ECO's session the timing of swapped cells' nets drifts from what a fresh read of the parasitics gives (seen on the clock tree's database with estimated wires: setup read up to 2.8 ps better and hold 2.3 ps worse until the parasitics were read again; in a later trial on a clock tree database, setup read 2.0 ps in the session and -57.9 ps once the wires were estimated again). The stage now swaps through the database (`swapMaster`) instead of the resizer's `replace_cell`, which drops the parasitics of the cell's nets; on that trial both gave the same figures, so the cause of the drift is not traced. The stage therefore reads the extracted parasitics again after each step, takes back a whole round of hold or clock swaps that reads worse after such a read, and the choice of the variant rests on the eco variant's own extraction. On signoff-20's and -21's routed base the session and the eco variant's extraction agreed (setup +2.0 ps in both), and on signoff-22's (setup +2.8 ps, hold +0.2 ps at FF in both). The hold steps were exercised on a real miss only in signoff-21 and -22 (clock swaps) and on a clock tree database with a raised hold floor (SLVT to LVT); `flow/eco.tcl` repeats one block of its round take-back in two steps. `flow/route_repair.tcl` reads DRT-1231 from the error text, which carries only the message number, so its retry cannot work; it has never been reached.
-- One `make signoff` from an empty build folder at 35f80dd (signoff-22, 3 h 20 min) passed every item of every check and ended in SIGNOFF FAIL only on the open-item row that it had made stale; the SIGNOFF PASS is that of signoff-23, at 57f5869 on a copy of signoff-22's build folder, with only the views, the sign-off and the own checks redone. No single run at the current commit has gone from an empty build folder to the verdict. By the flow's content stamps such a run would repeat signoff-22 up to the views and signoff-23 from there, but that was not run (about 3 h 20 min on this machine with nothing beside it; detailed routing peaks at about 40 GB).
+- Sign-off: one `make signoff` from an empty build folder at 4891011 (signoff-24, 3 h 11 min) ended in SIGNOFF PASS with own checks 8 of 8. Detailed routing took 72 minutes there against 84 in signoff-22, with the same violation counts in each pass; the cause of the difference was not looked for. The final database files' bytes differ between signoff-22 and -24 while every sign-off figure is equal; what differs in them was not read.
 - CI: in the dry run at 57f5869 (ci-dry-19), beside signoff-23, the sign-off command's `mutants` check stopped with an error before its first bench (`prlimit: failed to execute .../mutants/bench0/test=replacement.sh: Text file busy`), a fault of the command's own start of the bench, so the function step failed (5 of 6 steps passed, 847 s). The project does not retry the step; the fault lies in the command, which the project does not change. The next dry run at the same commit with nothing beside it (ci-dry-20) passed 6 of 6 steps in 863 s; the error was seen once and its cause inside the command is not known.
 - Views (`doc/integration.rst`, Views): the abstract obstructs M1 to M8, not M1 to M7, because the block's grid has straps on M8. The shift-mode timing models leave `scan_en` free, so their arcs are the worse of the shift and functional paths. The models carry no derates. The hand-off reading of signoff-15's views (`runs/handoff-15.rst`) timed every port group of all six models in a one-instance wrapper and found every arc met, but against an ideal clock, so its figures do not compare one to one with the block's own; the netlist and SPEF were not read into a flat timing run at a top.
 - Mutants: the two survivors force one line-state clock gate open (its test enable inverted, or its update enable stuck at 1), which changes power and no output that the bench can see. Sign-off's proof of that did not finish.
