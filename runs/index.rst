@@ -619,6 +619,16 @@ Each row is one run of the flow. WNS and TNS are setup slack at the slow corner 
      - -
      - -
      - -
+   * - ci-dry-21
+     - ef1c83d, fresh clone, empty HOME
+     - CI 6 of 6 steps passed in 832 s with nothing else running (function step 134 s, placement 606 s)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Records
 -------

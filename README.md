@@ -50,7 +50,7 @@ The test command, which CI runs, is:
 make test
 ```
 
-It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` on the RTL, the flow through placement (`make place`), `signoff run --early` on the placed database, the floorplan and scan check, the ECO's proof on the placed database, and the ECO choice on its test logs. Each step logs to `build/ci/`, and the last line counts the steps that passed and failed. It took 863 s on 8 threads on a fresh clone of 57f5869 with an empty HOME and nothing else running (run ci-dry-20 in `runs/`; the run before it at the same commit, ci-dry-19, beside a sign-off run, failed its function step on an error of the sign-off command, see Open items; 2,120 s at a8bf842 beside a trial's detailed routing, ci-dry-16; 2,079 s at 95a954e in the same conditions, ci-dry-15; 1,587 s beside the flow's final stage at a79d20f, ci-dry-14; 975 s alone at d69738e, ci-dry-12), most of it in placement.
+It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` on the RTL, the flow through placement (`make place`), `signoff run --early` on the placed database, the floorplan and scan check, the ECO's proof on the placed database, and the ECO choice on its test logs. Each step logs to `build/ci/`, and the last line counts the steps that passed and failed. It took 832 s on 8 threads on a fresh clone of ef1c83d with an empty HOME and nothing else running (run ci-dry-21 in `runs/`; 863 s at 57f5869, ci-dry-20; the run before it at the same commit, ci-dry-19, beside a sign-off run, failed its function step on an error of the sign-off command, see Open items; 2,120 s at a8bf842 beside a trial's detailed routing, ci-dry-16; 2,079 s at 95a954e in the same conditions, ci-dry-15; 1,587 s beside the flow's final stage at a79d20f, ci-dry-14; 975 s alone at d69738e, ci-dry-12), most of it in placement.
 
 | Target | What it does |
 |---|---|
