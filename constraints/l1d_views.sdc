@@ -5,9 +5,5 @@
 # The view script names the mode in l1d_mode.
 set l1d_driving_cell 0
 
-# Leave scan_en free in the shift model. OpenSTA passes no clock edge through
-# a clock gate whose SE is held at 1, so with the case analysis of shift mode
-# the registers behind the 258 gates lose their arcs (19,780 endpoints
-# untimed) and the model keeps almost none of the scan ports.
-set l1d_scan_case [expr {$::l1d_mode ne "shift"}]
+# Scan mode leaves scan_en free itself (constraints/l1d_shift.sdc).
 source constraints/l1d_$::l1d_mode.sdc

@@ -110,28 +110,15 @@ if {![llength $nets]} {
     error "route_repair: the violations name no signal net"
 }
 
-# The router can stop with DRT-1231 on a pin of a net that was not touched
-# (seen on this design in an ECO of signoff-12). That net is taken up too,
-# and the route is run again, at most three times.
-for {set attempt 1} {$attempt <= 3} {incr attempt} {
-    foreach name $nets {
-        set wire [[$block findNet $name] getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
+foreach name $nets {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
     }
-    puts "route_repair: attempt $attempt, wires of [llength $nets] nets taken up: [join $nets {, }]"
-    if {![catch {detailed_route -output_drc $report_dir/5_route_repair_drc.rpt {*}$arguments} message]} {
-        break
-    }
-    if {![regexp {DRT-1231.*?(\S+)/(\S+)} $message -> instance pin]} {
-        error "route_repair: detailed_route stopped: $message"
-    }
-    set iterm [[$block findInst $instance] findITerm $pin]
-    lappend nets [[$iterm getNet] getName]
 }
-if {$attempt > 3} {
-    error "route_repair: detailed_route stopped three times"
+puts "route_repair: wires of [llength $nets] nets taken up: [join $nets {, }]"
+if {[catch {detailed_route -output_drc $report_dir/5_route_repair_drc.rpt {*}$arguments} message]} {
+    error "route_repair: detailed_route stopped: $message"
 }
 
 # Keep the repair only where it leaves fewer violations.

@@ -134,7 +134,8 @@ $(FLOW_STAMP)/route.done: $(FLOW_STAMP)/route.hash $(FLOW_STAMP)/grt.done
 	$(ORFS) $(ROUTE_SETTINGS) do-5_2_route
 	grep -A8 "DRT-0199.*Number of violations" $(FLOW_LOGS)/5_2_route.log | tail -9
 	$(ORFS) $(ROUTE_SETTINGS) run RUN_SCRIPT=flow/route_repair.tcl RUN_LOG_NAME_STEM=5_2_route_repair > /dev/null \
-	    || echo "flow: ROUTE REPAIR FAILED, the database of detailed routing is kept (5_2_route_repair.log)"
+	    || { grep "^route_repair:\|^Error" $(FLOW_LOGS)/5_2_route_repair.log; \
+	         echo "flow: route repair failed (5_2_route_repair.log)"; exit 1; }
 	grep "^route_repair:\|^Error" $(FLOW_LOGS)/5_2_route_repair.log
 	$(ORFS) $(ROUTE_SETTINGS) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@

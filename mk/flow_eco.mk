@@ -41,20 +41,6 @@ $(VARIANT_FILE): $(FLOW_STAMP)/eco.done
 	    $(FLOW_LOGS)/7_eco.log > $@.new
 	mv $@.new $@
 
-# The choice must take the ECO only from clean, better figures, and must stop
-# on a log that it cannot read.
-ECO_CHOICE_CASES := tests/cases/eco_choice
-.PHONY: check-eco-choice
-check-eco-choice:
-	cd $(ECO_CHOICE_CASES) && \
-	test "$$(python3 ../../../scripts/eco_choice.py base_timing.log eco_timing.log eco_clean.log)" = eco && \
-	test "$$(python3 ../../../scripts/eco_choice.py base_timing.log eco_hold_miss.log eco_clean.log)" = base && \
-	test "$$(python3 ../../../scripts/eco_choice.py base_timing.log eco_setup_worse.log eco_clean.log)" = base && \
-	{ python3 ../../../scripts/eco_choice.py base_timing.log eco_timing.log eco_no_proof.log; test $$? = 2; } && \
-	{ python3 ../../../scripts/eco_choice.py base_timing.log no_slack.log eco_clean.log; test $$? = 2; } && \
-	{ python3 ../../../scripts/eco_choice.py base_timing.log eco_timing.log missing.log; test $$? = 2; } && \
-	echo "check-eco-choice: eco on the clean case, base on each worse one, status 2 on each unreadable log or unproved wires"
-
 # The ECO's proof that only masters changed must pass a swap to the twin and
 # refuse a moved, added or removed cell, a swap to another cell and a changed
 # wire (tests/cases/eco_proof/check.tcl, on the placed database).

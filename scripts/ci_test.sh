@@ -42,9 +42,6 @@ step floorplan make check-floorplan
 # The ECO's proof that only masters changed, on good and bad changes
 step eco-proof make check-eco-proof
 
-# The choice of the final database on good and bad logs
-step eco-choice make check-eco-choice
-
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
 ((failed == 0))

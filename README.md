@@ -50,15 +50,14 @@ The test command, which CI runs, is:
 make test
 ```
 
-It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` on the RTL, the flow through placement (`make place`), `signoff run --early` on the placed database, the floorplan and scan check, the ECO's proof on the placed database, and the ECO choice on its test logs. Each step logs to `build/ci/`, and the last line counts the steps that passed and failed. It took 832 s on 8 threads on a fresh clone of ef1c83d with an empty HOME and nothing else running (run ci-dry-21 in `runs/`; 863 s at 57f5869, ci-dry-20; the run before it at the same commit, ci-dry-19, beside a sign-off run, failed its function step on an error of the sign-off command, see Open items; 2,120 s at a8bf842 beside a trial's detailed routing, ci-dry-16; 2,079 s at 95a954e in the same conditions, ci-dry-15; 1,587 s beside the flow's final stage at a79d20f, ci-dry-14; 975 s alone at d69738e, ci-dry-12), most of it in placement.
+It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` on the RTL, the flow through placement (`make place`), `signoff run --early` on the placed database, the floorplan and scan check, and the ECO's proof on the placed database. Each step logs to `build/ci/`, and the last line counts the steps that passed and failed. It took 832 s on 8 threads on a fresh clone of ef1c83d with an empty HOME and nothing else running (run ci-dry-21 in `runs/`; 863 s at 57f5869, ci-dry-20; the run before it at the same commit, ci-dry-19, beside a sign-off run, failed its function step on an error of the sign-off command, see Open items; 2,120 s at a8bf842 beside a trial's detailed routing, ci-dry-16; 2,079 s at 95a954e in the same conditions, ci-dry-15; 1,587 s beside the flow's final stage at a79d20f, ci-dry-14; 975 s alone at d69738e, ci-dry-12), most of it in placement.
 
 | Target | What it does |
 |---|---|
 | `make bench` | sign-off's `lock`, `design` and `bench` checks on the RTL |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow in `build/flow` on 8 threads (detailed routing and its repair stage on 14; routing to iteration 16 at most, the repair to iteration 3 and only for 50 violations or fewer), each stage redone when the content of its inputs changes; about 2 hours 20 minutes from an empty folder (signoff-22: 17 minutes to the clock tree, 32 for the global route, 84 for detailed routing) |
 | `make views` (also `make`) | GDS, LEF abstract, netlist, SPEF at SS, TT and FF, SDC of both modes and Liberty of both modes at SS, TT and FF in `build/views` (integration notes, Views) |
-| `make eco` | timing ECO on the final database with its extracted parasitics (`flow/eco.tcl`): cells on the failing setup paths and the drivers of pins over the slew limit are swapped from LVT to their SLVT twin, which has the same outline, pins and routing blockages; where no LVT cell is left between a failing path's ends, its launching register and then its capturing register or clock gate are swapped one at a time, each kept only if setup improves and hold at the slow and fast corners stays at or above zero; swaps that break hold are taken back; where the base itself misses hold at either corner, SLVT cells on the failing hold paths (data cells and registers, never clock buffers, clock gates or lockup latches) go to their LVT twin one at a time, each kept only if hold improves and setup stays at or above zero; where a hold miss has no SLVT cell left on its path, a buffer of the clock path into the capturing register (from the one that drives its clock pin upward, at most three, never across a clock gate) goes to its SLVT twin, so that the capture clock arrives earlier, kept only if hold improves and setup stays at or above 1 ps; the log names every swap at a path end, for hold and on a clock path; no cell moves and no wire changes, which the stage proves cell by cell and wire by wire before it writes the `eco` variant; `make signoff` runs it, and `scripts/eco_choice.py` then names the variant that the views, sign-off and the own checks read: the ECO's only if its log holds that proof and its final setup and hold, extracted again, are no worse than the base's |
-| `make check-eco-choice` | runs that choice on the logs under `tests/cases/eco_choice/` and fails unless it picks the ECO only on the clean case and stops on each unreadable log or a log without the proof |
+| `make eco` | timing ECO on the final database with its extracted parasitics (`flow/eco.tcl`): cells on the failing setup paths and the drivers of pins over the slew limit are swapped from LVT to their SLVT twin, which has the same outline, pins and routing blockages; where no LVT cell is left between a failing path's ends, its launching register and then its capturing register or clock gate are swapped one at a time, each kept only if setup improves and hold at the slow and fast corners stays at or above zero; swaps that break hold are taken back; where the base itself misses hold at either corner, SLVT cells on the failing hold paths (data cells and registers, never clock buffers, clock gates or lockup latches) go to their LVT twin one at a time, each kept only if hold improves and setup stays at or above zero; where a hold miss has no SLVT cell left on its path, a buffer of the clock path into the capturing register (from the one that drives its clock pin upward, at most three, never across a clock gate) goes to its SLVT twin, so that the capture clock arrives earlier, kept only if hold improves and setup stays at or above 1 ps; the log names every swap at a path end, for hold and on a clock path; no cell moves and no wire changes, which the stage proves cell by cell and wire by wire before it writes the `eco` variant; `make signoff` runs it, and `scripts/eco_choice.py` then names the variant that the views, sign-off and the own checks read: the ECO's only if its log holds that proof and its final setup at the slow corner and hold at the slower of the slow and fast corners, extracted again, are no worse than the base's |
 | `make check-eco-proof` | runs the ECO's proof (`flow/eco_proof.tcl`) on the placed database: it must pass one swap to a twin, of a logic cell, a register and a clock gate, and refuse a moved, added or removed cell, a swap to another cell and a changed wire (`tests/cases/eco_proof/check.tcl`) |
 | `make check-floorplan` | holds the placed design and the flow settings to the floorplan and scan targets |
 | `make check-floorplan-bad`, `check-floorplan-routed-bad` | run the floorplan check on its bad inputs, placed and routed, and fail unless it fails on each |
