@@ -4,9 +4,7 @@
 # to every scan enable of the scan flops and every test enable of the clock
 # gates within the shift period: the shift-to-capture and capture-to-shift
 # transitions of a scan test. The shift paths (through SI) and the capture
-# paths (through D) are timed together at this clock. A case analysis of 1
-# would also stop every clock edge at the clock gates, whose test enables it
-# holds at 1, and leave the registers behind them untimed.
+# paths (through D) are timed together at this clock.
 set l1d_period 10000
 set l1d_scan_enable 1
 set l1d_scan_case 0

@@ -41,15 +41,15 @@ Views
      - Timing of the compute unit with ``l1d`` as a macro
      - On-chip variation, the earliest path of each arc, and the input driving cell
    * - ``l1d_shift_ss.lib``, ``l1d_shift_tt.lib``, ``l1d_shift_ff.lib``
-     - The same in scan shift, with ``clk`` at 10 ns and the shift mode's loads and budgets, but ``scan_en`` left free
+     - The same in scan mode, with ``clk`` at 10 ns, the scan mode's loads and budgets, and ``scan_en`` free
      - Timing of scan shift in the compute unit
      - The same as the functional models. Since ``scan_en`` is free, each arc is the worse of the shift and the functional path at 10 ns
 
 The abstract has the signal pins on M5 and M7 along the north edge and the supply pins ``VDD`` and ``VSS`` on the M9 straps. M1 to M8 are obstructed over the whole core. M8 is obstructed because the block's mesh has M8 straps below the M9 pins (1.6 um wide, a ``VDD`` and ``VSS`` pair every 21.6 um).
 
-The two SDC files hold the clock, the clock uncertainty of 30 ps for setup and 8 ps for hold, the case analysis on ``scan_en``, a ``BUFx2_ASAP7_75t_L`` on every input, the output loads, the port budgets, and the derates: 5% early and late on every cell and net, and 10% on the SRAMs. They are written as plain numbers and read without any other file. The port budgets refer to a register clock pin inside the block, so they fit the flat netlist and not the models.
+The two SDC files hold the clock, the clock uncertainty of 30 ps for setup and 8 ps for hold, the case analysis that holds ``scan_en`` at 0 in functional mode (scan mode leaves it free), a ``BUFx2_ASAP7_75t_L`` on every input, the output loads, the port budgets, and the derates: 5% early and late on every cell and net, and 10% on the SRAMs. They are written as plain numbers and read without any other file. The port budgets refer to a register clock pin inside the block, so they fit the flat netlist and not the models.
 
-The timing models carry no on-chip variation. ``write_timing_model`` leaves out the 5% derates and the 10% on the SRAMs that the SDC applies, so you must derate the ``l1d`` instance in your own constraints. Each clock-to-output arc holds only the latest path, and the ``views:`` line of each model gives how much sooner the earliest path arrives with the derates, which you must allow for when you check hold at the ports. Each model is written from one corner's libraries alone, because with several corners loaded the fast model would get the slow corner's clock to output. The inputs are modelled without a driving cell, since ``write_timing_model`` would count it into every arc. ``scan_en`` has no arcs in the functional models, which hold it at 0. The shift models leave it free, because OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, and with the case analysis of shift mode the registers behind the 258 gates would lose their arcs (19,780 endpoints untimed, most scan ports without an arc).
+The timing models carry no on-chip variation. ``write_timing_model`` leaves out the 5% derates and the 10% on the SRAMs that the SDC applies, so you must derate the ``l1d`` instance in your own constraints. Each clock-to-output arc holds only the latest path, and the ``views:`` line of each model gives how much sooner the earliest path arrives with the derates, which you must allow for when you check hold at the ports. Each model is written from one corner's libraries alone, because with several corners loaded the fast model would get the slow corner's clock to output. The inputs are modelled without a driving cell, since ``write_timing_model`` would count it into every arc. ``scan_en`` has no arcs in the functional models, which hold it at 0. Scan mode leaves it free, so that both of its edges are timed at the 10 ns clock into every scan enable and clock-gate test enable, and the shift models carry those arcs. With a case analysis of 1, ``write_timing_model`` passes no clock edge through the 258 clock gates, whose test enables it holds, and the models would lose the arcs of the registers behind them.
 
 The SRAMs have typical-only Liberty, and the SS and FF views time them with that one view. Every figure that rests on them is an estimate, at every corner: the SRAM delays in the models and in flat timing, and any slack or arc whose path passes through an SRAM.
 

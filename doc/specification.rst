@@ -108,7 +108,7 @@ Valid and write permission of the 256 lines are 512 flops. The macros have typic
 Clocking, reset and test
 ------------------------
 
-One clock, ``clk``, enters at the middle of the north edge. The constraints are in ps and fF. Functional mode holds ``scan_en`` low. Scan shift holds it high and runs ``clk`` at 10 ns. Uncertainty is 30 ps for setup and 8 ps for hold in both modes, with 5% derates early and late and 10% on the SRAMs, whose views are typical-only.
+One clock, ``clk``, enters at the middle of the north edge. The constraints are in ps and fF. Functional mode holds ``scan_en`` low. Scan mode runs ``clk`` at 10 ns and leaves ``scan_en`` free, so that shift and capture paths are timed together, and both edges of ``scan_en`` are timed into every scan enable and clock-gate test enable within the shift period. Uncertainty is 30 ps for setup and 8 ps for hold in both modes, with 5% derates early and late and 10% on the SRAMs, whose views are typical-only.
 
 The reset is synchronous, because ASAP7 has no scan flop with an asynchronous reset. ``rst_n`` is registered once at the pin and distributed as a synchronous reset. The ready, acknowledge and in-reset registers take ``rst_n`` straight from the pin, so that they mark exactly the cycles in which the logic is in reset.
 

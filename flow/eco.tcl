@@ -44,16 +44,12 @@ proc db_cell {sta_cell} {
 
 # Targets: setup is repaired to a small margin above zero, since sign-off
 # times each corner and mode on its own and its slack on the base came within
-# 0.1 ps of this session's; hold must stay at or above a floor of 2 ps at
-# both corners, since sign-off judges hold at the slow corner too, where the
-# tree's larger insertion delay can make a path fail that passes at the fast
-# one; a pin's slew must stay within 310 ps, 10 ps under the libraries' 320
-# ps, since sign-off's own extraction, not this session's SPEF, judges it
-# (the margins: doc/specification.rst, Timing closure).
+# 0.1 ps of this session's; hold must stay at or above zero at both corners,
+# since sign-off judges hold at the slow corner too, where the tree's larger
+# insertion delay can make a path fail that passes at the fast one; a pin's
+# slew must stay within the libraries' 320 ps.
 set setup_target 2.0
-set hold_floor 2.0
-set slew_ceiling 310.0
-set_max_transition $slew_ceiling [current_design]
+set hold_floor 0.0
 set max_rounds 40
 
 proc setup_wns {} { return [worst_slack -corner slow -max] }

@@ -59,11 +59,6 @@ proc place_port_buffers {} {
     puts "global_route_repair: $moved of $buffers port buffers moved onto their pins"
 }
 
-# Setup is repaired to the margin that the extracted routes lose against
-# this stage's estimate (flow/layout.mk, L1D_GRT_SETUP_MARGIN).
-set ::env(SETUP_SLACK_MARGIN) $::env(L1D_GRT_SETUP_MARGIN)
-puts "global_route_repair: setup repaired to a margin of $::env(SETUP_SLACK_MARGIN) ps"
-
 report_repair "before repair"
 
 # first round: slew, setup, hold

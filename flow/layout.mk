@@ -78,15 +78,12 @@ export SKIP_REPORT_METRICS = 1
 # endpoints, against 2,504, and insert 7,290 hold buffers, against 15, most
 # of them on scan shift paths; the global route then started at -520.4 ps
 # of setup, against -291.2 ps.
-# Setup is repaired to zero slack on placement and clock-tree parasitics.
-# The repair on the global route's parasitics (flow/global_route_repair.tcl)
-# aims at a margin of its own, L1D_GRT_SETUP_MARGIN: what the extracted
-# routes lose against the global route's estimate, 45.1 ps at the worst
-# endpoint in signoff-24 (+0.2 ps at the end of the global route, -44.9 ps
-# on the extracted base), so that the routed base needs the ECO only for a
-# touch-up (doc/specification.rst, Timing closure).
-export SETUP_SLACK_MARGIN   = 0
-export L1D_GRT_SETUP_MARGIN = 45
+# Setup is repaired to zero slack on estimated parasitics, with no margin of
+# its own: what the extracted routes lose against the global route's
+# estimate (45.1 ps at the worst endpoint in signoff-24) is left to the ECO
+# on the routed database (flow/eco.tcl), which swaps cells to SLVT until
+# setup reads 2 ps on the extracted parasitics.
+export SETUP_SLACK_MARGIN = 0
 # Every repair_design aims 20% under Liberty's slew limit of 320 ps. With no
 # margin, the last repair on global-route parasitics left 18 pins over, and
 # sign-off found 125 over at the slow corner on extracted parasitics
