@@ -142,3 +142,13 @@ The plan was reviewed before design work by reading it against the requirements 
      - The clock tree's nets route on M4 and M5 (the lowest clock layer is M4). M4 is blocked over every bank macro and the channels between the bank columns are full on M4 and M5, so leaf nets near the columns detour: one with four loads within 30 um climbs 45 um and back in its global route, and bank 12's clock arrives 153 ps after the registers that feed it, which misses hold by 44.9 ps at FF. Clock slew reaches 162.7 ps at 63 pins against 60 ps.
      - Partly fixed: the global route takes the clock tree's nets on M5 to M7, above the macros (``flow/global_route_layers.tcl``). On signoff-12's tree, banks 12 and 13 were then clocked at 275 ps against 363 ps (fast corner, other banks 230 to 240 ps), and hold after repair read +8.7 ps against -45.7 ps. The leaf nets still route on M4 and below, and leaf buffers placed across a column from their registers keep the worst clock slews (trial grt-14d moved them and left the worst at 240.9 ps). Open for clock slew. In signoff-15 the leaf nets were split so that no macro lies between the sinks of one buffer, and the tree was built obstruction-aware with a buffer every 60 um (``flow/clock_leaf_split.tcl``, ``flow/cts.mk``): clock slew fell to 71.1 ps at 10 pins, but hold misses by 17.6 ps at FF on the write data of bank 13 (``u_bank_13.u_sram/wd_in[56]``), whose clock arrival was not traced. Open for clock slew and for that hold miss. Bank 13's clock pin arrived 97 ps after the mean of its registers through a tap net of four loads over 91 um; the SRAM clock taps are now weighed at 1 ps/um of wire (``flow/post_cts.tcl``), and leaf nets over 55 ps at the slow corner are cut in two (``flow/clock_leaf_slew.tcl``). Closed in signoff-16: clock slew 43.0 ps at TT with no pin over 60 ps, hold met at every corner (+0.3 ps at FF), port skew 38.5 ps at SS.
      - Trials grt-14a and grt-14d, and run signoff-14 (hold met at every corner, clock slew still open), runs grt-15 and signoff-15, trials grt-18a and grt-18b, and run signoff-16, in ``runs/``
+   * - R27
+     - medium
+     - The ECO closes the last hold misses by swapping clock buffers above a capturing register to SLVT, which moves the clock of every register behind each buffer by a different amount at each corner. The clock plan had no such skew, and the tree is built from LVT buffers.
+     - The step is written into the clock plan (Clocking, reset and test, in :doc:`specification`), with the buffers, the sinks behind each, their arrival shift at SS, TT and FF and the port register skew after. ``make clock-swaps`` measures it on a build.
+     - Run signoff-25 (two buffers swapped: bank 12's SRAM clock 13.6 ps earlier at SS, six registers 5.1 ps earlier; port register skew 39.7 ps at SS), in ``runs/``
+   * - R28
+     - medium
+     - ``scan_en`` was held at 1 by a case analysis in scan mode and at 0 in functional mode, and the flow false-pathed its setup. Its transitions into the 11,431 scan enables and the clock gates' test enables were timed in no mode.
+     - Scan mode leaves ``scan_en`` free at the 10 ns clock, so both of its edges are timed to every scan enable and test enable.
+     - Run signoff-25: scan mode's worst setup path now starts at ``scan_en`` (+2,222.6 ps at SS), and the timed endpoints rose from 52,534 to 64,223, in ``runs/``

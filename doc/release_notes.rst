@@ -1,10 +1,92 @@
 Release notes
 =============
 
-Release 1.0
+Release 1.1
 -----------
 
-Release 1.0 is commit baf4aaa, tagged ``v1.0``. It is the commit of run signoff-15, one ``make signoff`` from a fresh clone with an empty build folder (``runs/signoff-15.rst``). The commits after it add that run's records, the floorplan note, the pictures, the integration figures, the README and these notes, and rewrite ``signoff/pending`` to that run's misses. They change no input of the flow.
+Release 1.1 is commit cc6236a, tagged ``v1.1``. It is the first signed-off release of ``l1d``. One ``make signoff`` in a fresh clone of that commit with an empty build folder (run signoff-25, ``runs/signoff-25.rst``) built the block from the frozen RTL to GDS and its views, and ended in SIGNOFF PASS with every own check passing. The commits after it add that run's records, the hand-off reading, the integration notes, these notes and the README, and the targets ``make handoff`` and ``make clock-swaps``, which read a build and change no input of the flow.
+
+The release contains:
+
+- the RTL of the freeze (commit 41d2c80), unchanged since release 1.0,
+- the testbench with its reference model, the protocol models and the sign-off configuration with the specification's locked limits,
+- the flow, which ``make`` runs from synthesis to the final database and GDS, and the timing ECO on the routed database (``make eco``), which swaps cells between their LVT and SLVT twins and changes no wire,
+- ``make views``, which writes the hand-off views from the database that sign-off reads (:doc:`integration`),
+- the project's own checks (``scripts/own_checks.sh``) with their bad inputs under ``tests/cases/``.
+
+Sign-off verdict
+~~~~~~~~~~~~~~~~
+
+Sign-off verdict: the ``make signoff`` of run signoff-25 ended in SIGNOFF PASS for ``l1d``, with 27 checks passed and lock, frozen, antenna, rebuilt, levels, faults and record not applicable. The project's own checks passed 8 of 8, and ``make signoff`` exited 0.
+
+Release verdict: ``signoff run signoff/l1d.toml --release`` on the same build (04:53 to 05:18 UTC on 2026-12-25) ended in SIGNOFF PASS for ``l1d``, with 28 checks passed (``record`` compared 22 of 22 items against ``runs/signoff.csv``) and lock, frozen, antenna, rebuilt, levels and faults not applicable. In both runs the ``lock`` check was not applicable because the clone has no locked copy beside it. ``signoff run --only lock`` in the repository passed 2 of 2 items at d28a077, whose ``signoff/`` is that of the release commit.
+
+Changes since release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 was not signed off (run signoff-15: setup -20.5 ps, hold -17.6 ps, clock and data slew over their limits, five routing violations with an M3 short). Every change since is in the flow, the ECO, the constraints and the sign-off configuration. The RTL is that of the freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Change
+     - Why
+     - Run
+   * - Clock leaves split so that no macro lies between one buffer's sinks, the tree built around the macros, SRAM clock taps weighed by their wire, and leaf nets over 55 ps cut in two
+     - Clock slew was 71.1 ps against 60, and bank 13's write data missed hold by 17.6 ps at FF
+     - signoff-16
+   * - Slew repair back to 20% under the limit, no fanout limit, hold repaired 10 ps beyond the SDC
+     - A 35% slew margin with a fanout limit and a 20 ps hold margin inserted thousands of buffers and cost 130 to 229 ps of setup at the global route
+     - grt-16, grt-17, signoff-16
+   * - Route repair limited to 50 violations or fewer, routing to 16 iterations
+     - In release 1.0 the repair reopened the whole block and was stopped by hand, leaving five violations
+     - signoff-16 (0 violations)
+   * - Data nets of more than 64 loads split at placement
+     - Every slew miss of signoff-18 and -19 was a load of one 127-load net
+     - grt-19, signoff-20
+   * - Port buffers moved to their pins inside an incremental global route, with a last slew repair on the final routes
+     - Two port buffers' input nets kept their old routes, and sign-off read 342.4 ps at SS
+     - signoff-22
+   * - Timing ECO by LVT and SLVT swaps only, proved cell by cell and wire by wire, with a choice of the variant that sign-off reads
+     - ECOs that inserted buffers had to route again, which cost 45.5 ps (eco-16) or stopped in the router (signoff-17, eco-17); the routed base misses setup by 45 ps at extraction
+     - signoff-18 to -22
+   * - The ECO takes clock buffers above a capturing register to SLVT where a hold miss has no SLVT cell left on its path
+     - Hold missed by 1.8 ps at SS on paths with no data cell to swap
+     - signoff-21, -22; the shift of each register's clock is in :doc:`specification` (Clocking, reset and test)
+   * - ``make signoff`` fails unless the verdict is SIGNOFF PASS and every own check passes
+     - The command exits 0 on SIGNOFF OPEN
+     - signoff-20 and later
+   * - Scan mode times ``scan_en`` at the 10 ns clock into every scan enable and clock-gate test enable
+     - Both modes held ``scan_en`` by case analysis and the flow false-pathed its setup, so its transitions were timed nowhere
+     - signoff-25
+   * - A failed route repair stops ``make``, and its retry after DRT-1231, which could never act, is removed
+     - The flow went on to fill and the final stage from an unrepaired database
+     - signoff-25
+   * - The ECO's choice reads hold at the slower of SS and FF
+     - It read FF only, and in signoff-20 a -1.8 ps hold miss at SS passed it unseen
+     - signoff-25
+   * - The tests of the ECO's choice and fallback logic are removed from CI and the repository
+     - They tested the flow's own decisions, and the fallback no longer exists; the ECO's proof stays in the ECO stage with its bad inputs
+     - ci-dry-22 (5 of 5 steps, 1,055 s)
+
+Listed weaknesses
+~~~~~~~~~~~~~~~~~
+
+The release is signed off with thin margins and with these known weaknesses:
+
+- Margins. Setup at SS passes by 2.8 ps, hold at FF by 0.2 ps, and the worst data slew at SS is 319.4 ps against 320 (run signoff-25). The routed base misses setup by 44.9 ps at extraction, and the ECO closes it by swaps. A setup margin of 45 ps at the global route made that stage worse, a hold floor of 2 ps could not be reached by swaps, and a slew ceiling of 310 ps took the worst slew to 303.5 ps on the same routed base but has not been through a whole run (runs signoff-26 and eco-25, and the specification's Timing closure).
+- Clock tree. The ECO swapped two clock buffers to SLVT, which moves bank 12's SRAM clock 13.6 ps and six registers 5.1 ps earlier at SS (the specification's Clocking, reset and test).
+- ``scan_en``. The flow repairs its buffer tree for slew only, so it reaches the scan enables 3.6 ns after the pin at SS. Scan mode meets its 10 ns clock with 2.2 ns to spare, but a faster scan clock is not supported.
+- Testbench. The reference model still accepts either outcome for fills into a full set (it does not track the victim way), around refetches of a present line, and for loads in the two cycles before an invalidation to no permission.
+- Mutants. Two survivors force one line-state clock gate open (its scan enable inverted, or its update enable stuck at 1). They change power and no output that the testbench sees, and sign-off's proof of that did not finish.
+- Views. The timing models carry no derates and only the latest path of each arc, and in a one-instance wrapper they read inputs 26 to 36 ps better in setup and 64 to 75 ps better in hold than the block's own figures at SS. The views' SDC names one reference register for the port budgets, so port paths timed with it read up to 1.2 ps worse than sign-off. The TT and FF SPEF files repeat the SS extraction, because the kit has one set of extraction rules (run handoff-25).
+- SRAMs. Their views are typical-only, so every figure that rests on them is an estimate, at every corner.
+
+Release 1.0 (not signed off)
+----------------------------
+
+Release 1.0 is commit baf4aaa, tagged ``v1.0``. It was released unsigned. It is the commit of run signoff-15, one ``make signoff`` from a fresh clone with an empty build folder (``runs/signoff-15.rst``). The commits after it add that run's records, the floorplan note, the pictures, the integration figures, the README and these notes, and rewrite ``signoff/pending`` to that run's misses. They change no input of the flow.
 
 The release contains:
 
@@ -14,13 +96,13 @@ The release contains:
 - ``make views``, which writes the hand-off views from that database (:doc:`integration`),
 - the project's own checks (``scripts/own_checks.sh``) and their bad inputs under ``tests/cases/``.
 
-Sign-off verdict
-----------------
+Sign-off verdict of 1.0
+~~~~~~~~~~~~~~~~~~~~~~~
 
-The block is not signed off. The whole sign-off of run signoff-15 ended in SIGNOFF FAIL: 23 checks passed, ``routing``, ``lvs`` and ``electrical`` failed, and ``slack`` and ``clocks`` were open. All eight of the project's own checks passed on the final database. ``signoff run --release`` on the same build, which admits nothing open, gave SIGNOFF FAIL (28 minutes: 24 checks passed; ``routing``, ``lvs``, ``slack``, ``clocks`` and ``electrical`` failed, since the release admits no open row). Each miss now has a row in ``signoff/pending``.
+The block was not signed off. The whole sign-off of run signoff-15 ended in SIGNOFF FAIL: 23 checks passed, ``routing``, ``lvs`` and ``electrical`` failed, and ``slack`` and ``clocks`` were open. All eight of the project's own checks passed on the final database. ``signoff run --release`` on the same build, which admits nothing open, gave SIGNOFF FAIL (28 minutes: 24 checks passed; ``routing``, ``lvs``, ``slack``, ``clocks`` and ``electrical`` failed, since the release admits no open row). Each miss now has a row in ``signoff/pending``.
 
-Listed misses
--------------
+Listed misses of 1.0
+~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1

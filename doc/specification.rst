@@ -116,6 +116,23 @@ Every flop is on one of 16 scan chains, stitched by placement. Every register gr
 
 The SRAM clock pins are hung on the register tree after it is built, so that they are clocked with the flops that feed them. That roughly halves the hold buffers that the SRAM inputs need (about 50 ps at every corner).
 
+The tree is built from LVT buffers. Where a hold miss is left on a path with no SLVT data cell to take back, the ECO swaps a clock buffer above the capturing register or SRAM to its SLVT twin, at most three levels up and never across a clock gate, so that the capture clock arrives earlier. A swap is kept only if hold improves and setup stays at or above 1 ps. It moves the clock of every sink behind that buffer by a different amount at each corner. In the released build (run signoff-25, ``make clock-swaps``) the ECO swapped two buffers, one level above their sinks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Buffer (LVT to SLVT)
+     - Sinks behind it
+     - Arrival shift at SS, TT, FF
+   * - ``sram_clock_u_bank_12.u_sram_0`` (``BUFx4``)
+     - the clock pin of bank 12's SRAM
+     - -13.6, -8.5, -5.3 ps
+   * - ``clkbuf_3_4__f_u_l2_request.g_place[3].place_clk_split_3`` (``BUFx24``)
+     - 6 registers of ``u_l2_request.g_place[3].address_q`` and one dummy load of the tree
+     - -5.1, -3.4, -2.0 ps
+
+The mean clock arrival over the 11,689 register and latch clock pins and its spread did not move (391.9 and 132.7 ps at SS). After the swaps the port register skew is 39.7, 37.8 and 36.3 ps at SS, TT and FF, within 46.9 ps, and the clock slew is 57.0 ps at TT, within 60 ps.
+
 Floorplan
 ---------
 
@@ -189,6 +206,84 @@ Budgets
    * - Vt mix
      - SLVT cells at most 32% of all cells, LVT otherwise
      - own check
+
+Timing closure
+--------------
+
+The flow closes timing in two places. Placement, the clock tree and the global route repair setup to zero slack and hold to 10 ps on estimated parasitics. The ECO on the routed database then swaps cells between their LVT and SLVT twins on the extracted parasitics until setup reads 2 ps at SS, with hold at or above zero at SS and FF and every slew within 320 ps. It moves no cell and changes no wire, so the extraction that it reads stays valid.
+
+Every repair and the ECO time ``constraints/l1d_flow.sdc`` rather than the two sign-off modes. That file is the functional mode's constraints with ``scan_en`` free instead of held at 0, and with setup from ``scan_en`` false-pathed. It covers both modes for the following reasons.
+
+- Functional mode. Freeing ``scan_en`` only adds paths (through the scan inputs and into the scan and test enables). Every path of functional mode is timed with the same clock, uncertainty, derates, driving cell, loads and port budgets.
+- Setup in scan mode. Scan mode runs at 10 ns with 40% of the period outside every port and 2 fF on every output. The flow times the same paths at 937.5 ps with budgets of 375 to 515 ps and 2 or 4 fF, so a path that meets setup in the flow meets it in scan mode. Only the paths from ``scan_en`` are left to sign-off, since the flow false-paths them. In run signoff-25 the worst of them has 2,222.6 ps of slack at SS (``scan_en`` to the scan enable of ``u_read_path.s4_data[2]``).
+- Hold in scan mode. Hold does not depend on the period. The clock network, the 8 ps of hold uncertainty, the derates, the driving cell and the minimum input and output delays of 0 ps are the same in both, and ``scan_en`` is free in both. The one difference is the load on the ``l2_*``, ``inv_*`` and ``reg_*`` outputs, 2 fF in scan mode against 4 fF in the flow, which makes their output paths a little faster in scan mode. Sign-off times them in scan mode. In run signoff-25 hold in scan mode equals functional mode's at every corner (+4.0, +11.6 and +0.2 ps at SS, TT and FF), and the worst output hold is +82.8, +54.0 and +36.9 ps (``scan_out[14]``) in both modes.
+
+Margins
+~~~~~~~
+
+The margins follow from how far each estimate lies from the extraction that sign-off reads. Setup at SS and hold at FF at the end of the global route's repair, and on the routed base after extraction, before the ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (flow)
+     - Setup, global route
+     - Setup, extracted
+     - Lost
+     - Hold, global route
+     - Hold, extracted
+   * - signoff-15 (baf4aaa)
+     - -15.5 ps
+     - -20.5 ps
+     - 5.0 ps
+     - -1.1 ps
+     - -17.6 ps
+   * - signoff-16 (a772c90)
+     - -3.3 ps
+     - -28.4 ps
+     - 25.1 ps
+     - -2.4 ps
+     - +0.3 ps
+   * - signoff-20 (a7dbc43)
+     - -0.0 ps
+     - -53.2 ps
+     - 53.2 ps
+     - +5.1 ps
+     - -0.6 ps
+   * - signoff-24 (4891011), signoff-25 (cc6236a)
+     - +0.2 ps
+     - -44.9 ps
+     - 45.1 ps
+     - +10.0 ps
+     - -2.4 ps
+
+The global route estimates long wires on M6 and M7 light (extraction gave 18% more capacitance and 41% more resistance than the estimate on the long nets that run mostly on M6) and wires on M2 heavy, while over all nets of 10 to 200 um it lies within 2% of extraction (run rc-16). The loss therefore depends on which paths the router puts high, and it moved from 5 to 53 ps as the flow changed. At one commit and thread count it does not move: signoff-22, -24 and -25 gave the same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Margin
+     - Derived from
+     - Derived value
+     - Flow
+   * - Setup, repair at the global route
+     - The loss above, 45.1 to 53.2 ps in the last two flows
+     - 45 ps or more, for a routed base that meets setup before the ECO
+     - 0 ps, the ECO closes the loss
+   * - Setup, ECO
+     - The ECO reads the same extraction as sign-off, and its setup agreed with sign-off's (signoff-24 and -25: 2.8 ps in both)
+     - 1 ps or more
+     - 2 ps
+   * - Hold, ECO
+     - The ECO's choice reads the eco variant's own extraction, whose hold agreed with sign-off's to 0.4 ps (signoff-25: 0.2 and 0.2 ps at FF, 3.6 and 4.0 ps at SS). The hand-off's flat timing of the views read the same worst hold between registers and up to 1.2 ps less on port paths (run handoff-25). The floor covers the larger of the two
+     - 2 ps
+     - 0 ps
+   * - Slew, ECO
+     - No gap is measured: the ECO reads sign-off's extraction, and in signoff-25 both found no pin over 320 ps, with sign-off's worst at 319.4 ps. The 10 ps (3% of the limit) leave room for an extraction or wire change that neither has seen
+     - 310 ps
+     - 320 ps, the limit
+
+The setup margin at the global route and the hold and slew floors of the ECO were tried once (runs signoff-26 and eco-25). With 45 ps of setup margin, the global route's repair ended at -7.7 ps of setup and +3.1 ps of hold at FF, against +0.2 and +10.0 ps without it, because legalising the cells that it had resized cost 60 ps of setup. On signoff-25's routed base the hold floor of 2 ps could not be reached by swaps, and the slew ceiling took the worst slew at SS from 319.4 to 303.5 ps with one more swap and no other figure changed. No whole run was made with these settings. The flow therefore keeps the values in the last column, and the released figures carry the margins that the release notes list. The slew ceiling of 310 ps waits for a whole run of its own.
 
 Size
 ----

@@ -3,7 +3,7 @@ Runs
 
 Each row is one run of the flow. WNS and TNS are setup slack at the slow corner (SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty) as the flow reports them, and hold is at the fast corner. A dash means the stage was not reached. The records below the table give the cause and fix of each run that decided something.
 
-``runs/signoff.csv`` is a generated file: ``signoff run --record``, which ``make signoff`` calls, writes the figures of the last whole sign-off run into it (signoff-24).
+``runs/signoff.csv`` is a generated file: ``signoff run --record``, which ``make signoff`` calls, writes the figures of the last whole sign-off run into it (signoff-25).
 
 .. list-table::
    :header-rows: 1
@@ -549,6 +549,46 @@ Each row is one run of the flow. WNS and TNS are setup slack at the slow corner 
      - 0 router violations (7 passes)
      - 92,831
      - 326.7 x 165.5
+   * - signoff-26
+     - 41d2c80, commit 11fd0dc (45 ps setup margin at the global route, ECO hold floor 2 ps, slew ceiling 310 ps), make grt in a fresh clone with an empty build folder, 8 threads
+     - global route and repair; not routed, since it ended further from closure than the flow (``runs/signoff-26.rst``)
+     - -7.7 (global route, after repair; flow +0.2)
+     - not read
+     - +3.1 (global route, fast; flow +10.0)
+     - 0
+     - -
+     - 93,007 (global route, without taps, fill and decaps; 92,868 in signoff-25)
+     - 326.7 x 165.5
+   * - signoff-25
+     - 41d2c80, commit cc6236a (release 1.1), one make signoff in a fresh clone with an empty build folder, 8 threads (routing 14)
+     - SIGNOFF PASS for l1d, 27 checks passed (lock, frozen, antenna, rebuilt, levels, faults and record not applicable); own checks 8 of 8; make signoff exit 0; --release SIGNOFF PASS (28 checks); scan mode times scan_en (64,223 timed endpoints)
+     - +2.8 (eco; base -44.9)
+     - 0 (eco; base -226.7)
+     - +0.2 (FF)
+     - 0
+     - 0 router violations (7 passes)
+     - 92,831
+     - 326.7 x 165.5
+   * - eco-25
+     - signoff-25's routed base, ECO of 11fd0dc (hold floor 2 ps, slew ceiling 310 ps), then sign-off's parasitics, slack, electrical and clocks checks
+     - 4 checks passed; 71 cells swapped; worst slew at SS 303.5 ps against 319.4; hold floor not reached (``runs/signoff-26.rst``)
+     - +2.8 (eco)
+     - 0 (eco)
+     - +0.2 (FF)
+     - -
+     - -
+     - 92,831
+     - 326.7 x 165.5
+   * - handoff-25
+     - signoff-25's views, make handoff
+     - flat timing of the views: 2 of 6 corner and mode pairs within 0.5 ps of sign-off, the rest up to 1.2 ps worse on port paths (traced to the SDC's reference register); 6 of 6 models met every budget in the wrapper; 2,540 of 2,540 pins match (``runs/handoff-25.rst``)
+     - +2.8 (flat, SS)
+     - 0
+     - +0.2 (flat, FF)
+     - -
+     - -
+     - -
+     - -
    * - ci-dry-14
      - a79d20f, fresh clone, empty HOME
      - CI 6 of 6 steps passed in 1,587 s, beside the flow's final stage and ECO
@@ -629,6 +669,16 @@ Each row is one run of the flow. WNS and TNS are setup slack at the slow corner 
      - -
      - -
      - -
+   * - ci-dry-22
+     - d28a077 (release 1.1 with the hand-off targets), fresh clone, empty HOME
+     - CI 5 of 5 steps passed in 1,055 s with nothing else running (function step 165 s, placement 780 s, early 92 s)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Records
 -------
@@ -665,3 +715,6 @@ Records
    signoff-22
    signoff-23
    signoff-24
+   signoff-25
+   signoff-26
+   handoff-25

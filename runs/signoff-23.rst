@@ -17,7 +17,7 @@ The sign-off run
    PASS  clocks       10 of 10 items passed, 1261 s
    PASS  drc          3 of 3 items passed, 1332 s
    PASS  mutants      2 of 2 items passed, 1384 s
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         there is no locked copy beside the clone, so nothing was compared (reworded: the command names its path)
    SIGNOFF PASS l1d: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
 The lines above are those of the log (``build/signoff/full.log``) for the checks named in this record; the other 18 checks that ran passed as well.

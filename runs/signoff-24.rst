@@ -42,7 +42,7 @@ The log's check lines (``build/signoff/full.log``), in the order the command pri
 
    N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         there is no locked copy beside the clone, so nothing was compared (reworded: the command names its path)
    N/A   antenna      the kit has no antenna rules
    PASS  size         2 of 2 items passed, 55 s
    PASS  placement    4 of 4 items passed, 61 s

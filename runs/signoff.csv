@@ -17,5 +17,5 @@ l1d,period_ns,0.9375
 l1d,power_mw,112.853
 l1d,setup_slack_ns,0.002774
 l1d,synth_cells,84217
-l1d,timed_endpoints,52534
+l1d,timed_endpoints,64223
 l1d,wire_length_um,1.16652e+06
