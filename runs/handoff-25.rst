@@ -141,7 +141,7 @@ Worst slack of each group in the functional SS model against the block's own fig
      - 51.3
      - 82.8
 
-The model and the block do not agree. Inputs read 26 to 36 ps better in setup and 64 to 75 ps better in hold in the model, and outputs 8 to 35 ps worse in setup and 9 to 31 ps worse in hold. Three causes are known. The models carry no derates (5% on cells and nets, 10% on the SRAMs), which the wrapper does not restore on the model's own arcs. Each arc holds only the latest path. The wrapper's reference (375.7 ps early and 380.5 ps late at SS) is the midpoint of the model's insertion spread, not the block's register nearest the mean (335.0 ps early, 392.4 ps late). How much each cause gives in each group was not traced path by path. The input hold in the model is the figure least to be trusted: the block's own input hold at SS is 4.0 ps on ``scan_in`` and 28 to 50 ps on the other inputs, against 76 to 123 ps in the model.
+The model and the block do not agree. Inputs read 26 to 36 ps better in setup and 64 to 75 ps better in hold in the model, and outputs 8 to 35 ps worse in setup and 9 to 31 ps worse in hold. Three causes are known. The models carry no derates (5% on cells and nets, 10% on the SRAMs), which the wrapper does not restore on the model's own arcs. Each arc holds only the latest path. The wrapper's reference (375.7 ps early and 380.5 ps late at SS) is the midpoint of the model's insertion spread, not the block's register nearest the mean (335.0 ps early, 392.4 ps late). How much each cause gives in each group was not traced path by path. An estimate from the reference arrivals alone: the block's reference register arrives at 335.0 ps early and 392.4 ps late with its 5% derates, the wrapper's at 375.7 and 380.5 ps, so the wrapper's inputs start 40.7 ps later for hold and 11.9 ps earlier for setup. The 5% late derate on the capturing clock, about 19 ps at 390 ps of insertion, adds to the hold side, and the 5% early derate, about 17 ps, to the setup side. That gives about 60 ps of the 64 to 75 ps seen in input hold and about 29 ps of the 26 to 36 ps seen in input setup. The outputs' differences are not accounted for by this estimate. The input hold in the model is the figure least to be trusted: the block's own input hold at SS is 4.0 ps on ``scan_in`` and 28 to 50 ps on the other inputs, against 76 to 123 ps in the model.
 
 The 28 ``reg_*`` inputs without an arc are ``reg_wdata[31:4]``, which no cell reads, and the 19 outputs without one are ``reg_rdata`` bits driven by tie-low cells. ``scan_en`` has no arc in the functional models, which hold it at 0.
 
