@@ -344,11 +344,12 @@ module l1d_downgrade (
         end
     end
 
-    // Cap the fill by every range in the list when beat 0 is in S1. A range taken
-    // later was taken after the fill arrived, so the walk covers it.
+    // Cap the fill by every range in the list and in the pin register when beat 0
+    // is in S1. Beat 0 reaches S1 two or more cycles after it arrives, so this
+    // covers every range taken up to the cycle of beat 1.
     always_comb begin
-        fill_keep_read  = 1'b1;
-        fill_keep_write = 1'b1;
+        fill_keep_read  = !taken_match(fill_page, fill_vmid) || taken_perm[1];
+        fill_keep_write = !taken_match(fill_page, fill_vmid) || taken_perm[0];
         for (int i = 0; i < 8; i++) begin
             if (slot_match(fill_page, fill_vmid, 3'(i))) begin
                 fill_keep_read  = fill_keep_read && slot_perm[i][1];

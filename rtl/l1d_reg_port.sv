@@ -44,9 +44,11 @@ module l1d_reg_port (
     logic        control_clk;
     logic [31:0] read_data;
 
-    // Capture an access at the pins, which acknowledges it
+    // Capture an access at the pins, which acknowledges it. The registered reset
+    // still holds the logic in the cycle after rst_n rises, so no access is
+    // taken then.
     always_ff @(posedge clk) begin
-        reg_ack <= rst_n && reg_req;
+        reg_ack <= rst_n && !rst && reg_req;
     end
 
     l1d_clock_gate u_cg_access (
@@ -95,7 +97,7 @@ module l1d_reg_port (
     end
 
     always_ff @(posedge clk) begin
-        if (rst_n && reg_req && !reg_write) begin
+        if (rst_n && !rst && reg_req && !reg_write) begin
             reg_rdata <= read_data;
         end else begin
             reg_rdata <= '0;

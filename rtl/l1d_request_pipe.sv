@@ -143,8 +143,11 @@ module l1d_request_pipe #(
 
     // fill install
     logic [1:0]      fill_way;
+    logic [1:0]      fill_way_now;
+    logic            fill_retarget;
     logic [5:0]      fill_set;
     logic            fill_pointer;
+    logic            fill_pointer_now;
     logic            fill_open;
     logic            fill_keep_read_q;
     logic            fill_keep_write_q;
@@ -272,7 +275,7 @@ module l1d_request_pipe #(
         s1_clear_ways = '0;
         s1_clear_ways[s2_way] = store_clear && s2_line[12:7] == slot_set;
         if (s1_beat0 && fill_set == slot_set) begin
-            s1_clear_ways[fill_way] = 1'b1;
+            s1_clear_ways[fill_way_now] = 1'b1;
         end
     end
 
@@ -305,18 +308,30 @@ module l1d_request_pipe #(
     // keeps the victim choice off the line-state flops.
     l1d_clock_gate u_cg_fill_way (
         .clk       (clk),
-        .enable    (slot_beat0),
+        .enable    (slot_beat0 || fill_retarget),
         .scan_en   (scan_en),
         .gated_clk (fill_way_clk)
     );
 
     always_ff @(posedge fill_way_clk) begin
-        fill_set          <= fill_line[12:7];
-        fill_way          <= victim;
-        fill_pointer      <= victim_pointer;
-        fill_keep_read_q  <= fill_keep_read;
-        fill_keep_write_q <= fill_keep_write;
+        if (slot_beat0) begin
+            fill_set          <= fill_line[12:7];
+            fill_pointer      <= victim_pointer;
+            fill_keep_read_q  <= fill_keep_read;
+            fill_keep_write_q <= fill_keep_write;
+        end
+        fill_way <= slot_beat0 ? victim : fill_way_now;
     end
+
+    // The store directly ahead of beat 0 is in S3 while beat 0 is in S2, and
+    // clears its way at this edge, after beat 0 chose its victim in S1. When
+    // that way is of the fill's set and the choice was made by the pointer, or
+    // the way is lower than the invalid way chosen, beat 0 takes the freed way
+    // instead and the pointer stays.
+    assign fill_retarget    = s1_beat0 && store_clear && s2_line[12:7] == fill_set
+        && (fill_pointer || s2_way < fill_way);
+    assign fill_way_now     = fill_retarget ? s2_way : fill_way;
+    assign fill_pointer_now = fill_pointer && !fill_retarget;
 
     // Mark a fill open from beat 0 until beat 1 is installed
     always_ff @(posedge clk) begin
@@ -348,7 +363,7 @@ module l1d_request_pipe #(
     // stays invalid, so the valid bits are left out of the match.
     always_comb begin
         for (int v = 0; v < 4; v++) begin
-            if (fill_way == 2'(v)) begin
+            if (fill_way_now == 2'(v)) begin
                 tag_wdata[64*v +: 64] = new_entry;
                 duplicate[v]          = 1'b0;
             end else begin
@@ -391,10 +406,10 @@ module l1d_request_pipe #(
         .fill_open        (fill_open),
         .fill_set         (fill_set),
         .victim_clear     (s1_beat0),
-        .victim_way       (fill_way),
-        .pointer_advance  (fill_pointer),
+        .victim_way       (fill_way_now),
+        .pointer_advance  (fill_pointer_now),
         .install          (slot_beat1),
-        .install_way      (fill_way),
+        .install_way      (fill_way_now),
         .install_valid    (install_valid),
         .install_wperm    (install_wperm),
         .duplicate_clear  (install_valid ? duplicate : 4'b0000),
@@ -451,7 +466,7 @@ module l1d_request_pipe #(
         s1_valid_ways <= slot_valid_ways;
         s1_wperm_ways <= lookup_wperm;
         s1_fill_met   <= p_valid && fill_met;
-        s1_way        <= slot_beat0 ? victim : fill_way;
+        s1_way        <= slot_beat0 ? victim : fill_way_now;
     end
 
     // S2 tag compare and write-through copy
@@ -557,7 +572,7 @@ module l1d_request_pipe #(
         s2_line     <= s1_line;
         s2_vmid     <= s1_vmid;
         s2_half     <= s1_half;
-        s2_way      <= s1_fill ? s1_way : hit_way;
+        s2_way      <= s1_fill ? (fill_retarget ? s2_way : s1_way) : hit_way;
         s2_offset   <= s1_offset;
         s2_words    <= s1_fill ? 8'hff : word_touched;
     end
