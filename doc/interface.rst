@@ -265,9 +265,9 @@ The effect on the cache depends on the store's hit and mask. A *bank word* is an
 Order on the L2 request channel
 -------------------------------
 
-Line reads and write-through stores share the L2 request channel. They are offered in the order in which the requests that caused them were taken, so a read never overtakes an older store and a store never overtakes an older read or store. Once ``l2_req_valid`` is high, the request and its fields stay unchanged until the cycle in which ``l2_req_ready`` is also high.
+Line reads and write-through stores share the L2 request channel. They are offered in the order in which the requests that caused them were taken, so a read never overtakes an older store and a store never overtakes an older read or store. A read or write-through store is offered in the third cycle after its request is taken, unless an older one waits. Once ``l2_req_valid`` is high, the request and its fields stay unchanged until the cycle in which ``l2_req_ready`` is also high.
 
-The L2 TLB may hold ``l2_req_ready`` low for any number of cycles. No request is lost or sent twice because of it. At most four stores are outstanding, from the cycle in which a store is taken to the cycle in which the L2 TLB takes its request, and reads do not count against them. ``req_ready`` falls while too few of the four remain for the stores already taken. While ``l2_req_ready`` stays high and no fill beat arrives, ``req_ready`` stays high, so one request a cycle of any mix is taken.
+The L2 TLB may hold ``l2_req_ready`` low for any number of cycles. No request is lost or sent twice because of it. At most four stores are outstanding, from the cycle in which a store is taken to the cycle in which the L2 TLB takes its request, and reads do not count against them. ``req_ready`` is high in cycle c + 1 only if the stores taken before cycle c that the L2 TLB has not taken by the end of cycle c, plus one if ``req_ready`` was high in cycle c, are at most three. From a cycle in which no read or store waits for the L2 TLB, while ``l2_req_ready`` stays high and no fill beat arrives, ``req_ready`` stays high, so one request a cycle of any mix is taken.
 
 Misses and fills
 ----------------
@@ -287,16 +287,16 @@ The fill is written but not made valid when:
 - a flush that matches its memory type was running at any time between the allocation of the entry and the installation (see `Register port`_);
 - its read permission (``l2_fill_perm[1]``) is low.
 
-Its write permission is the AND of ``l2_fill_perm[0]`` and of every invalidation that caps it. An invalidation caps a fill when it matches the line and either was taken while the entry was allocated, or is still pending when the fill is installed. An invalidation with new permission "none" stops the fill from being made valid.
+Its write permission is the AND of ``l2_fill_perm[0]`` and of every invalidation that caps it. An invalidation caps a fill when it matches the line and either was taken while the entry was allocated, or is still pending in the cycle of beat 1. An invalidation taken after the cycle of beat 1 may or may not cap the fill, and its walk brings the line to the new permission before ``inv_ack``. An invalidation with new permission "none" stops the fill from being made valid.
 
 A load taken 6 or more cycles after the cycle of beat 1 sees the installed line. A load or store that is in the pipeline while its own line is being installed behaves as if the line were not present: a load is answered as a miss and takes no entry, and a store sends its request with ``l2_req_check`` high and leaves the line invalid.
 
-Fill beats take pipeline slots ahead of requests, so ``req_ready`` is low in the second cycle after each beat, one cycle for each beat. The block takes a beat in every cycle, so fills arrive at up to 64 bytes a cycle.
+Requests taken in the cycle of a fill beat and in the next cycle are processed before the beat, and its victim choice sees their effects. Each beat then takes one pipeline slot, so ``req_ready`` is low in the second cycle after each beat, one cycle for each beat. The block takes a beat in every cycle, so fills arrive at up to 64 bytes a cycle.
 
 Invalidations
 -------------
 
-An invalidation names the pages ``inv_page`` to ``inv_page + inv_count - 1`` of VMID ``inv_vmid``, and a new permission. A line matches when its VMID equals ``inv_vmid`` and its page number lies in that range. A count of zero matches nothing. The range does not wrap past the top of the address space.
+An invalidation names the pages ``inv_page`` to ``inv_page + inv_count - 1`` of VMID ``inv_vmid``, and a new permission. A line matches when its VMID equals ``inv_vmid`` and its page number lies in that range. A count of zero matches nothing. A range that passes the top page ends at the top page.
 
 .. list-table::
    :header-rows: 1
@@ -322,7 +322,7 @@ The block acknowledges an entry with a one-cycle pulse on ``inv_ack`` once both 
 - every matching line has been brought to the new permission, by a walk over all 64 sets that starts after the entry was taken;
 - the L2 TLB has taken the write-through request of every store that was taken in or before the cycle in which the entry was taken.
 
-Acknowledgements come in the order in which the entries were taken, one for each entry. A walk takes at least 64 cycles and pauses for a cycle while a fill writes its tags. The L2 TLB does not wait for ``inv_ack`` to take requests.
+Acknowledgements come in the order in which the entries were taken, one for each entry. With f the number of cycles in which a fill writes its tags during the walk, ``inv_ack`` comes in the latest of these cycles: 69 + f cycles after the take, the second cycle after the L2 TLB takes the last store that the entry waits for, and the cycle after the older entry's ``inv_ack``. The L2 TLB does not wait for ``inv_ack`` to take requests.
 
 A store taken in the cycle of an entry's ``inv_ack`` may still find the entry pending, or may find it retired. In the first case it has no fast permission. In the second it is judged by its line after the walk, which leaves it fast permission only when the range keeps write permission (``inv_perm`` = 1, 1). A store taken in a later cycle is not affected by the entry.
 
@@ -342,7 +342,7 @@ A register access is offered for one cycle with ``reg_req`` high. The block answ
    * - 0x0
      - CTRL
      - read, write
-     - Bit 0 ``HIT_EN`` (reset 1): when low, no load hits and no store has fast permission, so a store to a present line invalidates it. Bit 1 ``FAST_STORE_EN`` (reset 1): when low, no store has fast permission. Other bits read as zero.
+     - Bit 0 ``HIT_EN`` (reset 1): when low, no load hits and no store has fast permission, so a store to a present line invalidates it. Bit 1 ``FAST_STORE_EN`` (reset 1): when low, no store has fast permission.
    * - 0x1
      - FLUSH
      - read, write
@@ -356,9 +356,11 @@ A register access is offered for one cycle with ``reg_req`` high. The block answ
      - 
      - Read as zero; writes are ignored
 
+A STATUS read shows the cycle in which it is requested. It counts an invalidation from the cycle after its take until the cycle before its ``inv_ack``, a miss-queue entry from the third cycle after the load that allocates it until its fill is installed, and a store from the second cycle after its take until the cycle in which the L2 TLB takes it. Walker busy is high from the second cycle after a take, or the cycle after the ``reg_ack`` of a flush, until the walk's last clear. Bits that the table does not name read as zero.
+
 A write to CTRL that is acknowledged in cycle a applies to every request taken in cycle a or later. A request taken in cycle a - 2 or a - 1 sees either the old value or the new one, with both bits taken from the same value. A store under ``HIT_EN`` = 1 and ``FAST_STORE_EN`` = 0 before the write and the reverse after it therefore never has fast permission.
 
-A flush walks all 64 sets and invalidates every line of the chosen memory type, and ends once the walk is complete. Fills of misses allocated before it ends are not made valid if they match its memory type, so a line that was fetched before the flush cannot become valid after it. Once FLUSH reads back zero, no line of that memory type that was fetched before the flush ended is present.
+A flush walks all 64 sets and invalidates every line of the chosen memory type, and ends once the walk is complete. Fills of misses allocated before it ends are not made valid if they match its memory type, so a line that was fetched before the flush cannot become valid after it. Once FLUSH reads back zero, no line of that memory type that was fetched before the flush ended is present. A FLUSH read requested from the cycle of the ``reg_ack`` of the write that starts the flush to 65 + f cycles later returns bit 0 high, and a later one returns zero, with f the number of cycles in which a fill writes its tags during the flush.
 
 Reset
 -----
@@ -403,7 +405,7 @@ The table gives the outcome wherever requests can meet on one line or one resour
    * - A store that partly covers a bank word of a present line
      - The line is invalidated; the store goes to the L2 TLB.
    * - A load or store taken up to 5 cycles after beat 1 of a fill of its own line
-     - The order is free. A load either hits with the new data or is answered as a miss. It sends a new read only if the fill was not made valid. A store either acts on the new line by the store rules, or goes with ``l2_req_check`` high and leaves the line invalid. From 6 cycles on, the line is seen.
+     - The order is free. A load either hits with the new data or is answered as a miss. It sends a new read only if the fill was not made valid. While hits are disabled, it may also send one. A store either acts on the new line by the store rules, or goes with ``l2_req_check`` high and leaves the line invalid. From 6 cycles on, the line is seen.
    * - A store to a line whose fill is outstanding
      - The fill is written but not made valid.
    * - Fills to one set in consecutive cycles
@@ -418,8 +420,10 @@ The table gives the outcome wherever requests can meet on one line or one resour
      - The store has no fast permission (``l2_req_check`` high).
    * - Invalidation taken while a fast store waits for the L2 TLB
      - ``inv_ack`` waits until the L2 TLB has taken the store.
-   * - Invalidation and a queued or arriving fill of a matching line
-     - The fill gets at most the new permission.
+   * - Invalidation taken up to the cycle of beat 1 of a fill of a matching line
+     - The fill gets at most the new permission (`Fills`_ gives the case of a later invalidation).
+   * - Load taken before an invalidation is taken, or before the ``reg_ack`` of a FLUSH write that starts a flush
+     - Not affected by it.
    * - Flush and a fill that is outstanding or arrives during the flush
      - The fill is not made valid if its memory type is flushed.
    * - Register write to CTRL and requests in the same cycles
