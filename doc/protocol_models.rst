@@ -116,6 +116,8 @@ One model rule is one rising edge of ``clk``. The rule reads every register as i
      - Bank write or invalidate, stale mark, bank read, miss-queue entry and read
      - Bank write of the beat's half
 
+The model places a missing load's miss-queue entry and line read at edge 3, one edge later than the RTL, which places both at edge 2.
+
 The model holds these tables: valid, write-permission and tag bits of one set of two ways with their bank data and replacement pointer, the miss queue with its stale, cap and flush marks, the L2 request register and the write-through places, the pin register and fill buffer, the pending list with its walk and drain counts, and the walker's read register. Stages 4 to 6 are a fixed delay with no inputs, so the model checks the load's data at edge 3, where the banks are read. The load's answer is then fixed.
 
 Configurations
@@ -155,7 +157,7 @@ Design decisions
 The pipeline model fixes these timings. The checks pass with them, and the seeded bugs show which of them are needed.
 
 1. Beat 1 must take the slot directly behind its beat 0. It writes the tag row that beat 0 read, with the new tag in the victim way, into both tag copies in its cycle 1 and sets the valid bit at its edge 1. A beat 0 that follows reads the updated row and valid bits. Installing in cycle 3 instead lets the next fill to the set take the same way (bug 4).
-2. ``req_ready`` for the next cycle is low while a beat waits in the pin register or buffer after the edge, not counting a beat that arrives at this edge, because ``l2_fill_valid`` is too late for that path. It is also low while S0 holds a beat 0, so that no request slips in front of beat 1 (bug 12).
+2. ``req_ready`` for the next cycle is low while a beat waits in the pin register or buffer after the edge, not counting a beat that arrives at this edge, because ``l2_fill_valid`` is too late for that path. It is also low while S0 holds a beat 0, so that no request slips in front of beat 1 (bug 12). The RTL holds ``req_ready`` low in the second cycle after every beat, which this rule does not cover.
 3. A fill is not made valid when a store to its line is in S1 or S2 at the install edge. With decision 1 only S2 can hold such a store, and it is the one store that is past the entry's stale mark at that point. A load at that point merges with the entry being freed and is answered as a miss.
 4. The install sets its valid bit after every clear of the same edge. This keeps a store that invalidates the victim's old line, or a walker clear read from the old row, from removing the new line.
 5. A store marks the queued entries of its line stale at its edge 3. At edge 2 it would miss the entry of a load taken one cycle earlier (bug 7).
