@@ -370,7 +370,7 @@ The reset is synchronous. If ``rst_n`` is low in cycles r to s, the block's logi
 - ``l2_in_reset`` and ``rsp_in_reset`` are high;
 - ``req_ready``, ``inv_ready``, ``reg_ack``, ``inv_ack``, ``rsp_valid`` and ``l2_req_valid`` are low.
 
-Fill beats and register accesses offered in cycles r to s are ignored. A request or invalidation taken in cycle r is discarded with the rest of the traffic in flight. The first cycle in which a request, an invalidation or a register access can be taken is s + 2, and the block handles it as in normal operation.
+Fill beats offered in cycles r to s and register accesses offered in cycles r to s + 1 are ignored. A request or invalidation taken in cycle r is discarded with the rest of the traffic in flight. The first cycle in which a request, an invalidation or a register access can be taken is s + 2, and the block handles it as in normal operation.
 
 Reset clears the valid and write-permission bits of every line, the miss queue, the write-through places, the fill buffer, the pending list, the replacement pointers and the registers. The tag memories keep their contents, which no longer matter.
 

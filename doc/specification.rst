@@ -71,9 +71,9 @@ Misses and fills
 
 A missing load allocates an entry at edge 2 unless its line already has one, the queue is full, or it met a fill of its own line. Each entry holds the line address and VMID, a stale bit (set by a later store to the line), a write-permission cap (cleared by a matching invalidation) and a mask of flushed memory types.
 
-Fill beats are registered at the pins and wait in a two-entry queue behind the pin register, three beats in all. A beat takes the first slot in which no request is captured, and ``req_ready`` falls the cycle after a beat is registered, so a request that has been taken never waits. Beat 0 chooses the victim in S1, reads the set's tag row from the lookup copy in S1, clears the victim's valid bit and moves the replacement pointer in S2 from registered set and way, and writes its half of the banks in S3. A request right behind beat 0, and the walker's read, see the victim as cleared through a bypass. Beat 1 writes the other half, writes the merged row into both tag copies and sets the valid bit in the same cycle. The macros have no write mask, so this read-modify-write keeps the other three ways. The walker pauses for the cycle of the tag write.
+Fill beats are registered at the pins and wait in a two-entry queue behind the pin register, three beats in all. A beat takes the first slot in which no request is captured, and ``req_ready`` falls the cycle after a beat is registered, so a request that has been taken never waits. Beat 0 chooses its victim in S1 from the valid flops, with the bypass of an invalidating store in S3, and reads the set's tag row from the lookup copy. In S2, when the store directly ahead of it invalidates a way of the set in S3, beat 0 takes that way instead if its own choice came from the replacement pointer or is a higher invalid way, and the pointer then does not move. Beat 0 clears the victim's valid bit and moves the pointer in S2 from registered values, and writes its half of the banks in S3. A request right behind beat 0, and the walker's read, see the victim as cleared through a bypass. Beat 1 writes the other half, writes the merged row into both tag copies and sets the valid bit in the same cycle. The macros have no write mask, so this read-modify-write keeps the other three ways. The walker pauses for the cycle of the tag write.
 
-Requests in S1 to S3 compare their line with a fill being installed. A matching load is answered as a miss without an entry. A matching store leaves the line invalid. A fill is compared with the pending ranges before it is installed.
+Requests in S1 to S3 compare their line with a fill being installed. A matching load is answered as a miss without an entry. A matching store leaves the line invalid. In S1, beat 0 is compared with every range in the pending list and with the range in the invalidation pin register, which covers every invalidation taken up to the cycle of beat 1, and the fill keeps at most the permission of each matching range.
 
 Downgrades
 ~~~~~~~~~~
@@ -110,7 +110,7 @@ Clocking, reset and test
 
 One clock, ``clk``, enters at the middle of the north edge. The constraints are in ps and fF. Functional mode holds ``scan_en`` low. Scan mode runs ``clk`` at 10 ns and leaves ``scan_en`` free, so that shift and capture paths are timed together, and both edges of ``scan_en`` are timed into every scan enable and clock-gate test enable within the shift period. Uncertainty is 30 ps for setup and 8 ps for hold in both modes, with 5% derates early and late and 10% on the SRAMs, whose views are typical-only.
 
-The reset is synchronous, because ASAP7 has no scan flop with an asynchronous reset. ``rst_n`` is registered once at the pin and distributed as a synchronous reset. The ready, acknowledge and in-reset registers take ``rst_n`` straight from the pin, so that they mark exactly the cycles in which the logic is in reset.
+The reset is synchronous, because ASAP7 has no scan flop with an asynchronous reset. ``rst_n`` is registered once at the pin and distributed as a synchronous reset. The ready, acknowledge and in-reset registers take ``rst_n`` straight from the pin, so that they mark exactly the cycles in which the logic is in reset. The register port also takes no access in the cycle after ``rst_n`` rises, because the registered reset still holds the logic then.
 
 Every flop is on one of 16 scan chains, stitched by placement. Every register group with a load enable sits behind an ICG with its test enable on ``scan_en``, through the clock-gate wrapper.
 
