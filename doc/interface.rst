@@ -267,7 +267,7 @@ Order on the L2 request channel
 
 Line reads and write-through stores share the L2 request channel. They are offered in the order in which the requests that caused them were taken, so a read never overtakes an older store and a store never overtakes an older read or store. A read or write-through store is offered in the third cycle after its request is taken, unless an older one waits. Once ``l2_req_valid`` is high, the request and its fields stay unchanged until the cycle in which ``l2_req_ready`` is also high.
 
-The L2 TLB may hold ``l2_req_ready`` low for any number of cycles. No request is lost or sent twice because of it. At most four stores are outstanding, from the cycle in which a store is taken to the cycle in which the L2 TLB takes its request, and reads do not count against them. ``req_ready`` is high in cycle c + 1 only if the stores taken before cycle c that the L2 TLB has not taken by the end of cycle c, plus one if ``req_ready`` was high in cycle c, are at most three. From a cycle in which no read or store waits for the L2 TLB, while ``l2_req_ready`` stays high and no fill beat arrives, ``req_ready`` stays high, so one request a cycle of any mix is taken.
+The L2 TLB may hold ``l2_req_ready`` low for any number of cycles. No request is lost or sent twice because of it. At most four stores are outstanding, from the cycle in which a store is taken to the cycle in which the L2 TLB takes its request, and reads do not count against them. ``req_ready`` is high in cycle c + 1 only if the stores taken before cycle c that the L2 TLB has not taken by the end of cycle c, plus one if ``req_ready`` was high in cycle c, are at most three. From a cycle c in which no read or store waits for the L2 TLB, while ``l2_req_ready`` stays high and no fill beat arrives from cycle c - 1 on, ``req_ready`` stays high, so one request a cycle of any mix is taken.
 
 Misses and fills
 ----------------
@@ -287,7 +287,7 @@ The fill is written but not made valid when:
 - a flush that matches its memory type was running at any time between the allocation of the entry and the installation (see `Register port`_);
 - its read permission (``l2_fill_perm[1]``) is low.
 
-Its write permission is the AND of ``l2_fill_perm[0]`` and of every invalidation that caps it. An invalidation caps a fill when it matches the line and either was taken while the entry was allocated, or is still pending in the cycle of beat 1. An invalidation taken after the cycle of beat 1 may or may not cap the fill, and its walk brings the line to the new permission before ``inv_ack``. An invalidation with new permission "none" stops the fill from being made valid.
+Its write permission is the AND of ``l2_fill_perm[0]`` and of every invalidation that caps it. An invalidation taken up to the cycle of beat 1 caps a fill when it matches the line and either was taken while the entry was allocated, or is still pending when the fill is installed. An invalidation taken after the cycle of beat 1 may or may not cap the fill, and its walk brings the line to the new permission before ``inv_ack``. An invalidation with new permission "none" stops the fill from being made valid.
 
 A load taken 6 or more cycles after the cycle of beat 1 sees the installed line. A load or store that is in the pipeline while its own line is being installed behaves as if the line were not present: a load is answered as a miss and takes no entry, and a store sends its request with ``l2_req_check`` high and leaves the line invalid.
 
@@ -420,7 +420,7 @@ The table gives the outcome wherever requests can meet on one line or one resour
      - The store has no fast permission (``l2_req_check`` high).
    * - Invalidation taken while a fast store waits for the L2 TLB
      - ``inv_ack`` waits until the L2 TLB has taken the store.
-   * - Invalidation taken up to the cycle of beat 1 of a fill of a matching line
+   * - Invalidation of a matching line taken while its fill is outstanding, up to the cycle of beat 1
      - The fill gets at most the new permission (`Fills`_ gives the case of a later invalidation).
    * - Load taken before an invalidation is taken, or before the ``reg_ack`` of a FLUSH write that starts a flush
      - Not affected by it.

@@ -116,7 +116,7 @@ One model rule is one rising edge of ``clk``. The rule reads every register as i
      - Bank write or invalidate, stale mark, bank read, miss-queue entry and read
      - Bank write of the beat's half
 
-The model places a missing load's miss-queue entry and line read at edge 3, one edge later than the RTL, which places both at edge 2.
+The model places a missing load's miss-queue entry and line read, and a store's stale mark (decision 5), at edge 3, one edge later than the RTL, which places them at edge 2.
 
 The model holds these tables: valid, write-permission and tag bits of one set of two ways with their bank data and replacement pointer, the miss queue with its stale, cap and flush marks, the L2 request register and the write-through places, the pin register and fill buffer, the pending list with its walk and drain counts, and the walker's read register. Stages 4 to 6 are a fixed delay with no inputs, so the model checks the load's data at edge 3, where the banks are read. The load's answer is then fixed.
 
