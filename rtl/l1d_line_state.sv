@@ -23,6 +23,8 @@ module l1d_line_state (
     input  logic       victim_clear,
     input  logic [1:0] victim_way,
     input  logic       pointer_advance,
+    input  logic       victim_hide,
+    input  logic [1:0] victim_hide_way,
     input  logic       install,
     input  logic [1:0] install_way,
     input  logic       install_valid,
@@ -54,11 +56,12 @@ module l1d_line_state (
     assign lookup_wperm   = wperm[{lookup_set, 2'b00} +: 4];
     assign lookup_pointer = pointer[{lookup_set, 1'b0} +: 2];
 
-    // Hide from the walker a victim that is cleared at this edge. The walker would
-    // otherwise clear the way a cycle later, over the line that beat 1 installs.
+    // Hide from the walker a victim that is cleared at this edge, by beat 0 or by
+    // the store ahead of it. The walker would otherwise clear the way a cycle
+    // later, over the line that beat 1 installs.
     always_comb begin
         victim_pending = '0;
-        victim_pending[victim_way] = victim_clear && fill_set == compare_set;
+        victim_pending[victim_hide_way] = victim_hide && fill_set == compare_set;
     end
 
     assign compare_valid = valid[{compare_set, 2'b00} +: 4] & ~victim_pending;

@@ -144,10 +144,11 @@ module l1d_request_pipe #(
     // fill install
     logic [1:0]      fill_way;
     logic [1:0]      fill_way_now;
+    logic            fill_ahead;
     logic            fill_retarget;
+    logic            victim_clear;
     logic [5:0]      fill_set;
     logic            fill_pointer;
-    logic            fill_pointer_now;
     logic            fill_open;
     logic            fill_keep_read_q;
     logic            fill_keep_write_q;
@@ -274,8 +275,8 @@ module l1d_request_pipe #(
     always_comb begin
         s1_clear_ways = '0;
         s1_clear_ways[s2_way] = store_clear && s2_line[12:7] == slot_set;
-        if (s1_beat0 && fill_set == slot_set) begin
-            s1_clear_ways[fill_way_now] = 1'b1;
+        if (victim_clear && fill_set == slot_set) begin
+            s1_clear_ways[fill_way] = 1'b1;
         end
     end
 
@@ -308,30 +309,39 @@ module l1d_request_pipe #(
     // keeps the victim choice off the line-state flops.
     l1d_clock_gate u_cg_fill_way (
         .clk       (clk),
-        .enable    (slot_beat0 || fill_retarget),
+        .enable    (slot_beat0),
         .scan_en   (scan_en),
         .gated_clk (fill_way_clk)
     );
 
     always_ff @(posedge fill_way_clk) begin
-        if (slot_beat0) begin
-            fill_set          <= fill_line[12:7];
-            fill_pointer      <= victim_pointer;
-            fill_keep_read_q  <= fill_keep_read;
-            fill_keep_write_q <= fill_keep_write;
-        end
-        fill_way <= slot_beat0 ? victim : fill_way_now;
+        fill_set          <= fill_line[12:7];
+        fill_way          <= victim;
+        fill_pointer      <= victim_pointer;
+        fill_keep_read_q  <= fill_keep_read;
+        fill_keep_write_q <= fill_keep_write;
     end
 
-    // The store directly ahead of beat 0 is in S3 while beat 0 is in S2, and
-    // clears its way at this edge, after beat 0 chose its victim in S1. When
-    // that way is of the fill's set and the choice was made by the pointer, or
-    // the way is lower than the invalid way chosen, beat 0 takes the freed way
-    // instead and the pointer stays.
-    assign fill_retarget    = s1_beat0 && store_clear && s2_line[12:7] == fill_set
-        && (fill_pointer || s2_way < fill_way);
-    assign fill_way_now     = fill_retarget ? s2_way : fill_way;
-    assign fill_pointer_now = fill_pointer && !fill_retarget;
+    // The store directly ahead of beat 0 decides in S2 whether it invalidates,
+    // after beat 0 chose its victim in S1, and clears its way while beat 0 is
+    // in S2. Flag a store of the fill's set there, so that beat 0 can then
+    // take the freed way from registered values alone.
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            fill_ahead <= 1'b0;
+        end else begin
+            fill_ahead <= slot_beat0 && s1_valid && s1_store && s1_line[12:7] == fill_line[12:7];
+        end
+    end
+
+    // Take the freed way when the pointer chose the victim or the freed way is
+    // the lower one, and leave the pointer
+    assign fill_retarget = fill_ahead && s2_invalidate && (fill_pointer || s2_way < fill_way);
+    assign victim_clear  = s1_beat0 && !fill_retarget;
+
+    // Beat 1 takes the slot right behind beat 0, so only beat 1 reads the
+    // corrected way
+    assign fill_way_now = fill_retarget ? s2_way : fill_way;
 
     // Mark a fill open from beat 0 until beat 1 is installed
     always_ff @(posedge clk) begin
@@ -405,9 +415,11 @@ module l1d_request_pipe #(
         .fill_start_set   (fill_line[12:7]),
         .fill_open        (fill_open),
         .fill_set         (fill_set),
-        .victim_clear     (s1_beat0),
-        .victim_way       (fill_way_now),
-        .pointer_advance  (fill_pointer_now),
+        .victim_clear     (victim_clear),
+        .victim_way       (fill_way),
+        .pointer_advance  (fill_pointer),
+        .victim_hide      (s1_beat0),
+        .victim_hide_way  (fill_way_now),
         .install          (slot_beat1),
         .install_way      (fill_way_now),
         .install_valid    (install_valid),
@@ -500,6 +512,13 @@ module l1d_request_pipe #(
     always @(posedge clk) begin
         if (reset_seen && !rst && s1_valid && !s1_fill) begin
             assert ((way_match & (way_match - 1'b1)) == 4'd0);
+        end
+    end
+
+    // Check that beat 1 takes the slot right behind beat 0
+    always @(posedge clk) begin
+        if (reset_seen && !rst && s1_beat0) begin
+            assert (slot_beat1);
         end
     end
 
