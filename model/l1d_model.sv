@@ -41,6 +41,7 @@ package l1d_model_pkg;
         bit       stale_sure;
         bit       stale_maybe;
         bit       evict_maybe;
+        bit       victim_done;
         bit       settled;
         bit       keep_line;
         tri_e     result;
@@ -215,7 +216,6 @@ package l1d_model_pkg;
         store_t   stores [$];
         history_t history [$];
         int       last_store [key_t];
-        int       ghost_until [key_t];
 
         int now;
         bit trace;
@@ -238,7 +238,6 @@ package l1d_model_pkg;
             stores.delete();
             history.delete();
             last_store.delete();
-            ghost_until.delete();
             cu_mem = l2_mem;
             ctrl_hist.push_back('{from: -NEVER, value: 2'b11});
             stores_accepted = 0;
@@ -350,6 +349,12 @@ package l1d_model_pkg;
         // inv_taken, fill_beat, then the request.
         function void begin_cycle(int cycle);
             now = cycle;
+
+            // Choose victims once the requests taken with beat 0 and in the next cycle have been applied
+            foreach (entries[i]) begin
+                if (entries[i].beat0 >= 0 && !entries[i].victim_done && cycle >= entries[i].beat0 + 2) take_victim(i);
+            end
+
             foreach (entries[i]) begin
                 if (entries[i].beat1 >= 0 && !entries[i].settled) begin
                     if (cycle == entries[i].beat1 + 1 && entries[i].perm[1] && !entries[i].stale_sure) begin
@@ -360,13 +365,6 @@ package l1d_model_pkg;
             end
             while (entries.size() > 0 && entries[0].settled && entries[0].beat1 + 64 < cycle) entries.pop_front();
             while (invs.size() > 0 && invs[0].ack >= 0 && invs[0].ack + 256 < cycle) invs.pop_front();
-            if (cycle % 64 == 0) begin
-                key_t stale_keys [$];
-                foreach (ghost_until[key]) begin
-                    if (ghost_until[key] < cycle) stale_keys.push_back(key);
-                end
-                foreach (stale_keys[i]) ghost_until.delete(stale_keys[i]);
-            end
         endfunction
 
         // A fill becomes what its caps, stores, flushes and evictions leave of it
@@ -387,8 +385,8 @@ package l1d_model_pkg;
                 if (!inv_matches(e.key, invs[i].vmid, invs[i].page, invs[i].count)) continue;
                 sure = 0;
                 maybe = 0;
-                if (invs[i].take >= e.offer && invs[i].take < e.beat1) sure = 1;
-                else if (invs[i].take >= e.beat1 && invs[i].take <= e.beat1 + 5) maybe = 1;
+                if (invs[i].take >= e.offer && invs[i].take <= e.beat1) sure = 1;
+                else if (invs[i].take > e.beat1 && invs[i].take <= e.beat1 + 5) maybe = 1;
                 else begin
                     if (invs[i].ack < 0 || invs[i].ack > e.beat1 + 5) sure = 1;
                     else if (invs[i].ack >= e.beat1) maybe = 1;
@@ -607,8 +605,8 @@ package l1d_model_pkg;
         function void read_matched(key_t key, int id, int alloc, int alloc_last, int offer, int take, bit hit_en_sure);
             entry_t e;
             e = '{key: key, id: id, alloc: alloc, alloc_last: alloc_last, offer: offer, take: take, beat0: -1,
-                  beat1: -1, perm: 2'b00, mtype: 2'b00, stale_sure: 0, stale_maybe: 0, evict_maybe: 0, settled: 0,
-                  keep_line: !hit_en_sure, result: UNSURE};
+                  beat1: -1, perm: 2'b00, mtype: 2'b00, stale_sure: 0, stale_maybe: 0, evict_maybe: 0, victim_done: 0,
+                  settled: 0, keep_line: !hit_en_sure, result: UNSURE};
             if (last_store.exists(key) && last_store[key] > alloc) e.stale_sure = 1;
             entries.push_back(e);
 
@@ -618,8 +616,6 @@ package l1d_model_pkg;
 
         function void fill_beat(int cycle, int id, bit beat, bit [1:0] perm, bit [1:0] mtype);
             int index;
-            int occupied;
-            bit [5:0] set;
             index = entry_index(id);
             if (index < 0) begin
                 fault($sformatf("bench: fill for id %0d with no entry", id));
@@ -633,40 +629,41 @@ package l1d_model_pkg;
             entries[index].perm = perm;
             entries[index].mtype = mtype;
             if (pres_of(entries[index].key) != NO) relax_key(entries[index].key, cycle - 2);
+        endfunction
 
-            // Beat 0 takes a victim, and a valid line can go only when no way is surely invalid
+        // Beat 0 evicts a valid line only when no way of its set is invalid. Ways are not tracked, so when the set
+        // may be full every line in it may be the victim.
+        function void take_victim(int index);
+            int held;
+            bit [5:0] set;
+            entries[index].victim_done = 1;
             set = set_of(entries[index].key);
-            occupied = 0;
+
+            // Count the lines that may hold a way, and the earlier fills of the set that hold one or will
+            held = 0;
             foreach (lines[key]) begin
-                if (set_of(key) == set && lines[key].pres != NO) occupied++;
-            end
-            foreach (ghost_until[key]) begin
-                if (set_of(key) == set && ghost_until[key] >= cycle && !lines.exists(key)) occupied++;
+                if (set_of(key) == set && lines[key].pres != NO) held++;
             end
             foreach (entries[i]) begin
-                if (i != index && !entries[i].settled && entries[i].beat0 >= 0 && set_of(entries[i].key) == set &&
-                    entries[i].perm[1] && !entries[i].stale_sure) occupied++;
+                if (i == index || entries[i].settled || entries[i].beat0 < 0 || set_of(entries[i].key) != set) continue;
+                if (!entries[i].perm[1] || entries[i].stale_sure) continue;
+
+                // Until its beat 1 a fill holds its own way beside any older copy of its line
+                if (entries[i].beat1 < 0 || now <= entries[i].beat1 || !lines.exists(entries[i].key)) held++;
             end
             if (trace) begin
-                $display("trace %0d: beat 0 into set %0d, %0d ways may be taken", cycle, set, occupied);
+                $display("trace %0d: beat 0 of cycle %0d into set %0d, %0d ways may be taken", now,
+                         entries[index].beat0, set, held);
                 foreach (lines[key]) if (set_of(key) == set) $display("trace     %h %s", key, lines[key].pres.name());
             end
-            if (occupied >= 4) begin
-                foreach (lines[key]) begin
-                    if (set_of(key) == set) begin
-                        weaken(key);
-                        relax_key(key, cycle - 2);
-                    end
-                end
-                foreach (ghost_until[key]) begin
-                    if (set_of(key) == set && ghost_until[key] >= cycle) relax_key(key, cycle - 2);
-                end
-                foreach (entries[i]) begin
-                    if (i != index && !entries[i].settled && entries[i].beat0 >= 0 && set_of(entries[i].key) == set) begin
-                        entries[i].evict_maybe = 1;
-                        relax_key(entries[i].key, cycle - 2);
-                    end
-                end
+            if (held < 4) return;
+
+            foreach (lines[key]) begin
+                if (set_of(key) == set) weaken(key);
+            end
+            foreach (entries[i]) begin
+                if (i != index && !entries[i].settled && entries[i].beat0 >= 0 && set_of(entries[i].key) == set)
+                    entries[i].evict_maybe = 1;
             end
         endfunction
 
@@ -707,11 +704,7 @@ package l1d_model_pkg;
         // Apply a store to its line, which it may (keep_possible) or must (keep_sure) keep valid
         function void store_effect(key_t key, int cycle, bit keep_possible, bit keep_sure);
             if (lines.exists(key)) begin
-                // The way stays taken until the store reaches the tags, so a fill may still choose another victim
-                if (!keep_possible) begin
-                    lines.delete(key);
-                    ghost_until[key] = cycle + 6;
-                end
+                if (!keep_possible) lines.delete(key);
                 else if (!keep_sure) weaken(key);
             end
             foreach (entries[i]) begin
