@@ -1916,6 +1916,138 @@ module l1d_tb;
         end
     endtask
 
+    // Check which lines of a set are present with probes, which leave a writable line as it is
+    task automatic expect_present(key_t keys [$], string names [$], bit present [$], string text);
+        foreach (keys[i]) probe(keys[i], i % 2);
+        wait_idle();
+        foreach (keys[i])
+            expect_store_check(keys[i], !present[i], $sformatf("%s: %s %s", text, names[i],
+                                                               present[i] ? "must be present" : "must be gone"));
+    endtask
+
+    // A store that invalidates a line of the set, taken with beat 0 of a fill into it or in the next cycle
+    task automatic case_store_frees_way();
+        string names [3] = '{"full set, pointer on way 0", "way 3 invalid", "full set, pointer on the freed way 1"};
+        key_t old [5];
+        key_t n, x [3];
+        string label;
+        int f, set;
+        phase("case: fill behind a store that frees a way of its set");
+        for (int variant = 0; variant < 3; variant++) begin
+            for (int delay = -1; delay <= 1; delay++) begin
+                // Fill ways 0 to 3 in order, or 0 to 2. A fifth line moves the pointer to way 1.
+                wait_idle();
+                reset_block();
+                set = 40 + 3 * variant + delay;
+                foreach (old[i]) old[i] = fresh(set);
+                foreach (x[i]) x[i] = fresh(set);
+                n = fresh(set);
+                for (int i = 0; i < (variant == 1 ? 3 : 4); i++) fill(old[i]);
+                if (variant == 2) fill(old[4]);
+
+                // Free way 1 with a partial store in the cycle before beat 0, with it, or in the next cycle
+                hold_miss(n);
+                f = env.cycle + 3;
+                env.release_fill(n, f);
+                store_fields(old[1], 0, 64'h0, 16'h0001, 64'h1, f + delay);
+                wait_requests();
+                env.fill_hold = 0;
+                wait_idle();
+                env.check(beat_cycle(n, 0) == f && take_cycle(old[1], 1) == f + delay && env.last_take == f + delay,
+                          $sformatf("case: beat 0 in cycle %0d and store in %0d, planned %0d and %0d",
+                                    beat_cycle(n, 0), take_cycle(old[1], 1), f, f + delay));
+                $display("  %s: store %0d cycles after beat 0", names[variant], delay);
+
+                // The fill takes way 1 and the pointer stays, which the next fills show
+                label = $sformatf("case: %s, store at beat 0 + %0d", names[variant], delay);
+                case (variant)
+                    0: begin
+                        expect_present('{old[0], old[1], old[2], old[3], n}, '{"L0", "L1", "L2", "L3", "N"},
+                                       '{1, 0, 1, 1, 1}, label);
+                        fill(x[0]);
+                        expect_present('{old[0], n, old[2], old[3], x[0]}, '{"L0", "N", "L2", "L3", "X0"},
+                                       '{0, 1, 1, 1, 1}, {label, ", next fill"});
+                        fill(x[1]);
+                        expect_present('{n, old[2], old[3], x[0], x[1]}, '{"N", "L2", "L3", "X0", "X1"},
+                                       '{0, 1, 1, 1, 1}, {label, ", second fill"});
+                    end
+                    1: begin
+                        expect_present('{old[0], old[1], old[2], n}, '{"L0", "L1", "L2", "N"}, '{1, 0, 1, 1}, label);
+                        fill(x[0]);
+                        fill(x[1]);
+                        expect_present('{old[0], n, old[2], x[0], x[1]}, '{"L0", "N", "L2", "X0", "X1"},
+                                       '{0, 1, 1, 1, 1}, {label, ", two more fills"});
+                        fill(x[2]);
+                        expect_present('{n, old[2], x[0], x[1], x[2]}, '{"N", "L2", "X0", "X1", "X2"},
+                                       '{0, 1, 1, 1, 1}, {label, ", third fill"});
+                    end
+                    default: begin
+                        expect_present('{old[4], old[1], old[2], old[3], n}, '{"L4", "L1", "L2", "L3", "N"},
+                                       '{1, 0, 1, 1, 1}, label);
+                        fill(x[0]);
+                        expect_present('{old[4], n, old[2], old[3], x[0]}, '{"L4", "N", "L2", "L3", "X0"},
+                                       '{1, 0, 1, 1, 1}, {label, ", next fill"});
+                    end
+                endcase
+            end
+        end
+    endtask
+
+    // An invalidation of a fill's page taken with beat 0 or beat 1, with the walker idle or part way through a walk
+    task automatic case_inv_at_beats();
+        int sets [4] = '{0, 1, 9, 33};
+        int positions [4] = '{0, 8, 31, 34};
+        bit [1:0] perms [2] = '{2'b00, 2'b10};
+        key_t x;
+        int f, lead, tag;
+        phase("case: invalidation of a fill's page taken in the cycle of a beat");
+        tag = 4000;
+        foreach (perms[p]) begin
+            for (int beat = 0; beat < 2; beat++) begin
+                foreach (sets[k]) begin
+                    foreach (positions[w]) begin
+                        // Reset, so that the walker starts from set 0
+                        wait_idle();
+                        reset_block();
+                        x = line_key(7, tag, sets[k]);
+                        tag++;
+                        hold_miss(x);
+
+                        // A walk of a range that matches nothing puts the walker part way round when the entry is taken
+                        lead = positions[w];
+                        f = env.cycle + 3 + lead;
+                        if (lead > 0) env.push_inv(4'd8, 36'h5_0000, 1, 2'b00, f + beat - lead);
+                        env.release_fill(x, f);
+                        env.push_inv(vmid_of(x), page_of(x), 1, perms[p], f + beat);
+
+                        // Loads from 6 cycles after beat 1 until well after inv_ack
+                        for (int i = 0; i < 45; i++)
+                            load(x, perms[p][1] ? EXPECT_HIT : EXPECT_MISS, i % 2, f + 7 + 2 * i);
+                        wait_until(f + 3);
+                        env.check(beat_cycle(x, 0) == f && env.last_inv_take == f + beat,
+                                  $sformatf("case: beat 0 in cycle %0d and invalidation in %0d, planned %0d and %0d",
+                                            beat_cycle(x, 0), env.last_inv_take, f, f + beat));
+                        wait_requests();
+                        release_held();
+                        wait_inv_acks();
+                        wait_idle();
+                        $display("  invalidation to %b with beat %0d, set %0d, walk lead %0d: inv_ack %0d cycles after beat 1",
+                                 perms[p], beat, sets[k], lead, env.last_ack - f - 1);
+                        env.check(take_cycle(x, 0) > env.last_ack, "case: no load of the line after inv_ack");
+
+                        // A line left with write permission would take a fast store
+                        if (perms[p][1]) begin
+                            probe(x);
+                            wait_idle();
+                            expect_store_check(x, 1, $sformatf("case: read-only invalidation with beat %0d, set %0d, lead %0d",
+                                                               beat, sets[k], lead));
+                        end
+                    end
+                end
+            end
+        end
+    endtask
+
     task automatic protocol_cases();
         case_stalled_store_ack();
         case_store_with_beat0();
@@ -1934,6 +2066,7 @@ module l1d_tb;
         case_reset_read_out();
         case_request_after_beat0();
         case_walk_meets_victim();
+        case_inv_at_beats();
 
         // Stores around inv_ack
         case_store_at_walk_end();
@@ -1960,6 +2093,9 @@ module l1d_tb;
             "order": case_store_then_read_order();
             "after_beat0": case_request_after_beat0();
             "walk_victim": case_walk_meets_victim();
+            "inv_at_beats": case_inv_at_beats();
+            "free_way": case_store_frees_way();
+            "reset_access": case_access_after_reset();
             "protocol": protocol_cases();
             default: env.fail($sformatf("unknown case %s", name));
         endcase
@@ -2077,6 +2213,9 @@ module l1d_tb;
         fill_round(4, 905);
         fill_round(4, 906);
         probe_tags(4, '{901, 902, 903, 904, 905, 906}, '{0, 0, 1, 1, 1, 1}, "pointer after an invalid way");
+
+        // Free a way in the slot ahead of beat 0
+        case_store_frees_way();
     endtask
 
     // Set up random traffic
@@ -2229,6 +2368,42 @@ module l1d_tb;
         end
         phase("reset: drain");
         random_stop();
+        case_access_after_reset();
+    endtask
+
+    // A register access offered in the cycle after rst_n rises, while the logic is still in reset, is ignored
+    task automatic case_access_after_reset();
+        bit [31:0] data;
+        int at, acks, ignored;
+        phase("reset: register access in the cycle after rst_n rises");
+        for (int flush = 0; flush < 2; flush++) begin
+            for (int length = 1; length <= 4; length++) begin
+                wait_idle();
+                if (flush) begin
+                    write_reg(REG_FLUSH, 32'b1);
+                    cycles(4);
+                end
+                at = env.cycle + length + 1;
+                acks = env.reg_ack_pulses;
+                ignored = env.ignored_accesses;
+                env.stray_rdata = '0;
+                env.start_reset(length);
+                if (flush) env.reg_q.push_back('{write: 0, addr: REG_FLUSH, wdata: 0, not_before: at});
+                else env.reg_q.push_back('{write: 1, addr: REG_CTRL, wdata: 0, not_before: at});
+                wait_until(at + 2);
+                env.check(env.rst_s == at - 1 && env.ignored_accesses == ignored + 1,
+                          $sformatf("reset: rst_n low until cycle %0d and the access offered in %0d, planned %0d and %0d",
+                                    env.rst_s, at, at - 1, at));
+                env.check(env.reg_ack_pulses == acks && env.stray_rdata == '0,
+                          $sformatf("reset: %s in cycle s + 1 after %0d cycles of reset was acknowledged, read data %h",
+                                    flush ? "FLUSH read" : "CTRL write", length, env.stray_rdata));
+                read_reg(REG_CTRL, data);
+                env.check(data == 32'd3, $sformatf("reset: CTRL reads %0d after %0d cycles of reset, expected 3", data,
+                                                   length));
+                $display("  %0d cycles of reset, %s in cycle s + 1: CTRL reads %0d", length,
+                         flush ? "FLUSH read" : "CTRL write", data);
+            end
+        end
     endtask
 
     // Exercise the register port

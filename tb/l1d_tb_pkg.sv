@@ -322,6 +322,9 @@ package l1d_tb_pkg;
         bit       reg_flush_allowed;
         int       hit_off_pct;
         int       reg_acks;
+        int       ignored_accesses;
+        int       reg_ack_pulses;
+        bit [31:0] stray_rdata;
 
         function new(bit [63:0] seed);
             model = new();
@@ -375,6 +378,9 @@ package l1d_tb_pkg;
             reg_prev = '{default: 0};
             reg_prev_cycle = 0;
             reg_acks = 0;
+            ignored_accesses = 0;
+            reg_ack_pulses = 0;
+            stray_rdata = '0;
             skew_pct = 0;
             foreach (take_ring[i]) take_ring[i] = 0;
             foreach (ack_ring[i]) ack_ring[i] = 0;
@@ -1331,14 +1337,11 @@ package l1d_tb_pkg;
             bit offered;
             offered = 0;
 
-            // Offer nothing in the last cycle of reset, whose handling the interface leaves open
-            if (!(rst_s_known && cycle == rst_s + 1)) begin
-                if (reg_q.size() > 0 && reg_q[0].not_before <= cycle) begin
-                    access = reg_q.pop_front();
-                    offered = 1;
-                end else if (reg_random && rng.permille(reg_permille)) begin
-                    offered = random_access(access);
-                end
+            if (reg_q.size() > 0 && reg_q[0].not_before <= cycle) begin
+                access = reg_q.pop_front();
+                offered = 1;
+            end else if (reg_random && rng.permille(reg_permille)) begin
+                offered = random_access(access);
             end
 
             if (!offered) begin
@@ -1354,7 +1357,12 @@ package l1d_tb_pkg;
             in.reg_write = access.write;
             in.reg_addr = access.addr;
             in.reg_wdata = access.wdata;
-            if (in.rst_n === 1'b0) return;
+
+            // Ignore an access while rst_n is low and in the cycle after, while the logic is still in reset
+            if (in.rst_n === 1'b0 || (rst_s_known && cycle == rst_s + 1)) begin
+                ignored_accesses++;
+                return;
+            end
 
             reg_prev = access;
             reg_prev_valid = 1;
@@ -1409,6 +1417,8 @@ package l1d_tb_pkg;
             check(o.reg_ack === expected, expected ? $sformatf("no reg_ack for the access offered in cycle %0d", cycle - 1)
                                                    : "reg_ack with no access offered in the cycle before");
             if (o.reg_ack !== 1'b1 && powered_up) check(o.reg_rdata === '0, "reg_rdata not zero without reg_ack");
+            if (o.reg_ack === 1'b1) reg_ack_pulses++;
+            if (o.reg_ack === 1'b1 && !expected) stray_rdata = o.reg_rdata;
             if (!expected) return;
             reg_prev_valid = 0;
             reg_acks++;
