@@ -522,9 +522,6 @@ package l1d_model_pkg;
                 if (!inv_matches(key, vmid, page, count)) continue;
                 if (!perm[1]) begin
                     weaken(key);
-                    foreach (loads[i]) begin
-                        if (loads[i].key == key && loads[i].cycle >= cycle - 2 && loads[i].hit == YES) loads[i].hit = UNSURE;
-                    end
                 end else if (!perm[0] && lines[key].wp == YES) begin
                     lines[key].wp = UNSURE;
                 end
