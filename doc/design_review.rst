@@ -152,3 +152,18 @@ The plan was reviewed before design work by reading it against the requirements 
      - ``scan_en`` was held at 1 by a case analysis in scan mode and at 0 in functional mode, and the flow false-pathed its setup. Its transitions into the 11,431 scan enables and the clock gates' test enables were timed in no mode.
      - Scan mode leaves ``scan_en`` free at the 10 ns clock, so both of its edges are timed to every scan enable and test enable.
      - Run signoff-25: scan mode's worst setup path now starts at ``scan_en`` (+2,222.6 ps at SS), and the timed endpoints rose from 52,534 to 64,223, in ``runs/``
+   * - R29
+     - high
+     - Beat 0 chose its victim in S1 and saw only the invalidating store in S3. A store directly ahead of it, which decides in S2 whether it invalidates, could free a way of the full set after the choice, so the fill evicted a valid line by the pointer and left the freed way empty.
+     - A flag registered with beat 0 marks a store of the fill's set directly ahead. In S2 beat 0 then takes the freed way when the pointer chose its victim or the freed way is lower, and the pointer stays. The reference model applies the victim rule after every store, with no window.
+     - Bench ``test=replacement`` (``+case=free_way`` of ``test=directed`` alone), which fails on the RTL of release 1.1 and passes on 4f8852c
+   * - R30
+     - high
+     - The fill cap compared beat 0 in S1 with the pending list only. An invalidation still in the pin register, taken in the cycle before beat 0's slot (the cycle of beat 1 at the latest), did not cap the fill, and the miss queue's sweep came after the install, so a line could be made valid against an invalidation to no permission.
+     - Beat 0 is also compared with the range in the pin register, which covers every invalidation taken up to the cycle of beat 1. A later one may or may not cap the fill, and its walk covers the line (:doc:`interface`, Fills).
+     - Bench ``test=directed`` (``+case=inv_at_beats``): 13 of 16 invalidations to no permission taken with beat 1 fail on the RTL of release 1.1. Its read-only cases pass on both RTLs, because a pending range already blocks fast stores, so they show nothing about the mend.
+   * - R31
+     - medium
+     - The register port acknowledged an access offered in the cycle after ``rst_n`` rose, while the registered reset still held the logic, and performed it.
+     - The port takes no access while the registered reset is high.
+     - Bench ``test=reset`` (``+case=reset_access`` of ``test=directed`` alone), which fails for every reset length from 1 to 4 cycles on the RTL of release 1.1
