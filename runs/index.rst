@@ -589,6 +589,26 @@ Each row is one run of the flow. WNS and TNS are setup slack at the slow corner 
      - -
      - -
      - -
+   * - signoff-27
+     - 6d2fbb2 (first mend of three RTL faults), one make signoff in a fresh clone with an empty build folder, 8 threads
+     - global route repair; stopped by the tool (GRT-0229) after the mend's correction logic cost 50 to 100 ps on the tag write data, victim and line-state flops (``runs/signoff-27.rst``)
+     - -128.7 (global route, before the second round; flow +0.2 in signoff-25)
+     - not read
+     - -47.9 (global route, fast)
+     - -
+     - -
+     - not read
+     - 326.7 x 165.5
+   * - signoff-28
+     - 4f8852c (correction from a registered flag), one make signoff in a fresh clone with an empty build folder, 8 threads (routing 14)
+     - detailed routing, stopped by hand in its first pass after the global route ended at -54.3 ps on the store's and the fill's range compares (``runs/signoff-28.rst``)
+     - -54.3 (global route, after repair)
+     - not read
+     - +9.7 (global route, fast)
+     - 0
+     - -
+     - not read
+     - 326.7 x 165.5
    * - ci-dry-14
      - a79d20f, fresh clone, empty HOME
      - CI 6 of 6 steps passed in 1,587 s, beside the flow's final stage and ECO
@@ -718,3 +738,5 @@ Records
    signoff-25
    signoff-26
    handoff-25
+   signoff-27
+   signoff-28
