@@ -699,6 +699,16 @@ Each row is one run of the flow. WNS and TNS are setup slack at the slow corner 
      - -
      - -
      - -
+   * - ci-dry-23
+     - 1f4f094 (the mended RTL with its bench cases), fresh clone, empty HOME
+     - CI 5 of 5 steps passed in 1,191 s beside signoff-29's synthesis and placement (function step 193 s with coverage 100% of 678 lines and 251 branches and 29 of 30 and 19 of 20 mutants caught, placement 884 s, early 94 s)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Records
 -------

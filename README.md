@@ -8,7 +8,7 @@ PORCUPINE-L1D is the virtually tagged vector L1 data cache of one GPU compute un
 
 **Status: SIGNOFF PASS, release 1.1 (commit cc6236a, tag `v1.1`).** Run signoff-25 (`runs/signoff-25.rst`) is one `make signoff` in a fresh clone of cc6236a with an empty build folder (3 h 10 min): SIGNOFF PASS for `l1d`, 27 checks passed (lock, frozen, antenna, rebuilt, levels, faults and record not applicable in a clone), the project's own checks passed 8 of 8, and `make signoff` exited 0. `signoff run signoff/l1d.toml --release` on the same build also ended in SIGNOFF PASS (28 checks passed, the record compared). Setup +2.8 / +105.6 / +148.6 ps and hold +4.0 / +11.6 / +0.2 ps at SS / TT / FF, no pin over the slew limit at any corner (worst 319.4 ps at SS), and scan mode now times `scan_en` (worst scan-mode setup +2,222.6 ps at SS). `signoff run --only lock` in the repository passed 2 of 2 items at d28a077, whose `signoff/` is that of cc6236a. The views were read once as integration would (`runs/handoff-25.rst`). Release notes, with the changes since release 1.0 and the listed weaknesses, are in `doc/release_notes.rst`. Release 1.0 (commit baf4aaa, run signoff-15) was not signed off.
 
-**RTL freeze: commit 41d2c80.** At that commit the bench passes all 12 runs, coverage is 100% of lines and branches, and 29 of 30 and 19 of 20 mutants are caught. Every later RTL change needs a reason from a report, a review row or a failing test; there has been none. The outline is derived from the frozen netlist in `doc/specification.rst` (Floorplan): core 322.38 x 161.19 um, die 326.70 x 165.51 um (54,072.1 um2).
+**RTL: commit 1f4f094.** The RTL was frozen at commit 41d2c80, and the outline, derived from that netlist in `doc/specification.rst` (Floorplan), stays as it was: core 322.38 x 161.19 um, die 326.70 x 165.51 um (54,072.1 um2). After release 1.1 three faults against the interface were found, each shown by a bench case that fails on the RTL of release 1.1 (design review R29 to R31): `+case=free_way` in `test=replacement` (a fill evicted a valid line while the invalidating store directly ahead of its beat 0 had freed a way of the set), `+case=inv_at_beats` in `test=directed` (13 of 16 invalidations to no permission taken with beat 1 let the fill become valid), and `+case=reset_access` in `test=reset` (a register access offered in the cycle after `rst_n` rose was acknowledged and performed, for every reset length from 1 to 4). Commit 6d2fbb2 mends the three; 4f8852c computes the victim correction from a registered flag and 1f4f094 gives the range compares their own copies of the store's and the fill's page, both for timing (runs signoff-27 and -28). At 1f4f094 the bench passes all 12 runs, coverage is 100% of 678 lines and 251 branches, and 29 of 30 and 19 of 20 mutants are caught (run ci-dry-23). Every later RTL change needs a reason from a report, a review row or a failing test.
 
 ## Targets and results
 
@@ -50,7 +50,7 @@ The test command, which CI runs, is:
 make test
 ```
 
-It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` on the RTL, the flow through placement (`make place`), `signoff run --early` on the placed database, the floorplan and scan check, and the ECO's proof on the placed database. Each step logs to `build/ci/`, and the last line counts the steps that passed and failed. It took 1,055 s (17.6 minutes) on 8 threads on a fresh clone of d28a077 with an empty HOME and nothing else running, 780 s of it in placement (run ci-dry-22 in `runs/`). Commit d28a077 is the release commit cc6236a with `make handoff` and `make clock-swaps` added.
+It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` on the RTL, the flow through placement (`make place`), `signoff run --early` on the placed database, the floorplan and scan check, and the ECO's proof on the placed database. Each step logs to `build/ci/`, and the last line counts the steps that passed and failed. It took 1,191 s (19.9 minutes) on 8 threads on a fresh clone of 1f4f094 with an empty HOME, beside the first stages of a layout run, 884 s of it in placement (run ci-dry-23 in `runs/`); with nothing else running it took 1,055 s at d28a077 (ci-dry-22).
 
 | Target | What it does |
 |---|---|
