@@ -99,8 +99,6 @@ module l1d #(
     logic [1:0]      fill_mtype;
     logic [47:7]     fill_line;
     logic [3:0]      fill_vmid;
-    logic [47:12]    fill_page0;
-    logic [3:0]      fill_vmid0;
     logic [511:0]    fill_data;
     logic            fill_take;
 
@@ -426,8 +424,6 @@ module l1d #(
         .head_mtype    (fill_mtype),
         .head_line     (fill_line),
         .head_vmid     (fill_vmid),
-        .head_page0    (fill_page0),
-        .head_vmid0    (fill_vmid0),
         .head_data     (fill_data),
         .take          (fill_take)
     );
@@ -447,8 +443,8 @@ module l1d #(
         .store_page         (store_page),
         .store_vmid         (store_vmid),
         .store_range_hit    (store_range_hit),
-        .fill_page          (fill_page0),
-        .fill_vmid          (fill_vmid0),
+        .fill_page          (fill_line[47:12]),
+        .fill_vmid          (fill_vmid),
         .fill_keep_read     (fill_keep_read),
         .fill_keep_write    (fill_keep_write),
         .stores_next        (stores_next),

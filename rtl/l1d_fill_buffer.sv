@@ -31,8 +31,6 @@ module l1d_fill_buffer #(
     output logic [1:0]      head_mtype,
     output logic [47:7]     head_line,
     output logic [3:0]      head_vmid,
-    output logic [47:12]    head_page0,
-    output logic [3:0]      head_vmid0,
     output logic [511:0]    head_data,
     input  logic            take
 );
@@ -103,8 +101,6 @@ module l1d_fill_buffer #(
     // tail points at it, and its fields are then the incoming ones.
     logic head_from_pin;
     assign head_from_pin = pin_valid && tail == head_next;
-    logic head_beat_next;
-    assign head_beat_next = head_from_pin ? pin_beat : slot_beat[head_next];
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -112,21 +108,12 @@ module l1d_fill_buffer #(
         end else begin
             head_valid <= count_next != '0;
         end
-        head_beat  <= head_beat_next;
+        head_beat  <= head_from_pin ? pin_beat : slot_beat[head_next];
         head_id    <= head_from_pin ? pin_id : slot_id[head_next];
         head_perm  <= head_from_pin ? pin_perm : slot_perm[head_next];
         head_mtype <= head_from_pin ? pin_mtype : slot_mtype[head_next];
         head_line  <= head_from_pin ? lookup_line : slot_line[head_next];
         head_vmid  <= head_from_pin ? lookup_vmid : slot_vmid[head_next];
-    end
-
-    // Copy the page and VMID of a head that is beat 0 for the range compares of
-    // the downgrade unit. The copy keeps their many loads off the head fields.
-    always_ff @(posedge clk) begin
-        if (!head_beat_next) begin
-            head_page0 <= head_from_pin ? lookup_line[47:12] : slot_line[head_next][47:12];
-            head_vmid0 <= head_from_pin ? lookup_vmid : slot_vmid[head_next];
-        end
     end
 
     for (genvar s = 0; s < 2; s++) begin : g_slot

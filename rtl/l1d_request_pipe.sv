@@ -178,7 +178,6 @@ module l1d_request_pipe #(
     logic            s1_fill_met;
     logic [1:0]      s1_way;
     logic            s1_clk;
-    logic            store_page_clk;
 
     // S2 compare
     logic [3:0]      s2_clear_ways;
@@ -482,21 +481,6 @@ module l1d_request_pipe #(
         s1_way        <= slot_beat0 ? victim : fill_way_now;
     end
 
-    // Copy the page and VMID of a store for the range compare of the downgrade
-    // unit, which reads them only for a store. The copy keeps their many loads
-    // off the S1 line.
-    l1d_clock_gate u_cg_store_page (
-        .clk       (clk),
-        .enable    (p_valid && p_store),
-        .scan_en   (scan_en),
-        .gated_clk (store_page_clk)
-    );
-
-    always_ff @(posedge store_page_clk) begin
-        store_page <= p_line[47:12];
-        store_vmid <= p_vmid;
-    end
-
     // S2 tag compare and write-through copy
 
     // Bypass the invalidating store that clears its way at this edge
@@ -547,6 +531,8 @@ module l1d_request_pipe #(
         end
     end
 
+    assign store_page = s1_line[47:12];
+    assign store_vmid = s1_vmid;
 
     // A request behind a fill of its line sees the line as absent. A store there
     // still invalidates the line, which the fill may have made valid.
