@@ -609,6 +609,16 @@ Each row is one run of the flow. WNS and TNS are setup slack at the slow corner 
      - -
      - not read
      - 326.7 x 165.5
+   * - signoff-29
+     - 1f4f094 (range compares with their own page copies), one make signoff in a fresh clone with an empty build folder, 8 threads, beside ci-dry-23 until 15:16
+     - global route and repair; stopped by hand at the start of detailed routing, further from closure than signoff-28 (``runs/signoff-29.rst``)
+     - -118.3 (global route, after repair)
+     - not read
+     - +10.0 (global route, fast)
+     - 0
+     - -
+     - not read
+     - 326.7 x 165.5
    * - ci-dry-14
      - a79d20f, fresh clone, empty HOME
      - CI 6 of 6 steps passed in 1,587 s, beside the flow's final stage and ECO
@@ -750,3 +760,4 @@ Records
    handoff-25
    signoff-27
    signoff-28
+   signoff-29
