@@ -1,6 +1,42 @@
 Release notes
 =============
 
+After release 1.1 (not signed off)
+----------------------------------
+
+The commits after release 1.1 mend three faults of its RTL against :doc:`interface`, and they are not released. The RTL is that of commit 4f8852c, which 6bb0c29 restores. No layout of it has been routed, so it is not signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Change
+     - Why
+     - Evidence
+   * - Beat 0 takes the way that the invalidating store directly ahead of it frees, when the pointer chose its victim or the freed way is lower, and the pointer then stays (6d2fbb2, 4f8852c)
+     - A fill evicted a valid line of a full set while that store had freed a way of it (design review R29)
+     - ``+case=free_way`` in ``test=replacement`` fails on release 1.1
+   * - The fill cap also compares beat 0 with the range in the invalidation pin register (6d2fbb2)
+     - An invalidation to no permission taken with beat 1 let the fill become valid (R30)
+     - ``+case=inv_at_beats`` in ``test=directed``: 13 of 16 cases fail on release 1.1
+   * - The register port takes no access in the cycle after ``rst_n`` rises (6d2fbb2)
+     - An access offered then was acknowledged and performed while the logic was still in reset (R31)
+     - ``+case=reset_access`` in ``test=reset`` fails for every reset length from 1 to 4
+   * - The reference model applies the victim rule after every store, without the six-cycle window that release 1.1's model kept after an invalidating store
+     - That window let the bench accept a fill that evicted a live line while a way was free
+     - The case of a store freeing a way with beat 0 fails on release 1.1 with the new model
+   * - :doc:`interface` states the ``req_ready`` rule cycle by cycle, the offer cycle of reads and stores, the order of a beat against the requests taken with it, the cap of a fill by invalidations up to beat 1, the latest cycle of ``inv_ack`` and of a flush, and what each STATUS field counts; :doc:`protocol_models` says where its pipeline model's edges differ from the RTL
+     - Statements that were false for the RTL or left an outcome open
+     - Documents only
+
+Status of the layout: three ``make signoff`` runs from an empty build folder were stopped in global routing (signoff-27, -28 and -29 in ``runs/``). The best, signoff-28 at 4f8852c, ended the global route's repair at -54.3 ps of setup at the slow corner on the store's range compare, where release 1.1 ended at +0.2 ps. ``signoff/pending`` lists ``slack`` with that figure. The checks that need no layout pass on the current RTL (run ci-dry-24): ``lock``, ``design``, ``bench`` with all 12 runs, ``coverage`` (100% of 670 lines and 245 branches) and ``mutants`` (29 of 30 and 19 of 20 caught), and ``signoff run --early`` on its placed database.
+
+Weaknesses of the current RTL and bench, beside those of release 1.1 below:
+
+- Timing. The mended RTL has no routed layout. Each netlist change tried moved the global route's result by 50 to 120 ps on the S2 compare paths (the tag compare, the store's and the fill's range compares), which release 1.1 met by 2.8 ps after its ECO.
+- Fill cap. The read-only cases of ``+case=inv_at_beats`` pass on release 1.1's RTL too, so they show nothing about the mend.
+- Reference model. It tracks neither ways nor the replacement pointer. Once a set may hold four lines at beat 0, it accepts any eviction there until a miss, an invalidating store, an ``inv_ack``, the end of a flush or a reset settles the set, so which line such a fill evicts is checked only by the directed cases. It also accepts either outcome for loads and stores of a refetched present line taken from 2 cycles before beat 0 (looser than the interface up to beat 0 + 1), for the cap of a fill by an invalidation acknowledged between the missing load and beat 1 + 5, for the memory type of a flush in the 3 cycles before its FLUSH write and for fills that only partly overlap it, and for a miss with no line read while 7 or more miss-queue entries may be busy. The README lists each case.
+
 Release 1.1
 -----------
 
@@ -78,7 +114,8 @@ The release is signed off with thin margins and with these known weaknesses:
 - Margins. Setup at SS passes by 2.8 ps, hold at FF by 0.2 ps, and the worst data slew at SS is 319.4 ps against 320 (run signoff-25). The routed base misses setup by 44.9 ps at extraction, and the ECO closes it by swaps. A setup margin of 45 ps at the global route made that stage worse, a hold floor of 2 ps could not be reached by swaps, and a slew ceiling of 310 ps took the worst slew to 303.5 ps on the same routed base but has not been through a whole run (runs signoff-26 and eco-25, and the specification's Timing closure).
 - Clock tree. The ECO swapped two clock buffers to SLVT, which moves bank 12's SRAM clock 13.6 ps and six registers 5.1 ps earlier at SS (the specification's Clocking, reset and test).
 - ``scan_en``. The flow repairs its buffer tree for slew only, so it reaches the scan enables 3.6 ns after the pin at SS. Scan mode meets its 10 ns clock with 2.2 ns to spare, but a faster scan clock is not supported.
-- Testbench. The reference model still accepts either outcome for fills into a full set (it does not track the victim way), around refetches of a present line, and for loads in the two cycles before an invalidation to no permission.
+- Testbench. The reference model kept a way that an invalidating store had freed counted as taken for six cycles after the store. A beat 0 in that window that counted four ways made every line of the set present or not and every other unsettled fill of the set possibly evicted, so the bench accepted a fill that evicted a live line while a way was free, in any set. It also accepted either outcome around refetches of a present line and for loads in the two cycles before an invalidation to no permission.
+- RTL. Three faults against :doc:`interface` were found after the release (design review R29 to R31): a fill can evict a valid line while the invalidating store directly ahead of its beat 0 frees a way, an invalidation to no permission taken with beat 1 may not stop the fill, and a register access offered in the cycle after ``rst_n`` rises is performed.
 - Mutants. Two survivors force one line-state clock gate open (its scan enable inverted, or its update enable stuck at 1). They change power and no output that the testbench sees, and sign-off's proof of that did not finish.
 - Views. The timing models carry no derates and only the latest path of each arc, and in a one-instance wrapper they read inputs 26 to 36 ps better in setup and 64 to 75 ps better in hold than the block's own figures at SS. The views' SDC names one reference register for the port budgets, so port paths timed with it read up to 1.2 ps worse than sign-off. The TT and FF SPEF files repeat the SS extraction, because the kit has one set of extraction rules (run handoff-25).
 - SRAMs. Their views are typical-only, so every figure that rests on them is an estimate, at every corner.

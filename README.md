@@ -1,22 +1,23 @@
 # PORCUPINE-L1D
 
-PORCUPINE-L1D is the virtually tagged vector L1 data cache of one GPU compute unit: 32 KB in 4 ways of 128-byte lines, write-through with no write allocate, one coalesced request a cycle, and a 6-cycle load hit on every one of its 16 data banks. It translates only on a miss, at the shared L2 TLB, and takes ranged invalidations from the page-table owner. The block is implemented flat in ASAP7 at 937.5 ps (1.0667 GHz) with OpenROAD-flow-scripts and the project's own Tcl hooks: 18 SRAM macros (16 data banks of 256 x 64, two tag copies of 64 x 256) and 92,850 standard cells in the final database (signoff-25).
+PORCUPINE-L1D is the virtually tagged vector L1 data cache of one GPU compute unit: 32 KB in 4 ways of 128-byte lines, write-through with no write allocate, one coalesced request a cycle, and a 6-cycle load hit on every one of its 16 data banks. It translates only on a miss, at the shared L2 TLB, and takes ranged invalidations from the page-table owner. The block is implemented flat in ASAP7 at 937.5 ps (1.0667 GHz) with OpenROAD-flow-scripts and the project's own Tcl hooks: 18 SRAM macros (16 data banks of 256 x 64, two tag copies of 64 x 256) and 92,850 standard cells in the final database of release 1.1 (signoff-25).
 
 ![l1d: the bank columns and the two tag macros along the south edge in blue, the standard cells in grey, and the signal pins in red along the north edge](doc/images/l1d_overview.png)
 
 *Run signoff-25, final database of its eco variant (commit cc6236a, release 1.1, made from an empty build folder), 326.7 x 165.5 um: macros in blue, standard cells in grey, signal pins in red (`scripts/overview_picture.py`). The routed layout of the same database, M2 to M7 drawn, is `doc/images/l1d_routed.png` (`scripts/layout_picture.py`). Both pictures drawn from this run are byte for byte those of signoff-24.*
 
-**Status: SIGNOFF PASS, release 1.1 (commit cc6236a, tag `v1.1`).** Run signoff-25 (`runs/signoff-25.rst`) is one `make signoff` in a fresh clone of cc6236a with an empty build folder (3 h 10 min): SIGNOFF PASS for `l1d`, 27 checks passed (lock, frozen, antenna, rebuilt, levels, faults and record not applicable in a clone), the project's own checks passed 8 of 8, and `make signoff` exited 0. `signoff run signoff/l1d.toml --release` on the same build also ended in SIGNOFF PASS (28 checks passed, the record compared). Setup +2.8 / +105.6 / +148.6 ps and hold +4.0 / +11.6 / +0.2 ps at SS / TT / FF, no pin over the slew limit at any corner (worst 319.4 ps at SS), and scan mode now times `scan_en` (worst scan-mode setup +2,222.6 ps at SS). `signoff run --only lock` in the repository passed 2 of 2 items at d28a077, whose `signoff/` is that of cc6236a. The views were read once as integration would (`runs/handoff-25.rst`). Release notes, with the changes since release 1.0 and the listed weaknesses, are in `doc/release_notes.rst`. Release 1.0 (commit baf4aaa, run signoff-15) was not signed off.
+**Status: the current RTL is not signed off. Release 1.1 (commit cc6236a, tag `v1.1`) is, but its RTL has three faults against the interface.** After release 1.1 three faults were found in the RTL and mended (the RTL paragraph below, and design review R29 to R31 in `doc/design_review.rst`). The layout of the mended RTL has not been closed: three `make signoff` runs from an empty build folder were stopped before or at detailed routing, because the global route's repair ended at -128.7 ps (signoff-27, which the router then stopped with GRT-0229), -54.3 ps (signoff-28) and -118.3 ps (signoff-29) of setup at the slow corner, against +0.2 ps in release 1.1's run. No sign-off check that needs a layout has run on the mended RTL, and `signoff/pending` lists `slack` with signoff-28's figure. The checks that need no layout pass on it: `lock`, `design`, `bench` (all 12 runs, the three new cases among them), `coverage`, `mutants` and `signoff run --early` on the placed database (run ci-dry-24). Release 1.1 stays the signed-off layout: run signoff-25 (`runs/signoff-25.rst`), one `make signoff` in a fresh clone of cc6236a with an empty build folder, ended in SIGNOFF PASS for `l1d` with 27 checks passed and every own check passing, and `signoff run --release` on its build in SIGNOFF PASS with 28 checks. Release notes, with the changes since release 1.1 and the listed weaknesses, are in `doc/release_notes.rst`.
 
-**RTL: commit 1f4f094.** The RTL was frozen at commit 41d2c80, and the outline, derived from that netlist in `doc/specification.rst` (Floorplan), stays as it was: core 322.38 x 161.19 um, die 326.70 x 165.51 um (54,072.1 um2). After release 1.1 three faults against the interface were found, each shown by a bench case that fails on the RTL of release 1.1 (design review R29 to R31): `+case=free_way` in `test=replacement` (a fill evicted a valid line while the invalidating store directly ahead of its beat 0 had freed a way of the set), `+case=inv_at_beats` in `test=directed` (13 of 16 invalidations to no permission taken with beat 1 let the fill become valid), and `+case=reset_access` in `test=reset` (a register access offered in the cycle after `rst_n` rose was acknowledged and performed, for every reset length from 1 to 4). Commit 6d2fbb2 mends the three; 4f8852c computes the victim correction from a registered flag and 1f4f094 gives the range compares their own copies of the store's and the fill's page, both for timing (runs signoff-27 and -28). At 1f4f094 the bench passes all 12 runs, coverage is 100% of 678 lines and 251 branches, and 29 of 30 and 19 of 20 mutants are caught (run ci-dry-23). Every later RTL change needs a reason from a report, a review row or a failing test.
+**RTL: commit 4f8852c (restored by 6bb0c29).** The RTL was frozen at commit 41d2c80, and the outline, derived from that netlist in `doc/specification.rst` (Floorplan), stays as it was: core 322.38 x 161.19 um, die 326.70 x 165.51 um (54,072.1 um2). After release 1.1 three faults against the interface were found, each shown by a bench case that fails on the RTL of release 1.1 (design review R29 to R31): `+case=free_way` in `test=replacement` (a fill evicted a valid line while the invalidating store directly ahead of its beat 0 had freed a way of the set), `+case=inv_at_beats` in `test=directed` (13 of 16 invalidations to no permission taken with beat 1 let the fill become valid), and `+case=reset_access` in `test=reset` (a register access offered in the cycle after `rst_n` rose was acknowledged and performed, for every reset length from 1 to 4). Commit 6d2fbb2 mends the three, and 4f8852c computes the victim correction from a registered flag, for timing (run signoff-27). Commit 1f4f094 gave the downgrade unit's range compares their own copies of the store's and the fill's page, for timing too (run signoff-28), and 6bb0c29 takes them back, since its run (signoff-29) ended the global route further from closure. At 6bb0c29 the bench passes all 12 runs, coverage is 100% of 670 lines and 245 branches, and 29 of 30 and 19 of 20 mutants are caught (run ci-dry-24). Every later RTL change needs a reason from a report, a review row or a failing test.
 
 ## Targets and results
 
-Figures are the sign-off command's (`build/signoff/full/report.json`) of run signoff-25 (commit cc6236a, release 1.1, one make signoff from an empty build folder; signoff-22 to -24 gave the same functional figures), unless the row says otherwise. Signoff-16 (commit a772c90) gave the figures in brackets.
+Figures are the sign-off command's (`build/signoff/full/report.json`) of run signoff-25 (commit cc6236a, release 1.1, one make signoff from an empty build folder; signoff-22 to -24 gave the same functional figures), unless the row says otherwise. They belong to release 1.1's layout, whose RTL has the three faults that the current RTL mends; the rows marked *current RTL* give what the mended RTL has reached. Signoff-16 (commit a772c90) gave the figures in brackets.
 
 | Target | Specification | Measured | Met |
 |---|---|---|---|
 | Clock, setup at SS 0.63 V 100 C, 5% OCV | 937.5 ps, slack >= 0 | +2.8 ps at SS, +105.6 ps at TT, +148.6 ps at FF (the flow's final timing +2.8 ps, total 0; base before the ECO -44.9 ps) [-28.4 ps base]; scan mode +2,222.6 ps at SS, from `scan_en` | yes, by 2.8 ps |
+| *Current RTL*: clock, setup at SS | 937.5 ps, slack >= 0 | not routed; -54.3 ps at the slow corner after the global route's repair (signoff-28, 4f8852c), against +0.2 ps at the same point in signoff-25 | no |
 | Hold at FF, TT and SS | slack >= 0 | +0.2 ps at FF, +11.6 ps at TT, +4.0 ps at SS (base before the ECO -2.4 ps at FF; two clock-buffer swaps of the ECO, in the specification's clock plan) [+0.3, +16.6, +16.7] | yes, by 0.2 ps at FF |
 | Clock tree | slew at most 60 ps (TT), port register skew at most 46.9 ps | slew up to 57.0 ps, no pin over [43.0 ps]; port skew 39.7, 37.8 and 36.3 ps at SS, TT and FF [38.5 ps at SS] | yes |
 | Data slew, port buffers | at most 320 ps; a buffer at every port | no pin over at SS, TT or FF; worst 319.4 ps at SS (`place23679/A`), 285.1 ps at TT, 279.6 ps at FF [40 at SS, worst 352.2 ps]; a buffer at every port | yes, by 0.6 ps at SS |
@@ -32,13 +33,14 @@ Figures are the sign-off command's (`build/signoff/full/report.json`) of run sig
 | Constraints | every endpoint constrained, budgets, derates, exceptions | sdc, constrained (64,223 timed endpoints in both modes, 52,534 before `scan_en` was timed in scan mode) and exceptions pass | yes |
 | Logic | equivalence with the synthesized netlist and the RTL, structure, crossings | all pass on the final netlist | yes |
 | Coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 100% of 661 lines and 237 branches; 29 of 30 and 19 of 20 mutants caught | yes |
+| *Current RTL*: bench, coverage, mutants | every bench run passes; 90% of lines and branches; 85% and 70% of mutants | 12 of 12 runs, with the three cases of the mended faults; coverage 100% of 670 lines and 245 branches; 29 of 30 and 19 of 20 mutants caught, the same two survivors as in release 1.1 (ci-dry-24) | yes |
 | Static IR drop | <= 2.5% per rail | 1.58% (11.0 mV), worst rail [1.48% on VDD] | yes |
 | Power | no limit | 112.9 mW on `test=workload` at TT, 78.3 mW of it in the macros (estimate: typical-only SRAM models) | - |
 | Signal layers | M1 to M7, power on M8 and M9 | signals on M2 to M7 (1,166,515 um), no net above M7 | yes |
 | Routing | no violation | none: detailed routing converged in its seventh pass (signoff-25, as in signoff-22 and -24) [seventh] | yes |
 | DRC, LVS | no error beyond a stock block's | drc: 0 judged violations (48,654 markers in 16 rules that stock blocks break too are not judged); lvs: no short or open | yes |
 
-Closed: function and throughput, latency, coverage and mutants, equivalence, constraints, outline and pins, scan, reset, IR drop, setup and hold, the clock tree's slew and port skew, data slew and port buffers, routing, DRC and LVS. The sign-off command's `lock` check reports itself not applicable in a clone that has no locked copy beside it, as in signoff-20 to -25; `signoff run --only lock` in the repository passed 2 of 2 items at d28a077.
+Closed for release 1.1's layout: function and throughput, latency, coverage and mutants, equivalence, constraints, outline and pins, scan, reset, IR drop, setup and hold, the clock tree's slew and port skew, data slew and port buffers, routing, DRC and LVS. The sign-off command's `lock` check reports itself not applicable in a clone that has no locked copy beside it, as in signoff-20 to -25; `signoff run --only lock` in the repository passed 2 of 2 items at d28a077. For the current RTL, function and throughput, coverage and mutants and the early checks on the placed database are closed, and setup is open, since no layout of it has been routed.
 
 ## Using it
 
@@ -101,13 +103,21 @@ On the final database of signoff-25 all eight own checks pass. The block is flat
 
 ## Open items
 
-`signoff/pending` is empty: no sign-off check is left open. What follows is what a receiving team should know about the margins, the flow, the views and the verification.
+`signoff/pending` lists one item, `slack`, for the current RTL. What follows is what a receiving team should know about the layout of the mended RTL, the margins, the flow, the views and the verification.
+
+- Layout of the mended RTL: three attempts ended in global routing. In signoff-27 (6d2fbb2) the victim correction waited on a set compare in S2, and the tag write data, the victim registers and the line-state flops lost 50 to 100 ps. In signoff-28 (4f8852c, the current RTL) those paths recovered, and the store's range compare into `u_pipe.s2_update`, unchanged since release 1.1, ended the global route at -54.3 ps. The fill cap, which now also compares with the invalidation pin register, and the walker's range compare were close behind in a timing session of that database. In signoff-29 (1f4f094) own copies of the compared pages took the store's range compare off the worst paths, but the tag compare into `u_pipe.s2_invalidate` ended at -118.3 ps. Release 1.1 closed with 2.8 ps of setup after an ECO that recovered 47.7 ps, so each of these small netlist changes moved the global route's result by 50 to 120 ps. Closing the mended RTL needs more margin on these S2 paths than the flow's repair finds. No ECO script or patch outside the flow exists for the release 1.1 layout, whose timing ECO is a stage of `make signoff`.
 
 - Margins: setup at SS passes by 2.8 ps, hold at FF by 0.2 ps, and the worst data slew at SS is 319.4 ps against 320 (signoff-25, as in signoff-22 and -24). The routed base misses setup by 44.9 ps at extraction, and the ECO closes it by LVT to SLVT swaps. The margins that the repair before routing and the ECO would need are derived in `doc/specification.rst` (Timing closure). One attempt at them was made (`runs/signoff-26.rst`): a 45 ps setup margin at the global route left that stage at -7.7 ps of setup and +3.1 ps of hold at FF against +0.2 and +10.0 ps, so it was not routed; a hold floor of 2 ps could not be reached by swaps; a slew ceiling of 310 ps took the worst slew at SS to 303.5 ps on signoff-25's routed base (trial eco-25, four sign-off checks). No whole run was made with any of them, so the flow keeps its values and the slew ceiling waits for a run of its own.
 - The ECO changes only masters: LVT to SLVT on failing setup paths, at their ends and at drivers of pins over the slew limit, SLVT to LVT on failing hold paths, and, where a hold miss has no SLVT cell left, a clock buffer above the capturing register to SLVT. It needs no routing, but it can reach only what a twin of a cell on the path gives. In signoff-25 it swapped 70 cells, two of them clock buffers (`make clock-swaps`; the shift of each sink is in the specification's clock plan). Its two forerunners, which inserted buffers, had to route again and lost 45.5 ps (eco-16) or stopped in the router with DRT-1231 (signoff-17, eco-17). Why the router found no access point at pins that it had routed before is not known. The drift seen in the ECO's session between a swap and a fresh read of the parasitics is handled by reading them again after each step, and its cause is not traced.
 - Scan mode: `scan_en` is now timed in scan mode (+2,222.6 ps at SS). The flow false-paths its setup and repairs its buffer tree for slew only, so it reaches the scan enables 3.6 ns after the pin at SS. A scan clock faster than 10 ns is not supported.
 - Views: the hand-off reading (`runs/handoff-25.rst`) timed the netlist, SPEF and SDC flat at every corner and mode. Paths between registers agree exactly with sign-off, but port paths read up to 1.2 ps worse, because the views' SDC names one reference register for all corners where sign-off chooses one at each. The check's tolerance is 0.5 ps, so `make handoff` fails on four of six corner and mode pairs; the difference is traced and conservative. The timing models met every port budget in a one-instance wrapper with their own clock insertion, but they carry no derates and only the latest path of each arc, and they read inputs 26 to 36 ps better in setup and 64 to 75 ps better in hold than the block at SS; that difference is not traced path by path. The abstract obstructs M1 to M8, because the block's grid has straps on M8. The TT and FF SPEF files repeat the SS extraction, because the kit has one set of extraction rules.
 - CI: in the dry run at 57f5869 (ci-dry-19), beside a sign-off run, the sign-off command's `mutants` check stopped with `Text file busy` before its first bench, a fault of the command's own start of the bench. The project does not retry the step. The next dry runs with nothing beside them passed.
+- Fill cap: the bench's read-only cases of `+case=inv_at_beats` (an invalidation to read-only taken with beat 1) pass on release 1.1's RTL too, because a pending range already keeps stores from fast permission and the walk clears write permission after the install, so they show nothing about the mend. Only the cases to no permission fail on release 1.1.
 - Mutants: the two survivors force one line-state clock gate open (its scan enable inverted, or its update enable stuck at 1), which changes power and no output that the testbench can see. Sign-off's proof of that did not finish.
-- The testbench's model still accepts either outcome for fills into a full set (it does not track the victim way), around refetches of a present line, and for loads in the two cycles before an invalidation to no permission.
+- The testbench's reference model judges the victim rule after every store, and it accepts these outcomes loosely (each within what it can tell from the ports):
+  - a fill into a set that may be full: the model tracks neither ways nor the replacement pointer. When the set's present or possibly present lines and the earlier fills in flight that may become valid reach four at beat 0, every line of the set becomes "present or not" and every earlier fill in flight "valid or not", until a miss, an invalidating store, an ``inv_ack``, the end of a flush or a reset settles them. Which line such a fill evicts is checked only by the directed cases of ``test=replacement``;
+  - a refetch of a present line: loads and stores of that line taken from 2 cycles before beat 0 are accepted either way (hit or miss, ``l2_req_check`` either), loads through beat 1 + 5, and the older copy stays "present or not" if the refetch is not surely made valid. The part from beat 0 - 2 to beat 0 + 1 is looser than the interface;
+  - invalidations and fills: one taken 1 to 5 cycles after beat 1 may or may not cap the fill (as the interface allows), and so may one taken between the missing load and the cycle its read is offered and acknowledged by beat 1 + 5, or one taken before the entry was allocated and acknowledged between beat 1 and beat 1 + 5;
+  - flushes: loads and stores of the flushed memory type taken in the 3 cycles before the FLUSH write; a fill whose span from the L2 TLB taking its read to beat 1 only partly overlaps the span in which the flush surely ran; and, after FLUSH reads zero, a line whose load came less than 4 cycles before the later of the flush's start + 60 and the last read that saw it running;
+  - a miss with no line read, whenever the bench counts 7 or more miss-queue entries that may be busy.
 - The planned size of 50,000 cells was far below what the RTL needs at every `MISS_DEPTH` in the accepted range; it was corrected to 82,000, within the ceiling of 100,000. The area account in `doc/specification.rst` (Size) shows where the estimate was low.
