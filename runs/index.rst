@@ -719,6 +719,16 @@ Each row is one run of the flow. WNS and TNS are setup slack at the slow corner 
      - -
      - -
      - -
+   * - ci-dry-24
+     - 6bb0c29 (the RTL of 4f8852c with its bench cases), fresh clone, empty HOME
+     - CI 5 of 5 steps passed in 1,330 s beside two global-route trials (function step 181 s with coverage 100% of 670 lines and 245 branches and 29 of 30 and 19 of 20 mutants caught, placement 1,003 s, early 122 s)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Records
 -------
