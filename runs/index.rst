@@ -619,6 +619,26 @@ Each row is one run of the flow. WNS and TNS are setup slack at the slow corner 
      - -
      - not read
      - 326.7 x 165.5
+   * - trial-28a
+     - 4f8852c with the downgrade unit of release 1.1 (no pin-register compare for the fill cap), make grt in a fresh clone with an empty build folder, 8 threads, beside trial-28b
+     - global route and repair (``runs/trial-28.rst``)
+     - -74.8 (global route, after repair)
+     - not read
+     - +10.0 (global route, fast)
+     - 0
+     - -
+     - not read
+     - 326.7 x 165.5
+   * - trial-28b
+     - 4f8852c with beat 0's own page copy for the fill cap (the fill half of 1f4f094), make grt in a fresh clone with an empty build folder, 8 threads, beside trial-28a
+     - global route repair, stopped by hand in its second round (``runs/trial-28.rst``)
+     - -128.5 (global route, after the first round)
+     - not read
+     - -10.5 (global route, fast)
+     - 0
+     - -
+     - not read
+     - 326.7 x 165.5
    * - ci-dry-14
      - a79d20f, fresh clone, empty HOME
      - CI 6 of 6 steps passed in 1,587 s, beside the flow's final stage and ECO
@@ -771,3 +791,4 @@ Records
    signoff-27
    signoff-28
    signoff-29
+   trial-28
