@@ -35,3 +35,8 @@ Fix
 ---
 
 Commit 1f4f094 gives the range compares their own copies: the store's page and VMID are loaded with a store at the port register, and beat 0's page and VMID with a beat-0 head in the fill buffer. Each copy has a different load enable from the register it copies, so synthesis keeps it. Run signoff-29 is that commit.
+
+Assertion
+---------
+
+Commit 4f8852c also adds an assertion that beat 1 takes the slot right behind beat 0, which the correction relies on. It was seen to fail on a bad input: with ``fill_take`` held low in the cycle after a beat 0 of a line with address bit 7 set, ``signoff run --only bench`` failed in run ``test=random +mix=spread +seed=7`` with ``l1d_request_pipe.sv:521: Assertion failed in l1d_tb.dut.u_pipe``, and the bench passed 15 of 15 items on the unchanged RTL.
