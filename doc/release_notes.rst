@@ -33,7 +33,7 @@ Status of the layout: three ``make signoff`` runs from an empty build folder wer
 
 Weaknesses of the current RTL and bench, beside those of release 1.1 below:
 
-- Timing. The mended RTL has no routed layout. Each netlist change tried moved the global route's result by 50 to 120 ps on the S2 compare paths (the tag compare, the store's and the fill's range compares), which release 1.1 met by 2.8 ps after its ECO. Two trials (``runs/trial-28.rst``) showed that neither the fill cap's new compare nor its page copy decides the miss.
+- Timing. The mended RTL has no routed layout. Each netlist change tried moved the global route's result by 50 to 130 ps on the S2 compare paths (the tag compare, the store's and the fill's range compares), which release 1.1 met by 2.8 ps after its ECO. Two trials (``runs/trial-28.rst``) showed that neither the fill cap's new compare nor its page copy decides the miss.
 - Fill cap. The read-only cases of ``+case=inv_at_beats`` pass on release 1.1's RTL too, so they show nothing about the mend.
 - Reference model. It tracks neither ways nor the replacement pointer. Once a set may hold four lines at beat 0, it accepts any eviction there until a miss, an invalidating store, an ``inv_ack``, the end of a flush or a reset settles the set, so which line such a fill evicts is checked only by the directed cases. It also accepts either outcome for loads and stores of a refetched present line taken from 2 cycles before beat 0 (looser than the interface up to beat 0 + 1), for the cap of a fill by an invalidation acknowledged between the missing load and beat 1 + 5, for the memory type of a flush in the 3 cycles before its FLUSH write and for fills that only partly overlap it, and for a miss with no line read while 7 or more miss-queue entries may be busy. The README lists each case.
 

@@ -105,7 +105,7 @@ On the final database of signoff-25 all eight own checks pass. The block is flat
 
 `signoff/pending` lists one item, `slack`, for the current RTL. What follows is what a receiving team should know about the layout of the mended RTL, the margins, the flow, the views and the verification.
 
-- Layout of the mended RTL: three attempts ended in global routing. In signoff-27 (6d2fbb2) the victim correction waited on a set compare in S2, and the tag write data, the victim registers and the line-state flops lost 50 to 100 ps. In signoff-28 (4f8852c, the current RTL) those paths recovered, and the store's range compare into `u_pipe.s2_update`, unchanged since release 1.1, ended the global route at -54.3 ps. The fill cap, which now also compares with the invalidation pin register, and the walker's range compare were close behind in a timing session of that database. In signoff-29 (1f4f094) own copies of the compared pages took the store's range compare off the worst paths, but the tag compare into `u_pipe.s2_invalidate` ended at -118.3 ps. Release 1.1 closed with 2.8 ps of setup after an ECO that recovered 47.7 ps, so each of these small netlist changes moved the global route's result by 50 to 120 ps. Two trials on the current RTL, one without the fill cap's pin-register compare and one with only beat 0's page copy, ended their global routes at -74.8 ps and (after the first round) -128.5 ps (`runs/trial-28.rst`), so neither of the mends' own paths decides the miss. Closing the mended RTL needs more margin on these S2 paths, in the RTL or the flow, than the flow's repair finds. No ECO script or patch outside the flow exists for the release 1.1 layout, whose timing ECO is a stage of `make signoff`.
+- Layout of the mended RTL: three attempts ended in global routing. In signoff-27 (6d2fbb2) the victim correction waited on a set compare in S2, and the tag write data, the victim registers and the line-state flops lost 50 to 100 ps. In signoff-28 (4f8852c, the current RTL) those paths recovered, and the store's range compare into `u_pipe.s2_update`, unchanged since release 1.1, ended the global route at -54.3 ps. The fill cap, which now also compares with the invalidation pin register, and the walker's range compare were close behind in a timing session of that database. In signoff-29 (1f4f094) own copies of the compared pages took the store's range compare off the worst paths, but the tag compare into `u_pipe.s2_invalidate` ended at -118.3 ps. Release 1.1 closed with 2.8 ps of setup after an ECO that recovered 47.7 ps, so each of these small netlist changes moved the global route's result by 50 to 130 ps. Two trials on the current RTL, one without the fill cap's pin-register compare and one with only beat 0's page copy, ended their global routes at -74.8 ps and (after the first round) -128.5 ps (`runs/trial-28.rst`), so neither of the mends' own paths decides the miss. Closing the mended RTL needs more margin on these S2 paths, in the RTL or the flow, than the flow's repair finds. No ECO script or patch outside the flow exists for the release 1.1 layout, whose timing ECO is a stage of `make signoff`.
 - Margins: setup at SS passes by 2.8 ps, hold at FF by 0.2 ps, and the worst data slew at SS is 319.4 ps against 320 (signoff-25, as in signoff-22 and -24). The routed base misses setup by 44.9 ps at extraction, and the ECO closes it by LVT to SLVT swaps. The margins that the repair before routing and the ECO would need are derived in `doc/specification.rst` (Timing closure). One attempt at them was made (`runs/signoff-26.rst`): a 45 ps setup margin at the global route left that stage at -7.7 ps of setup and +3.1 ps of hold at FF against +0.2 and +10.0 ps, so it was not routed; a hold floor of 2 ps could not be reached by swaps; a slew ceiling of 310 ps took the worst slew at SS to 303.5 ps on signoff-25's routed base (trial eco-25, four sign-off checks). No whole run was made with any of them, so the flow keeps its values and the slew ceiling waits for a run of its own.
 - The ECO changes only masters: LVT to SLVT on failing setup paths, at their ends and at drivers of pins over the slew limit, SLVT to LVT on failing hold paths, and, where a hold miss has no SLVT cell left, a clock buffer above the capturing register to SLVT. It needs no routing, but it can reach only what a twin of a cell on the path gives. In signoff-25 it swapped 70 cells, two of them clock buffers (`make clock-swaps`; the shift of each sink is in the specification's clock plan). Its two forerunners, which inserted buffers, had to route again and lost 45.5 ps (eco-16) or stopped in the router with DRT-1231 (signoff-17, eco-17). Why the router found no access point at pins that it had routed before is not known. The drift seen in the ECO's session between a swap and a fresh read of the parasitics is handled by reading them again after each step, and its cause is not traced.
 - Scan mode: `scan_en` is now timed in scan mode (+2,222.6 ps at SS). The flow false-paths its setup and repairs its buffer tree for slew only, so it reaches the scan enables 3.6 ns after the pin at SS. A scan clock faster than 10 ns is not supported.
