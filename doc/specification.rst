@@ -445,4 +445,4 @@ The plan counted the response register with the request pipe, the tag compare wi
 
 The flat synthesis of the flow gives 84,934 cells with 11,432 flops from the same RTL, 1,005 cells (1.2%) and 3 flops more than the kept hierarchy. The difference comes from technology mapping, since ABC maps the flat block as one netlist and the kept hierarchy one module at a time.
 
-The flops came out close to the plan (11,429 against 11,300), so the estimate was low in the logic between them. The two crossbars take 37,062 cells against 22,000 planned. In the write crossbar each of the 64 bytes picks the highest of the 16 lanes that write it, and in the read crossbar each of the 16 lanes selects one of 16 dwords. The write-through path holds a full half-line in each of its four store places and in the request register, 3,188 flops against 1,300, and takes 10,621 cells against 3,500. The downgrade unit and register port take 15,968 cells against 11,000. The request pipe and line state together stay below their estimate.
+The flops came out close to the plan (11,429 against 11,300), so the estimate was low in the logic between them. The two crossbars take 37,062 cells against 22,000 planned. In the write crossbar each of the 64 bytes picks the highest of the 16 lanes that write it, and in the read crossbar each of the 16 lanes selects one of 16 dwords. The write-through path holds a full half-line in each of its four store places and in the request register, 3,188 flops against 1,300, and takes 10,580 cells against 3,500. The downgrade unit and register port take 16,311 cells (16,197 and 114) against 11,000. The request pipe and line state together stay below their estimate.
