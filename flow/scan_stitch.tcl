@@ -182,16 +182,166 @@ foreach centre [lsort -real -index 1 $centres] {
     set y [lindex $path end 2]
 }
 
-# Cut the sequence into chains of equal length. Where a chain passes from one
-# branch to another, a lockup latch clocked by the launching branch (DLLx1,
-# open while its clock is low) holds the data for half a cycle, so that the
+# End every chain on a flop that reset sets, so that scan_out is known after
+# reset in functional mode. A data flop without reset that is not loaded in
+# reset keeps an unknown value, and so does a scan_out port that it drives.
+# The reset registers are the flops whose D the rst_n port drives through
+# buffers and inverters; a flop is set by reset when the gate that drives its
+# D (through buffers) reads one of their outputs and, behind a clock gate,
+# when the gate that drives the clock gate's enable does too. A flop whose
+# clock gate stays shut in reset keeps an unknown value however its D is
+# reset: u_write_xbar.s1_select[65] was such a flop in a trial. Structure
+# does not prove that reset controls those gates: the four-state reset run of
+# the final netlist (scripts/xcheck.sh) judges it.
+proc buffer_like {inst} {
+    return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+# Return the nets that a net reaches through buffers and inverters.
+proc buffered_nets {net} {
+    set found {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set net [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        if {[lsearch -exact $found $net] >= 0} {
+            continue
+        }
+        lappend found $net
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [buffer_like [$iterm getInst]]} {
+                foreach out [[$iterm getInst] getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                        lappend nets [$out getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# Return the gate behind a net, through buffers, or "" for a port.
+proc net_gate {net} {
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            return $driver
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
+set reset_nets {}
+set reset_flops {}
+foreach net [buffered_nets [[$block findBTerm rst_n] getNet]] {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "D" && [string match SDFH* [[$inst getMaster] getName]]} {
+            lappend reset_flops [$inst getName]
+            lappend reset_nets {*}[buffered_nets [[$inst findITerm QN] getNet]]
+        }
+    }
+}
+if {![llength $reset_flops]} {
+    error "scan_stitch: no flop behind rst_n"
+}
+set reset_ids [lmap net $reset_nets {$net getId}]
+
+# Return 1 if a gate reads one of the nets whose ids are given.
+proc reads_reset {gate reset_ids} {
+    if {$gate eq ""} {
+        return 0
+    }
+    foreach iterm [$gate getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" &&
+            [lsearch -exact $reset_ids [[$iterm getNet] getId]] >= 0} {
+            return 1
+        }
+    }
+    return 0
+}
+
+array unset known
+foreach flop $sequence {
+    set inst [lindex $flop 0]
+    set is_known [expr {[lsearch -exact $reset_flops [$inst getName]] >= 0}]
+    if {!$is_known} {
+        set is_known [reads_reset [net_gate [[$inst findITerm D] getNet]] $reset_ids]
+    }
+    # a flop behind a clock gate loads in reset only if reset opens the gate
+    foreach iterm [[lindex $flop 3] getITerms] {
+        set gate [$iterm getInst]
+        if {$is_known && [$iterm isOutputSignal] && [string match ICG* [[$gate getMaster] getName]]} {
+            set is_known [reads_reset [net_gate [[$gate findITerm ENA] getNet]] $reset_ids]
+        }
+    }
+    if {$is_known} {
+        set known([$inst getName]) 1
+    }
+}
+puts "scan_stitch: [llength $reset_flops] reset registers, [llength $reset_nets] reset nets,\
+    [array size known] flops set by reset"
+
+# Cut the sequence into chains of equal length.
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set first [expr {$chain * $flop_count / $chain_count}]
+    set last [expr {($chain + 1) * $flop_count / $chain_count - 1}]
+    set chains($chain) [lrange $sequence $first $last]
+}
+
+# Give each chain its end: the flop set by reset, from any chain, that is
+# cheapest by the wire from the chain's last flop to it and on to the chain's
+# scan_out port, with 50 um added for a change of clock branch (a lockup
+# latch). The chains' lengths then differ by a flop or two.
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    lassign [lindex $chains($chain) end] end_inst end_x end_y end_clock
+    set box [[$block findBTerm "scan_out\[$chain\]"] getBBox]
+    set port_x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+    set port_y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+    set best ""
+    set best_cost Inf
+    for {set other 0} {$other < $chain_count} {incr other} {
+        set index 0
+        foreach flop $chains($other) {
+            lassign $flop inst x y clock_net
+            if {[info exists known([$inst getName])]} {
+                set cost [expr {abs($x - $end_x) + abs($y - $end_y) + abs($x - $port_x) + abs($y - $port_y)
+                                + ($clock_net eq $end_clock ? 0 : 50)}]
+                if {$cost < $best_cost} {
+                    set best [list $other $index]
+                    set best_cost $cost
+                }
+            }
+            incr index
+        }
+    }
+    if {$best eq ""} {
+        error "scan_stitch: no flop set by reset left for chain $chain"
+    }
+    lassign $best other index
+    set flop [lindex $chains($other) $index]
+    set chains($other) [lreplace $chains($other) $index $index]
+    lappend chains($chain) $flop
+    lassign $flop inst x y clock_net
+    unset known([$inst getName])
+    puts [format "scan_stitch: chain %2d ends on %s (from chain %d), %.1f um from %s%s" $chain [$inst getName] \
+        $other [expr {abs($x - $end_x) + abs($y - $end_y)}] [$end_inst getName] \
+        [expr {$clock_net eq $end_clock ? "" : " on another clock branch"}]]
+}
+
+# Stitch each chain. Where a chain passes from one branch to another, a
+# lockup latch clocked by the launching branch (DLLx1, open while its clock
+# is low) holds the data for half a cycle, so that the
 # skew between the two branches cannot break hold on the shift path. SDFH has
 # only QN, so the data is inverted at every stage of a chain.
 set latch_count 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set first [expr {$chain * $flop_count / $chain_count}]
-    set last [expr {($chain + 1) * $flop_count / $chain_count - 1}]
-
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
     set previous [scan_in_net $scan_in]
@@ -199,7 +349,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set previous_x 0
     set previous_y 0
     set chain_latches 0
-    foreach flop [lrange $sequence $first $last] {
+    foreach flop $chains($chain) {
         lassign $flop inst x y clock_net
         if {$previous_clock ne "" && $previous_clock ne $clock_net} {
             set latch [odb::dbInst_create $block $latch_master "scan_lockup_${chain}_$chain_latches"]
@@ -219,6 +369,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set_scan_out $scan_out $previous
     incr latch_count $chain_latches
     puts [format "scan_stitch: chain %2d has %d flops and %d lockup latches" \
-        $chain [expr {$last - $first + 1}] $chain_latches]
+        $chain [llength $chains($chain)] $chain_latches]
 }
 puts "scan_stitch: $latch_count lockup latches in all"

@@ -79,8 +79,10 @@ module l1d_xcheck_tb;
 
     always #0.5 clk = ~clk;
 
-    wire [9:0] control = {req_ready, rsp_valid, rsp_miss, rsp_in_reset, l2_req_valid,
-                          l2_in_reset, inv_ready, inv_ack, reg_ack, |scan_out};
+    // Each scan_out bit counts on its own: in the netlist it is the last flop
+    // of a chain, and an OR of the bits would hide an unknown one behind a 1.
+    wire [24:0] control = {req_ready, rsp_valid, rsp_miss, rsp_in_reset, l2_req_valid,
+                           l2_in_reset, inv_ready, inv_ack, reg_ack, scan_out};
 
     integer cycle;
     integer unknown = 0;
@@ -91,7 +93,7 @@ module l1d_xcheck_tb;
             @(negedge clk);
             if (cycle == 4) rst_n = 1'b1;
             if (cycle >= 2 && $isunknown(control)) begin
-                $display("cycle %0d: unknown control output %b (req_ready rsp_valid rsp_miss rsp_in_reset l2_req_valid l2_in_reset inv_ready inv_ack reg_ack scan_out)", cycle, control);
+                $display("cycle %0d: unknown control output %b %b (req_ready rsp_valid rsp_miss rsp_in_reset l2_req_valid l2_in_reset inv_ready inv_ack reg_ack, scan_out[15:0])", cycle, control[24:16], scan_out);
                 unknown = unknown + 1;
             end
         end
