@@ -7,10 +7,14 @@
 # leaf nets whose own load and wire set the slew: the leaf buffers' output
 # slew on those nets was about 30 ps at their pins. A leaf whose worst
 # register pin is over 55 ps at the slow corner (placement parasitics) is
-# cut in two at the median of its sinks along the longer side; the buffer
-# keeps one half and a buffer of the same cell, fed from the same net, takes
-# the other. The tree keeps its depth, so the skew moves only by the lighter
-# load. Three passes at most.
+# cut in two along the longer side of its sinks: at the widest gap between
+# neighbouring sinks where that gap is over 20 um, else at the median. The
+# buffer keeps one part and a buffer of the same cell, fed from the same net,
+# takes the other. A cut at the median alone can leave a far sink with the
+# buffer: in signoff-30 a leaf with two registers on one side of a bank and
+# four 80 um away was cut 3 to 3, and the third register of the first part
+# stood 121 um from its buffer (74.7 ps of clock slew at TT). The tree keeps
+# its depth, so the skew moves only by the lighter load. Three passes at most.
 global l1d_leaf_cuts
 
 proc leaf_pin_slew {iterm} {
@@ -63,6 +67,14 @@ for {set pass 1} {$pass <= 3} {incr pass} {
         set sinks [lsort -command [list apply {{axis a b} {
             expr {[lindex $a 1 $axis] - [lindex $b 1 $axis]}}} $axis] $sinks]
         set half [expr {[llength $sinks] / 2}]
+        set widest 20000
+        for {set index 1} {$index < [llength $sinks]} {incr index} {
+            set gap [expr {[lindex $sinks $index 1 $axis] - [lindex $sinks [expr {$index - 1}] 1 $axis]}]
+            if {$gap > $widest} {
+                set widest $gap
+                set half $index
+            }
+        }
         set kept [lrange $sinks 0 [expr {$half - 1}]]
         set moved [lrange $sinks $half end]
         set name "clock_leaf_cut_$l1d_leaf_cuts"
@@ -76,7 +88,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
             $iterm disconnect
             $iterm connect $cut_net
         }
-        place_at $driver [group_spot [lmap member $kept {lindex $member 1}]]
+        place_driver_at $driver [group_spot [lmap member $kept {lindex $member 1}]]
         place_at $buffer [group_spot [lmap member $moved {lindex $member 1}]]
         incr l1d_leaf_cuts
     }

@@ -82,6 +82,29 @@ proc place_at {inst point} {
     $inst setPlacementStatus PLACED
 }
 
+# Move a tree buffer, together with the dummy loads that the tree builder
+# hung on its output beside it to balance the tree (cells whose outputs are
+# open). Left behind, a dummy load stretches the moved buffer's net: in
+# signoff-30 one stood 98 um from its buffer.
+proc place_driver_at {inst point} {
+    place_at $inst $point
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        set load [$iterm getInst]
+        if {![$iterm isInputSignal] || $load eq $inst} {
+            continue
+        }
+        set open 1
+        foreach pin [$load getITerms] {
+            if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+                set open 0
+            }
+        }
+        if {$open} {
+            place_at $load $point
+        }
+    }
+}
+
 # collect the leaf nets, driven by a tree buffer with at least one sink
 set leaves {}
 foreach net [$block getNets] {
@@ -131,7 +154,7 @@ foreach leaf $leaves {
     set main [lindex $groups 0]
     set spot [group_spot [lmap member $main {lindex $member 1}]]
     if {[macro_between [inst_centre $driver] $spot]} {
-        place_at $driver $spot
+        place_driver_at $driver $spot
         incr moved
     }
 

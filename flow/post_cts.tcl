@@ -7,6 +7,92 @@ global l1d_sram_clock_pins l1d_clock_network
 set block [ord::get_db_block]
 set report [open $::env(REPORTS_DIR)/4_clock_latency.rpt w]
 
+# Lockup latches where the tree builder split a scan chain's clock branch.
+# The tree builder copies a clock gate whose registers stand in clusters far
+# apart, and moves some of its registers to the copy: after the chains were
+# stitched by clock branch, that left a chain step between two branches
+# without a lockup latch (u_pipe.u_cg_fill_way.u_icg in signoff-30). Each
+# such step gets a latch in front of the capturing flop, clocked like the
+# launching flop (DLLx1, open while its clock is low), as the stitching gives
+# every other change of branch.
+
+# Return the clock gate, or the clock port's net, that clocks an instance
+# through tree buffers and inverters, or "" where the clock comes otherwise.
+proc clock_branch_of {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]]} {
+            return [$net getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            return [$driver getName]
+        }
+        if {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+set latch_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_L]
+set clones 0
+set cts_latches 0
+foreach inst [$block getInsts] {
+    if {[string match clone_* [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
+        incr clones
+    }
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    # the scan data's source, back through buffers and inverters
+    set si_net [[$inst findITerm SI] getNet]
+    set net $si_net
+    set source ""
+    while {$net ne "NULL" && $source eq ""} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+            set source $driver
+            break
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    if {$source eq "" || ![string match SDFH* [[$source getMaster] getName]]} {
+        continue
+    }
+    if {[clock_branch_of $source] eq [clock_branch_of $inst]} {
+        continue
+    }
+    set latch [odb::dbInst_create $block $latch_master "scan_lockup_cts_$cts_latches"]
+    [$latch findITerm CLK] connect [[$source findITerm CLK] getNet]
+    [$latch findITerm D] connect $si_net
+    set q_net [odb::dbNet_create $block "scan_lockup_cts_${cts_latches}_q"]
+    [$latch findITerm Q] connect $q_net
+    [$inst findITerm SI] disconnect
+    [$inst findITerm SI] connect $q_net
+    set box [$source getBBox]
+    $latch setLocation [$box xMin] [$box yMin]
+    $latch setPlacementStatus PLACED
+    puts "post_cts: lockup latch [$latch getName] between [$source getName] and [$inst getName]"
+    incr cts_latches
+}
+puts "post_cts: $clones clock gate copies made by the tree builder, $cts_latches lockup latches added"
+
 # Port budgets count from the mean arrival of the built tree, so the SDC is
 # read again once the tree exists.
 set ::clock_tree_built 1
@@ -216,6 +302,166 @@ foreach iterm $l1d_sram_clock_pins {
     puts $report [format "%-22s %8.1f %8.1f %+8.1f %8.1f %7d" $name $target $arrival \
         [expr {$arrival - $target}] [clock_arrival $name/clk fast] [dict get $sram_stages $name]]
 }
+
+# Port registers against the mean clock arrival. Sign-off holds every
+# register on a path from or to a port (clk and the scan ports aside) within
+# 46.9 ps of the mean arrival of all registers. The tree builder balances
+# each level only coarsely: in signoff-30 three port registers under one
+# leaf buffer, 126 um from its level-2 parent, were clocked 59.5 ps after the
+# mean at SS, and the placement estimates of this stage gave them 67 ps at
+# the slow corner on the same kind of tree (probe port31). A leaf buffer whose
+# port registers are over 25 ps late at either corner is fed from another
+# buffer of the ungated tree instead: of the five taps whose arrival plus
+# 0.5 ps/um of wire comes nearest to what the leaf needs, each is tried and
+# measured, and the one that takes the leaf's port registers nearest the mean
+# is kept if it gains over 1 ps and leaves no port register further from the
+# mean than the worst before. Where the leaf is then early by over 15 ps,
+# BUFx4 stages go in front of it, one at a time while each brings it nearer
+# the mean, four at most. Twelve leaves at most, the latest first.
+set port_inputs {}
+foreach port [all_inputs] {
+    if {![regexp {^(clk|scan_)} [get_full_name $port]]} {
+        lappend port_inputs $port
+    }
+}
+set port_outputs {}
+foreach port [all_outputs] {
+    if {![string match scan_* [get_full_name $port]]} {
+        lappend port_outputs $port
+    }
+}
+set port_registers [dict create]
+foreach pin [concat [get_pins [get_fanout -from $port_inputs -endpoints_only -flat]] \
+                 [get_pins [get_fanin -to $port_outputs -startpoints_only -flat]]] {
+    set cell [get_cells -of_objects $pin]
+    if {[regexp {^(SDFH|DLL)} [get_property $cell ref_name]]} {
+        dict set port_registers [get_full_name $cell] 1
+    }
+}
+
+# Return {worst leaves}: the worst distance (ps) of a port register from the
+# mean at either corner, and for each clock net of port registers the signed
+# distance of its register furthest from the mean.
+proc port_skew {port_registers} {
+    estimate_parasitics -placement
+    lassign [::clock_arrival::measure clk] name pins means
+    set worst 0
+    set leaves [dict create]
+    dict for {pin corners} $pins {
+        set inst [get_full_name [$pin instance]]
+        if {![dict exists $port_registers $inst]} {
+            continue
+        }
+        dict for {corner time} $corners {
+            set off [expr {($time - [dict get $means $corner]) * 1e12}]
+            set worst [expr {max($worst, abs($off))}]
+            set net [[sta::sta_to_db_pin $pin] getNet]
+            if {![dict exists $leaves $net] || abs([dict get $leaves $net]) < abs($off)} {
+                dict set leaves $net $off
+            }
+        }
+    }
+    return [list $worst $leaves]
+}
+
+# Feed a buffer's input from a net.
+proc feed {inst net} {
+    [$inst findITerm A] disconnect
+    [$inst findITerm A] connect $net
+}
+
+lassign [port_skew $port_registers] worst leaves
+puts $report ""
+puts $report [format "Port registers: %d, worst %.1f ps from the mean arrival before rebalancing" \
+    [dict size $port_registers] $worst]
+set retapped 0
+set tried 0
+set staged 0
+foreach {net late} [lsort -stride 2 -index 1 -real -decreasing $leaves] {
+    if {$late <= 25 || $tried >= 12} {
+        break
+    }
+    incr tried
+    set leaf ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set leaf [$iterm getInst]
+        }
+    }
+    if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} {
+        puts $report [format "%s: %.1f ps late, not driven by a tree buffer" [$net getName] $late]
+        continue
+    }
+    set parent [[$leaf findITerm A] getNet]
+    set box [$leaf getBBox]
+    set leaf_x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+    set leaf_y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+    set wanted [expr {[clock_arrival "[$leaf getName]/A" slow] - $late}]
+    set ranked {}
+    foreach tap $l1d_clock_network {
+        lassign $tap tap_net tap_x tap_y arrival
+        if {$tap_net eq $parent || $tap_net eq $net} {
+            continue
+        }
+        set distance [expr {abs($tap_x - $leaf_x) + abs($tap_y - $leaf_y)}]
+        lappend ranked [list [expr {abs($arrival + 0.5 * $distance - $wanted)}] $tap_net]
+    }
+    set best_net $parent
+    set best_off $late
+    set best_worst $worst
+    foreach candidate [lrange [lsort -real -index 0 $ranked] 0 4] {
+        set tap_net [lindex $candidate 1]
+        feed $leaf $tap_net
+        lassign [port_skew $port_registers] trial trial_leaves
+        set trial_off [dict get $trial_leaves $net]
+        puts $report [format "  %s from %s: its registers %+.1f ps, worst %.1f ps" [$leaf getName] \
+            [$tap_net getName] $trial_off $trial]
+        if {abs($trial_off) < abs($best_off) - 1 && $trial <= $worst + 0.5} {
+            set best_net $tap_net
+            set best_off $trial_off
+            set best_worst $trial
+        }
+    }
+    feed $leaf $best_net
+    if {$best_net eq $parent} {
+        puts $report [format "%s: %.1f ps late, no tap brings it nearer" [$leaf getName] $late]
+        continue
+    }
+    incr retapped
+    set worst $best_worst
+    puts $report [format "%s (%.1f ps late) fed from %s instead of %s: %+.1f ps" [$leaf getName] $late \
+        [$best_net getName] [$parent getName] $best_off]
+
+    # delay stages in front of an early leaf
+    for {set stage 0} {$stage < 4 && $best_off < -15} {incr stage} {
+        set name "clock_port_stage_${retapped}_$stage"
+        estimate_parasitics -placement
+        insert_buffer -buffer_cell $stage_cell -load_pins [get_pins "[$leaf getName]/A"] \
+            -location [list $leaf_x $leaf_y] -buffer_name $name -net_name $name
+        lassign [port_skew $port_registers] trial trial_leaves
+        set trial_off [dict get $trial_leaves $net]
+        puts $report [format "  %s with %d stages: its registers %+.1f ps, worst %.1f ps" [$leaf getName] \
+            [expr {$stage + 1}] $trial_off $trial]
+        if {abs($trial_off) >= abs($best_off) || $trial > $worst + 0.5} {
+            # take the stage out again
+            set buffer [$block findInst $name]
+            set input [[$buffer findITerm A] getNet]
+            set output [[$buffer findITerm Y] getNet]
+            feed $leaf $input
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $output
+            break
+        }
+        set best_off $trial_off
+        set worst $trial
+        incr staged
+    }
+}
+lassign [port_skew $port_registers] worst leaves
+puts $report [format "Port registers: worst %.1f ps from the mean arrival after %d leaves were fed anew, %d stages" \
+    $worst $retapped $staged]
+puts "post_cts: port registers worst [format %.1f $worst] ps from the mean arrival,\
+    $retapped leaves fed anew, $staged stages"
 
 # The SRAMs are no sinks of the mean arrival, but read the SDC again all the
 # same, so that the port budgets see the final tree.
