@@ -167,3 +167,18 @@ The plan was reviewed before design work by reading it against the requirements 
      - The register port acknowledged an access offered in the cycle after ``rst_n`` rose, while the registered reset still held the logic, and performed it.
      - The port takes no access while the registered reset is high.
      - Bench ``test=reset`` (``+case=reset_access`` of ``test=directed`` alone), which fails for every reset length from 1 to 4 cycles on the RTL of release 1.1
+   * - R32
+     - medium
+     - The tree builder copies a clock gate whose registers stand in clusters far apart and moves some of them to the copy. It does so after the scan chains are stitched by clock branch, so in signoff-30 one chain step (``u_pipe.fill_pointer`` to ``u_pipe.fill_keep_read_q``) crossed from ``u_pipe.u_cg_fill_way.u_icg`` to its copy without a lockup latch.
+     - After the tree, every chain step whose two flops hang on different clock branches and have no lockup latch between them gets one, clocked like the launching flop (``flow/post_cts.tcl``). Holding the clock gates in place during the tree stops the copies, but it also stops the tree builder from centring each gate on its registers: in trial-31a the gate of the fill way then led its registers by 190.6 ps and setup after the tree's repair ended at -18.5 ps, so that was not taken.
+     - Floorplan check, item ``scan: lockup latch at each change of clock branch``: fails on signoff-30, passes on the clock tree database of trial-31c (one latch added); run signoff-31, in ``runs/``
+   * - R33
+     - medium
+     - Two clock tree faults of signoff-30 failed sign-off's ``clocks``. Three port registers (``u_pipe.p_valid``, ``rsp_valid``, ``rsp_miss``) sat under a leaf buffer 126 um from its level-2 parent and were clocked 59.5 ps after the mean at SS, against 46.9 ps; the placement estimates of the tree stage already gave them 67 ps at the slow corner (probe port31). And the flow's leaf cut, which halves a leaf over 55 ps of slew at the median of its sinks, cut a leaf with two registers on one side of a bank and four 80 um away three to three, which left ``u_pipe.mq_line[44]`` 121 um from its buffer (74.7 ps of clock slew at TT, against 60 ps), and left the tree builder's dummy load 98 um behind the moved buffer.
+     - After the SRAMs are hung on the tree, a leaf buffer whose port registers are over 25 ps from the mean arrival at either corner is fed from the tap of the ungated tree that brings the worst port register nearest the mean, tried and measured on the stage's estimates (``flow/post_cts.tcl``). A leaf is cut at the widest gap between neighbouring sinks where that gap is over 20 um, else at the median, and a moved tree buffer takes its dummy loads with it (``flow/clock_leaf_slew.tcl``, ``flow/clock_leaf_split.tcl``).
+     - Sign-off's ``clocks``: fails on signoff-30; run signoff-31, in ``runs/``
+   * - R34
+     - medium
+     - The reset check of the netlist took the OR of the 16 ``scan_out`` bits as one control output. Each bit is the last flop of a chain, and the chains ended on data flops that nothing loads in reset, so their values stay unknown; one chain ending on a flop set to 1 hid the rest. In signoff-30 no chain did, and the OR was unknown in cycles 2 to 5; with each bit checked on its own, 15 bits stay unknown through cycle 39.
+     - Each chain ends on a flop that reset sets: a flop whose D is driven by a gate that reads the registered reset, and, behind a clock gate, whose clock gate's enable is driven by such a gate too (``flow/scan_stitch.tcl``). The reset check counts each ``scan_out`` bit on its own (``tests/xcheck/l1d_xcheck_tb.sv``).
+     - Own check ``xcheck_netlist``: the check with each bit counted fails on signoff-30's final netlist and passes on the clock tree database of trial-31c; run signoff-31, in ``runs/``
