@@ -175,7 +175,7 @@ The plan was reviewed before design work by reading it against the requirements 
    * - R33
      - medium
      - Two clock tree faults of signoff-30 failed sign-off's ``clocks``. Three port registers (``u_pipe.p_valid``, ``rsp_valid``, ``rsp_miss``) sat under a leaf buffer 126 um from its level-2 parent and were clocked 59.5 ps after the mean at SS, against 46.9 ps; the placement estimates of the tree stage already gave them 67 ps at the slow corner (probe port31). And the flow's leaf cut, which halves a leaf over 55 ps of slew at the median of its sinks, cut a leaf with two registers on one side of a bank and four 80 um away three to three, which left ``u_pipe.mq_line[44]`` 121 um from its buffer (74.7 ps of clock slew at TT, against 60 ps), and left the tree builder's dummy load 98 um behind the moved buffer.
-     - After the SRAMs are hung on the tree, a leaf buffer whose port registers are over 25 ps from the mean arrival at either corner is fed from the tap of the ungated tree that brings the worst port register nearest the mean, tried and measured on the stage's estimates (``flow/post_cts.tcl``). A leaf is cut at the widest gap between neighbouring sinks where that gap is over 20 um, else at the median, and a moved tree buffer takes its dummy loads with it (``flow/clock_leaf_slew.tcl``, ``flow/clock_leaf_split.tcl``).
+     - After the SRAMs are hung on the tree, a leaf buffer whose port registers are over 25 ps late at either corner is fed from the tap of the ungated tree that brings them nearest the mean, of five tried and measured on the stage's estimates, and BUFx4 stages go in front of it while it is over 15 ps early (``flow/post_cts.tcl``). On trial-31d's tree this took the worst port register from 71.2 to 33.8 ps on those estimates (leaf of ``u_pipe.p_valid`` fed from the root net through two stages). A leaf is cut at the widest gap between neighbouring sinks where that gap is over 20 um, else at the median, and a moved tree buffer takes its dummy loads with it (``flow/clock_leaf_slew.tcl``, ``flow/clock_leaf_split.tcl``).
      - Sign-off's ``clocks``: fails on signoff-30; run signoff-31, in ``runs/``
    * - R34
      - medium

@@ -112,9 +112,9 @@ One clock, ``clk``, enters at the middle of the north edge. The constraints are 
 
 The reset is synchronous, because ASAP7 has no scan flop with an asynchronous reset. ``rst_n`` is registered once at the pin and distributed as a synchronous reset. The ready, acknowledge and in-reset registers take ``rst_n`` straight from the pin, so that they mark exactly the cycles in which the logic is in reset. The register port also takes no access in the cycle after ``rst_n`` rises, because the registered reset still holds the logic then.
 
-Every flop is on one of 16 scan chains, stitched by placement. Every register group with a load enable sits behind an ICG with its test enable on ``scan_en``, through the clock-gate wrapper.
+Every flop is on one of 16 scan chains, stitched by placement, with a lockup latch wherever a chain passes from one clock branch to another. The tree builder copies a clock gate whose registers stand far apart after the chains are stitched, so the clock tree stage adds a latch at each chain step that such a copy splits. Each chain ends on a flop that reset sets, so that ``scan_out`` is known after reset in functional mode. Every register group with a load enable sits behind an ICG with its test enable on ``scan_en``, through the clock-gate wrapper.
 
-The SRAM clock pins are hung on the register tree after it is built, so that they are clocked with the flops that feed them. That roughly halves the hold buffers that the SRAM inputs need (about 50 ps at every corner).
+The SRAM clock pins are hung on the register tree after it is built, so that they are clocked with the flops that feed them. That roughly halves the hold buffers that the SRAM inputs need (about 50 ps at every corner). After that, a leaf buffer whose port registers are clocked over 25 ps after the mean arrival of all registers, on the stage's placement estimates, is fed from an earlier buffer of the ungated tree, with BUFx4 stages in front of it where that makes it early, so that the port registers stay within the port skew limit of 46.9 ps.
 
 The tree is built from LVT buffers. Where a hold miss is left on a path with no SLVT data cell to take back, the ECO swaps a clock buffer above the capturing register or SRAM to its SLVT twin, at most three levels up and never across a clock gate, so that the capture clock arrives earlier. A swap is kept only if hold improves and setup stays at or above 1 ps. It moves the clock of every sink behind that buffer by a different amount at each corner. In the released build (run signoff-25, ``make clock-swaps``) the ECO swapped two buffers, one level above their sinks:
 

@@ -679,6 +679,46 @@ Each row is one run of the flow. WNS and TNS are setup slack at the slow corner 
      - 0
      - 93,032
      - 326.7 x 165.5
+   * - trial-31a
+     - 4f8852c; chain ends set by reset; clock gates held in place for the tree builder; make cts in a fresh clone from trial-30c's floorplan, 8 threads
+     - clock tree (``runs/trial-31.rst``)
+     - -18.5 (after the tree's repair)
+     - not read
+     - not read
+     - -
+     - -
+     - not read
+     - 326.7 x 165.5
+   * - trial-31b
+     - as trial-31a with the gates free, a lockup latch at each chain step that a gate copy splits, and the leaf cut at the widest gap; make cts on trial-31a's placement
+     - clock tree (``runs/trial-31.rst``)
+     - -20.7 (after the tree's repair)
+     - not read
+     - not read
+     - -
+     - -
+     - not read
+     - 326.7 x 165.5
+   * - trial-31c
+     - as trial-31b with the chain ends of 925353e; make cts from trial-30c's floorplan, then make grt, 8 threads
+     - global route and repair (``runs/trial-31.rst``)
+     - +29.1 (global route, after repair; -13.3 after the tree)
+     - not read
+     - +10.0 (global route, fast)
+     - 0
+     - -
+     - not read
+     - 326.7 x 165.5
+   * - trial-31d
+     - the clock tree stage of 6e4ed0d (port register leaves fed anew), make cts on trial-31c's placement, 8 threads; the fourth of four starts
+     - clock tree; signoff-31's base (``runs/trial-31.rst``)
+     - +0.4 (after the tree's repair)
+     - not read
+     - not read
+     - -
+     - -
+     - not read
+     - 326.7 x 165.5
    * - ci-dry-14
      - a79d20f, fresh clone, empty HOME
      - CI 6 of 6 steps passed in 1,587 s, beside the flow's final stage and ECO
@@ -809,6 +849,16 @@ Each row is one run of the flow. WNS and TNS are setup slack at the slow corner 
      - -
      - -
      - -
+   * - ci-dry-27
+     - 925353e (chain ends set by reset, reset check by bit), fresh clone, empty HOME
+     - CI 5 of 5 steps passed in 1,126 s beside trial-31d's clock tree and signoff-31's global route (function step 160 s with coverage 100% of lines and branches and 29 of 30 and 19 of 20 mutants caught, placement 839 s, early 104 s); the later flow commits change the clock tree stage, which CI does not run
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Records
 -------
@@ -853,4 +903,5 @@ Records
    signoff-29
    trial-28
    trial-30
+   trial-31
    signoff-30
