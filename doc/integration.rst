@@ -56,7 +56,7 @@ The SRAMs have typical-only Liberty, and the SS and FF views time them with that
 Placement in the compute unit
 -----------------------------
 
-The figures on this page come from run signoff-25 (commit cc6236a, one ``make signoff`` from an empty build folder, ``runs/signoff-25.rst``), whose views ``make views`` wrote from the database that sign-off read, the ECO's ``eco`` variant. The hand-off reading of those views is ``runs/handoff-25.rst``. They are the views of release 1.1. The current RTL mends three faults of that release (:doc:`design_review`, R29 to R31). Its first routed layout (run signoff-30, ``runs/signoff-30.rst``) failed sign-off on the clock tree's port skew and slew, so its views are not for hand-off.
+The figures on this page come from run signoff-25 (commit cc6236a, one ``make signoff`` from an empty build folder, ``runs/signoff-25.rst``), whose views ``make views`` wrote from the database that sign-off read, the ECO's ``eco`` variant. The hand-off reading of those views is ``runs/handoff-25.rst``. They are the views of release 1.1. The current RTL mends three faults of that release (:doc:`design_review`, R29 to R31). Its latest layout (run signoff-31, ``runs/signoff-31.rst``) failed sign-off on the data slew of one net, so its views are not for hand-off, and this page was not written again from it.
 
 The block is a rectangle of 326.70 x 165.51 um (54,072.1 um\ :sup:`2`) with its origin at the lower left corner, (0, 0) in the abstract. Its core sits 2.16 um inside the die on every side. The block needs no halo of its own, because its standard cells stay inside the core and the abstract obstructs M1 to M8 over the whole outline. Keep your own cells and wires out of the outline on M1 to M8, and keep the area north of the pin edge free for the spine's wiring into the pins.
 

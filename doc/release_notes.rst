@@ -4,7 +4,7 @@ Release notes
 After release 1.1 (not signed off)
 ----------------------------------
 
-The commits after release 1.1 mend three faults of its RTL against :doc:`interface`, change the global route, and are not released. The RTL is that of commit 4f8852c, which 6bb0c29 restores. Its first routed layout (run signoff-30, commit 7ce4816) is not signed off.
+The commits after release 1.1 mend three faults of its RTL against :doc:`interface`, change the global route, the clock tree stage and the scan chain ends, and are not released. The RTL is that of commit 4f8852c, which 6bb0c29 restores. Its latest routed layout (run signoff-31, commit f90a067) is not signed off.
 
 .. list-table::
    :header-rows: 1
@@ -28,17 +28,24 @@ The commits after release 1.1 mend three faults of its RTL against :doc:`interfa
    * - The global route gives the 30% of nets with the least slack resistance-aware layers, in its first route and every incremental one (d3d5522), and its repair aims setup at 30 ps (7ce4816)
      - Without them the first global route of the mended RTL read its worst paths 240 to 321 ps short, and three runs ended the repair 54 to 129 ps short
      - On signoff-28's clock tree: first route -321.4 ps before, -14.5 ps after; repair end +28.4 ps (``runs/trial-30.rst``)
+   * - Each scan chain ends on a flop that reset sets, and the reset check counts each ``scan_out`` bit (925353e)
+     - The chains ended on data flops that reset never loads, so ``scan_out`` was unknown after reset; the check's OR of the bits had hidden that (design review R34)
+     - The check with each bit counted fails on signoff-30's final netlist (15 bits unknown through cycle 39)
+   * - The clock tree stage adds a lockup latch at each scan chain step that the tree builder's copy of a clock gate splits, feeds a port register leaf that is late against the mean arrival from an earlier tap, with BUFx4 stages where that makes it early, cuts a leaf at the widest gap between its sinks, and moves dummy loads with their buffer (6e4ed0d)
+     - Signoff-30 failed ``clocks`` on port skew and clock slew, and the floorplan check on a chain step across a gate copy (R32, R33)
+     - Trial-31d: the worst port register 71.2 ps from the mean on the stage's estimates before, 33.8 ps after (``runs/trial-31.rst``)
    * - :doc:`interface` states the ``req_ready`` rule cycle by cycle, the offer cycle of reads and stores, the order of a beat against the requests taken with it, the cap of a fill by invalidations up to beat 1, the latest cycle of ``inv_ack`` and of a flush, and what each STATUS field counts; :doc:`protocol_models` says where its pipeline model's edges differ from the RTL
      - Statements that were false for the RTL or left an outcome open
      - Documents only
 
-Status of the layout: run signoff-30 (``runs/signoff-30.rst``) routed the mended RTL at 7ce4816 from signoff-28's clock tree and ended in SIGNOFF FAIL for ``l1d``: 26 checks passed, among them ``slack`` (setup +8.7 ps at SS, hold +1.6 ps at FF after a 14-swap ECO), ``electrical``, ``routing``, ``drc``, ``lvs`` and ``ir``, and ``clocks`` failed on port skew (59.5 ps against 46.9 ps) and clock slew (74.7 ps at TT against 60 ps). Two own checks failed too: the final netlist's reset check and the floorplan check's lockup-latch item. ``signoff/pending`` lists ``clocks``. The checks that need no layout pass on the current RTL (run ci-dry-25): ``lock``, ``design``, ``bench`` with all 12 runs, ``coverage`` (100% of 670 lines and 245 branches) and ``mutants`` (29 of 30 and 19 of 20 caught), and ``signoff run --early`` on its placed database.
+Status of the layout: run signoff-31 (``runs/signoff-31.rst``) placed and routed the mended RTL at f90a067 and ended in SIGNOFF FAIL for ``l1d``: 26 checks passed, among them ``clocks`` (port skew 35.0 ps at SS against 46.9 ps, clock slew 29.2 ps at TT against 60 ps), ``slack`` (setup +7.6 ps at SS, hold +4.1 ps at FF), ``routing``, ``drc``, ``lvs`` and ``ir``, and ``electrical`` failed on one net over the data slew limit at SS (357.0 ps against 320 ps). All eight own checks passed. ``signoff/pending`` lists ``electrical``. The checks that need no layout pass on the current RTL (run ci-dry-27 at 925353e): ``lock``, ``design``, ``bench`` with all 12 runs, ``coverage`` (100% of lines and branches) and ``mutants`` (29 of 30 and 19 of 20 caught), and ``signoff run --early`` on its placed database.
 
 Weaknesses of the current RTL and bench, beside those of release 1.1 below:
 
-- Clock tree. The tree stage put the leaf buffer of three port registers about 126 um from its parent and hung one register 121 um from its leaf buffer; the tree's repair reads placement estimates and saw neither, and the extraction fails port skew and clock slew. Not mended: it needs a new run from the clock tree stage.
-- Scan. A copy of the clock gate ``u_pipe.u_cg_fill_way.u_icg``, made by the tree builder after the chains were stitched, leaves one chain step between clock branches without a lockup latch. In the four-state reset run of the final netlist, all 16 ``scan_out`` bits are unknown in cycles 2 to 5; each chain ends on a data flop without reset, and why those stay unknown until cycle 6 was not traced.
-- Timing. Setup passes by 8.7 ps at SS and hold by 1.6 ps at FF (signoff-30). The database up to the clock tree is signoff-28's, so no single ``make signoff`` from an empty build folder has run at 7ce4816.
+- Data slew. One net is over the limit at SS in signoff-31: the INVx1 behind ``u_l2_request.l2_req_data[357]`` drives that port's buffer 121 um away on its pin (357.0 ps at the buffer's input). The global route's repair read no pin over the limit on its estimate, and the ECO has no faster twin of that driver. Not mended: it needs a new run from the global route.
+- Clock tree. A late leaf of port registers is fed anew from a tap chosen on an assumed 0.5 ps of wire delay a micron and measured on the stage's placement estimates; in signoff-31 it fed the leaf of ``u_pipe.p_valid`` from the root net through two BUFx4 stages over about 123 um. The tree builder still copies clock gates; each chain step that a copy splits gets a lockup latch after the tree.
+- Scan. The chain ends are chosen by structure as flops that reset sets; only the reset check of the final netlist shows that they are. The last steps of some chains run up to 215 um. The stricter reset check, which counts each ``scan_out`` bit, was not run on release 1.1's netlist.
+- Timing. Setup passes by 7.6 ps at SS and hold by 4.1 ps at FF (signoff-31). Its database up to the clock tree was made in trial clones with the same stage inputs, so no single ``make signoff`` from an empty build folder has run at f90a067.
 - Fill cap. The read-only cases of ``+case=inv_at_beats`` pass on release 1.1's RTL too, so they show nothing about the mend.
 - Reference model. It tracks neither ways nor the replacement pointer. Once a set may hold four lines at beat 0, it accepts any eviction there until a miss, an invalidating store, an ``inv_ack``, the end of a flush or a reset settles the set, so which line such a fill evicts is checked only by the directed cases. It also accepts either outcome for loads and stores of a refetched present line taken from 2 cycles before beat 0 (looser than the interface up to beat 0 + 1), for the cap of a fill by an invalidation acknowledged between the missing load and beat 1 + 5, for the memory type of a flush in the 3 cycles before its FLUSH write and for fills that only partly overlap it, and for a miss with no line read while 7 or more miss-queue entries may be busy. The README lists each case.
 

@@ -3,7 +3,7 @@ Runs
 
 Each row is one run of the flow. WNS and TNS are setup slack at the slow corner (SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty) as the flow reports them, and hold is at the fast corner. A dash means the stage was not reached. The records below the table give the cause and fix of each run that decided something.
 
-``runs/signoff.csv`` is a generated file: ``signoff run --record``, which ``make signoff`` calls, writes the figures of the last whole sign-off run into it (signoff-30, SIGNOFF FAIL on ``clocks``; release 1.1's figures, from signoff-25, are those at tag ``v1.1``).
+``runs/signoff.csv`` is a generated file: ``signoff run --record``, which ``make signoff`` calls, writes the figures of the last whole sign-off run into it (signoff-31, SIGNOFF FAIL on ``electrical``; release 1.1's figures, from signoff-25, are those at tag ``v1.1``).
 
 .. list-table::
    :header-rows: 1
@@ -719,6 +719,16 @@ Each row is one run of the flow. WNS and TNS are setup slack at the slow corner 
      - -
      - not read
      - 326.7 x 165.5
+   * - signoff-31
+     - f90a067 (RTL 4f8852c; chain ends set by reset, clock tree stage of 6e4ed0d), make signoff in trial-31d's clone from its clock tree, 8 threads (routing 14)
+     - sign-off: SIGNOFF FAIL, 26 checks passed, electrical failed (3 pins of one net over 320 ps at SS, worst 357.0 ps); clocks passed (port skew 35.0 ps, clock slew 29.2 ps); own checks 8 of 8 (``runs/signoff-31.rst``)
+     - +7.6 (base and ECO; global route +18.6)
+     - 0.0
+     - +4.1
+     - 0
+     - 0
+     - 93,153
+     - 326.7 x 165.5
    * - ci-dry-14
      - a79d20f, fresh clone, empty HOME
      - CI 6 of 6 steps passed in 1,587 s, beside the flow's final stage and ECO
@@ -903,5 +913,6 @@ Records
    signoff-29
    trial-28
    trial-30
-   trial-31
    signoff-30
+   trial-31
+   signoff-31

@@ -4,9 +4,9 @@ PORCUPINE-L1D is the virtually tagged vector L1 data cache of one GPU compute un
 
 ![l1d: the bank columns and the two tag macros along the south edge in blue, the standard cells in grey, and the signal pins in red along the north edge](doc/images/l1d_overview.png)
 
-*Run signoff-25, final database of its eco variant (commit cc6236a, release 1.1, made from an empty build folder), 326.7 x 165.5 um: macros in blue, standard cells in grey, signal pins in red (`scripts/overview_picture.py`). The routed layout of the same database, M2 to M7 drawn, is `doc/images/l1d_routed.png` (`scripts/layout_picture.py`). Both pictures drawn from this run are byte for byte those of signoff-24. The current RTL's routed layout, which is not signed off, is drawn in `doc/images/l1d_current_overview.png` and `doc/images/l1d_current_routed.png` (run signoff-30, commit 7ce4816, eco variant).*
+*Run signoff-25, final database of its eco variant (commit cc6236a, release 1.1, made from an empty build folder), 326.7 x 165.5 um: macros in blue, standard cells in grey, signal pins in red (`scripts/overview_picture.py`). The routed layout of the same database, M2 to M7 drawn, is `doc/images/l1d_routed.png` (`scripts/layout_picture.py`). Both pictures drawn from this run are byte for byte those of signoff-24. The current RTL's routed layout, which is not signed off, is drawn in `doc/images/l1d_current_overview.png` and `doc/images/l1d_current_routed.png` (run signoff-31, commit f90a067, eco variant).*
 
-**Status: the current RTL is not signed off. Release 1.1 (commit cc6236a, tag `v1.1`) is, but its RTL has three faults against the interface.** After release 1.1 three faults were found in the RTL and mended (the RTL paragraph below, and design review R29 to R31 in `doc/design_review.rst`). The first routed layout of the mended RTL, run signoff-30 (`runs/signoff-30.rst`, commit 7ce4816), ended in SIGNOFF FAIL for `l1d`: 26 checks passed, among them `slack` (setup +8.7 ps at SS, hold +1.6 ps at FF after the ECO), `electrical`, `routing`, `drc`, `lvs`, `ir` and every functional check, and `clocks` failed on the port skew (59.5 ps against 46.9 ps, three port registers under one leaf buffer) and the clock slew (74.7 ps at TT against 60 ps, at one register). Two of the project's own checks failed on it as well: the reset check of the final netlist (`scan_out` unknown in cycles 2 to 5) and the floorplan check (one scan chain step across a cloned clock gate without a lockup latch). The clock misses and the missing lockup latch come from the clock tree stage; the cause of the unknown `scan_out` was not traced. Each needs a new run from the clock tree stage or from placement; `signoff/pending` lists `clocks`. The layout got there through two changes of the global route (resistance-aware layers for the 30% of nets with the least slack, and a setup margin of 30 ps in its repair, `runs/trial-30.rst`), after three runs without them had ended the global route 54 to 129 ps short. Release 1.1 stays the signed-off layout: run signoff-25 (`runs/signoff-25.rst`), one `make signoff` in a fresh clone of cc6236a with an empty build folder, ended in SIGNOFF PASS for `l1d` with 27 checks passed and every own check passing, and `signoff run --release` on its build in SIGNOFF PASS with 28 checks. Release notes, with the changes since release 1.1 and the listed weaknesses, are in `doc/release_notes.rst`.
+**Status: the current RTL is not signed off. Release 1.1 (commit cc6236a, tag `v1.1`) is, but its RTL has three faults against the interface.** After release 1.1 three faults were found in the RTL and mended (the RTL paragraph below, and design review R29 to R31 in `doc/design_review.rst`). The latest layout of the mended RTL, run signoff-31 (`runs/signoff-31.rst`, commit f90a067), ended in SIGNOFF FAIL for `l1d` on one check: 26 checks passed, among them `clocks` (port skew 35.0 ps at SS against 46.9 ps, clock slew 29.2 ps at TT against 60 ps), `slack` (setup +7.6 ps at SS, hold +4.1 ps at FF), `routing`, `drc`, `lvs`, `ir` and every functional check, and `electrical` failed on 3 pins of one net over the data slew limit at SS (357.0 ps against 320 ps, at the input of the output port buffer of `l2_req_data[357]`, which the global route's repair had put on its pin 121 um from the INVx1 that drives it). All eight of the project's own checks passed on it. `signoff/pending` lists `electrical`; the fix needs a new run from the global route. Signoff-31 followed signoff-30, which failed `clocks` and two own checks; the clock tree stage now feeds late port register leaves from an earlier tap, cuts leaves at their widest gap, and adds a lockup latch where the tree builder's copy of a clock gate splits a scan chain step, and the scan chains end on flops that reset sets (`runs/trial-31.rst`). Release 1.1 stays the signed-off layout: run signoff-25 (`runs/signoff-25.rst`), one `make signoff` in a fresh clone of cc6236a with an empty build folder, ended in SIGNOFF PASS for `l1d` with 27 checks passed and every own check passing, and `signoff run --release` on its build in SIGNOFF PASS with 28 checks. Release notes, with the changes since release 1.1 and the listed weaknesses, are in `doc/release_notes.rst`.
 
 **RTL: commit 4f8852c (restored by 6bb0c29).** The RTL was frozen at commit 41d2c80, and the outline, derived from that netlist in `doc/specification.rst` (Floorplan), stays as it was: core 322.38 x 161.19 um, die 326.70 x 165.51 um (54,072.1 um2). After release 1.1 three faults against the interface were found, each shown by a bench case that fails on the RTL of release 1.1 (design review R29 to R31): `+case=free_way` in `test=replacement` (a fill evicted a valid line while the invalidating store directly ahead of its beat 0 had freed a way of the set), `+case=inv_at_beats` in `test=directed` (13 of 16 invalidations to no permission taken with beat 1 let the fill become valid), and `+case=reset_access` in `test=reset` (a register access offered in the cycle after `rst_n` rose was acknowledged and performed, for every reset length from 1 to 4). Commit 6d2fbb2 mends the three, and 4f8852c computes the victim correction from a registered flag, for timing (run signoff-27). Commit 1f4f094 gave the downgrade unit's range compares their own copies of the store's and the fill's page, for timing too (run signoff-28), and 6bb0c29 takes them back, since its run (signoff-29) ended the global route further from closure. At 6bb0c29 the bench passes all 12 runs, coverage is 100% of 670 lines and 245 branches, and 29 of 30 and 19 of 20 mutants are caught (run ci-dry-24). Every later RTL change needs a reason from a report, a review row or a failing test.
 
@@ -17,12 +17,13 @@ Figures are the sign-off command's (`build/signoff/full/report.json`) of run sig
 | Target | Specification | Measured | Met |
 |---|---|---|---|
 | Clock, setup at SS 0.63 V 100 C, 5% OCV | 937.5 ps, slack >= 0 | +2.8 ps at SS, +105.6 ps at TT, +148.6 ps at FF (the flow's final timing +2.8 ps, total 0; base before the ECO -44.9 ps) [-28.4 ps base]; scan mode +2,222.6 ps at SS, from `scan_en` | yes, by 2.8 ps |
-| *Current RTL*: clock, setup at SS | 937.5 ps, slack >= 0 | +8.7 ps at SS, +114.9 ps at TT, +162.6 ps at FF (signoff-30, 7ce4816; base before the ECO -7.6 ps, global route +28.4 ps); scan mode +1,352.1 ps at SS, from `scan_en` | yes, by 8.7 ps |
+| *Current RTL*: clock, setup at SS | 937.5 ps, slack >= 0 | +7.6 ps at SS, +116.7 ps at TT, +160.2 ps at FF (signoff-31, f90a067; the routed base before the ECO +7.6 ps, global route +18.6 ps); scan mode +1,308.1 ps at SS | yes, by 7.6 ps |
 | Hold at FF, TT and SS | slack >= 0 | +0.2 ps at FF, +11.6 ps at TT, +4.0 ps at SS (base before the ECO -2.4 ps at FF; two clock-buffer swaps of the ECO, in the specification's clock plan) [+0.3, +16.6, +16.7] | yes, by 0.2 ps at FF |
 | Clock tree | slew at most 60 ps (TT), port register skew at most 46.9 ps | slew up to 57.0 ps, no pin over [43.0 ps]; port skew 39.7, 37.8 and 36.3 ps at SS, TT and FF [38.5 ps at SS] | yes |
-| *Current RTL*: hold, data slew | as above | hold +25.2 ps at SS, +15.8 ps at TT, +1.6 ps at FF; no data pin over 320 ps, worst 319.7 ps at SS (signoff-30) | yes |
-| *Current RTL*: clock tree | as above | slew 74.7 ps at TT at `u_pipe.mq_line[44]` (2 pins over); port skew 59.5, 59.3 and 59.8 ps at SS, TT and FF (`u_pipe.p_valid`, 3 of 2,575 port registers over) (signoff-30) | no |
-| *Current RTL*: own checks | all eight pass | 6 of 8: the final netlist's reset check and the floorplan check's lockup-latch item fail (signoff-30) | no |
+| *Current RTL*: hold | as above | +25.6 ps at SS, +16.2 ps at TT, +4.1 ps at FF (signoff-31) | yes |
+| *Current RTL*: data slew | at most 320 ps | 3 pins over at SS on one net, worst 357.0 ps (`place11772/A`, the port buffer of `l2_req_data[357]`); none at TT or FF (signoff-31) | no |
+| *Current RTL*: clock tree | as above | slew up to 29.2 ps at TT, no pin over; port skew 35.0, 26.3 and 21.6 ps at SS, TT and FF (`u_pipe.xbar_byte_mask[14]`, 0 of 2,566 port registers over) (signoff-31) | yes |
+| *Current RTL*: own checks | all eight pass | 8 of 8, the reset check now counting each `scan_out` bit (signoff-31) | yes |
 | Data slew, port buffers | at most 320 ps; a buffer at every port | no pin over at SS, TT or FF; worst 319.4 ps at SS (`place23679/A`), 285.1 ps at TT, 279.6 ps at FF [40 at SS, worst 352.2 ps]; a buffer at every port | yes, by 0.6 ps at SS |
 | Requests per cycle (sustained workload) | >= 1.0 | 1.0 | yes |
 | Hit, store and fill bytes per cycle | >= 64 each | 64, 64, 64 | yes |
@@ -43,7 +44,7 @@ Figures are the sign-off command's (`build/signoff/full/report.json`) of run sig
 | Routing | no violation | none: detailed routing converged in its seventh pass (signoff-25, as in signoff-22 and -24) [seventh] | yes |
 | DRC, LVS | no error beyond a stock block's | drc: 0 judged violations (48,654 markers in 16 rules that stock blocks break too are not judged); lvs: no short or open | yes |
 
-Closed for release 1.1's layout: function and throughput, latency, coverage and mutants, equivalence, constraints, outline and pins, scan, reset, IR drop, setup and hold, the clock tree's slew and port skew, data slew and port buffers, routing, DRC and LVS. The sign-off command's `lock` check reports itself not applicable in a clone that has no locked copy beside it, as in signoff-20 to -25; `signoff run --only lock` in the repository passed 2 of 2 items at d28a077, and again at b06ec7d. For the current RTL (signoff-30), function and throughput, coverage and mutants, setup and hold, data slew, routing, DRC, LVS and IR drop are closed; the clock tree's slew and port skew, the netlist's reset check and one lockup latch are open.
+Closed for release 1.1's layout: function and throughput, latency, coverage and mutants, equivalence, constraints, outline and pins, scan, reset, IR drop, setup and hold, the clock tree's slew and port skew, data slew and port buffers, routing, DRC and LVS. The sign-off command's `lock` check reports itself not applicable in a clone that has no locked copy beside it, as in signoff-20 to -25; `signoff run --only lock` in the repository passed 2 of 2 items at d28a077, and again at b06ec7d and at fa761a5. For the current RTL (signoff-31), function and throughput, coverage and mutants, setup and hold, the clock tree's slew and port skew, routing, DRC, LVS, IR drop and every own check are closed; the data slew of one net at SS is open.
 
 ## Using it
 
@@ -55,7 +56,7 @@ The test command, which CI runs, is:
 make test
 ```
 
-It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` on the RTL, the flow through placement (`make place`), `signoff run --early` on the placed database, the floorplan and scan check, and the ECO's proof on the placed database. Each step logs to `build/ci/`, and the last line counts the steps that passed and failed. It took 977 s (16.3 minutes) on 8 threads on a fresh clone of b06ec7d with an empty HOME, with nothing else running, 704 s of it in placement (run ci-dry-26 in `runs/`); beside the last stages of a layout run it took 1,175 s at 613bfca (ci-dry-25).
+It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` on the RTL, the flow through placement (`make place`), `signoff run --early` on the placed database, the floorplan and scan check, and the ECO's proof on the placed database. Each step logs to `build/ci/`, and the last line counts the steps that passed and failed. It took 977 s (16.3 minutes) on 8 threads on a fresh clone of b06ec7d with an empty HOME, with nothing else running, 704 s of it in placement (run ci-dry-26 in `runs/`); beside the last stages of a layout run it took 1,175 s at 613bfca (ci-dry-25), and 1,126 s at 925353e beside a clock tree and a global route (ci-dry-27).
 
 | Target | What it does |
 |---|---|
@@ -106,12 +107,12 @@ On the final database of signoff-25 all eight own checks pass. The block is flat
 
 ## Open items
 
-`signoff/pending` lists one item, `clocks`, for the current RTL. What follows is what a receiving team should know about the layout of the mended RTL, the margins, the flow, the views and the verification.
+`signoff/pending` lists one item, `electrical`, for the current RTL. What follows is what a receiving team should know about the layout of the mended RTL, the margins, the flow, the views and the verification.
 
-- Layout of the mended RTL: routed in signoff-30 (7ce4816), not signed off. Three earlier runs ended in global routing 54.3 to 128.7 ps short on the S2 compare paths (signoff-27 to -29, trial-28). The misses came from the layers that the router gave the critical nets: on signoff-28's clock tree the first global route read -321.4 ps before repair, and -14.5 ps with resistance-aware layers for the 30% of nets with the least slack (probe grt-30); with a setup margin of 30 ps the repair then ended at +28.4 ps (trial-30c, `runs/trial-30.rst`). Signoff-30 took that global route: routing converged in seven passes, the extraction lost 36.0 ps against the estimate, and the ECO's 14 swaps left setup at +8.7 ps and hold at +1.6 ps at FF. Its database up to the clock tree is signoff-28's (the same stage inputs), so signoff-30 is not one `make signoff` from an empty build folder. No ECO script or patch outside the flow exists for either layout: the timing ECO is a stage of `make signoff`.
-- Clock tree of the current RTL (`clocks` in `signoff/pending`): the tree stage put the leaf buffer of three port registers (`u_pipe.p_valid`, `rsp_valid`, `rsp_miss`) about 126 um from its parent, and hung `u_pipe.mq_line[44]` on a leaf buffer 121 um away while its other sinks sit beside it. The tree's own repair reads placement estimates, on which neither was over a limit; the extraction gives 59.5 ps of port skew and 74.7 ps of clock slew (`runs/signoff-30.rst`). A fix in the clock tree stage needs a new run from it (about 3 hours to the end of sign-off).
-- Scan on the current RTL's layout: the floorplan check finds one chain step (`u_pipe.fill_pointer` to `u_pipe.fill_keep_read_q`) across a copy of the clock gate `u_pipe.u_cg_fill_way.u_icg` with no lockup latch. The tree builder (`clock_tree_synthesis`) makes the copy, after the chains are stitched. The reset check of the final netlist finds all 16 `scan_out` bits unknown in cycles 2 to 5 of its run (the RTL drives them low; in the netlist they are the chains' last flops, each a data flop without reset); why those flops stay unknown until cycle 6 was not traced. Both checks passed on release 1.1's layout, and CI's floorplan check on the placed database passes.
-- Margins: in release 1.1, setup at SS passes by 2.8 ps, hold at FF by 0.2 ps, and the worst data slew at SS is 319.4 ps against 320 (signoff-25, as in signoff-22 and -24). The routed base misses setup by 44.9 ps at extraction, and the ECO closes it by LVT to SLVT swaps. The margins that the repair before routing and the ECO would need are derived in `doc/specification.rst` (Timing closure). One attempt at them was made for release 1.1 (`runs/signoff-26.rst`): a 45 ps setup margin at the global route left that stage at -7.7 ps of setup and +3.1 ps of hold at FF against +0.2 and +10.0 ps, so it was not routed; a hold floor of 2 ps could not be reached by swaps; a slew ceiling of 310 ps took the worst slew at SS to 303.5 ps on signoff-25's routed base (trial eco-25, four sign-off checks). Since 7ce4816 the global route repairs setup to 30 ps on resistance-aware layers, which on the current RTL left +8.7 ps at SS after the ECO, hold +1.6 ps at FF and the worst data slew 319.7 ps at SS (signoff-30). The hold and slew floors wait for a whole run of their own.
+- Layout of the mended RTL: routed in signoff-31 (f90a067), not signed off. Three earlier runs ended in global routing 54.3 to 128.7 ps short on the S2 compare paths (signoff-27 to -29, trial-28); resistance-aware layers for the 30% of nets with the least slack and a setup margin of 30 ps in the global route's repair closed that (`runs/trial-30.rst`). Signoff-30 then routed and met timing but failed `clocks` and two own checks; signoff-31, with the clock tree and scan fixes of `runs/trial-31.rst`, passed them. Its database up to the clock tree is trial-31d's and its placement trial-31c's, made with the same stage inputs in clones, so signoff-31 is not one `make signoff` from an empty build folder. No ECO script or patch outside the flow exists for either layout: the timing ECO is a stage of `make signoff`.
+- Data slew of the current RTL (`electrical` in `signoff/pending`): in signoff-31 one net is over 320 ps at SS. The global route's repair puts every port buffer on its pin; the output port buffer of `l2_req_data[357]` went 121 um from the INVx1 (SLVT) that drives it, and the repair's slew estimate on the global route saw no pin over the limit, where the extraction reads 357.0 ps at the buffer's input and 343.1 ps at the inverter's output. The ECO swaps masters only, and that driver has no faster twin left. Signoff-20 met the same pattern on `l2_req_data[386]`; the repair has since rerouted the moved nets before reading them, which did not cover this one. The fix belongs in the global route's repair (a larger driver or a buffer on a port buffer's long net, judged with margin against the estimate's known shortfall on long nets) or in a routed-database ECO that may resize and reroute; either needs a new run from the global route.
+- Clock tree and scan of the current RTL: the clock tree stage feeds a leaf of port registers that is over 25 ps late against the mean arrival, on the stage's estimates, from an earlier tap with BUFx4 stages in front where that makes it early (in signoff-31 the leaf of `u_pipe.p_valid` from the root net through two stages), cuts a leaf at its widest gap, and adds a lockup latch at each scan chain step that the tree builder's copy of a clock gate splits (one, at `u_pipe.fill_keep_read_q`). The scan chains end on flops that reset sets, found by structure: the D gate reads the registered reset and, behind a clock gate, so does the gate's enable. Structure does not prove that reset controls those gates; the reset check of the final netlist, which now counts each `scan_out` bit, judges it, and it passed in signoff-31. The tap choice rests on an assumed 0.5 ps of wire delay a micron and on the stage's placement estimates, which put that leaf's registers 67 ps late on trial-31c's tree where sign-off had read 59.5 ps on signoff-30's. The chains' last steps run up to 215 um, to flops near the north edge.
+- Margins: in release 1.1, setup at SS passes by 2.8 ps, hold at FF by 0.2 ps, and the worst data slew at SS is 319.4 ps against 320 (signoff-25, as in signoff-22 and -24). The routed base misses setup by 44.9 ps at extraction, and the ECO closes it by LVT to SLVT swaps. The margins that the repair before routing and the ECO would need are derived in `doc/specification.rst` (Timing closure). One attempt at them was made for release 1.1 (`runs/signoff-26.rst`): a 45 ps setup margin at the global route left that stage at -7.7 ps of setup and +3.1 ps of hold at FF against +0.2 and +10.0 ps, so it was not routed; a hold floor of 2 ps could not be reached by swaps; a slew ceiling of 310 ps took the worst slew at SS to 303.5 ps on signoff-25's routed base (trial eco-25, four sign-off checks). Since 7ce4816 the global route repairs setup to 30 ps on resistance-aware layers, which on the current RTL left +7.6 ps at SS, hold +4.1 ps at FF and one net over the data slew limit at SS (signoff-31; signoff-30: +8.7 ps, +1.6 ps and 319.7 ps). The hold and slew floors wait for a whole run of their own.
 - The ECO changes only masters: LVT to SLVT on failing setup paths, at their ends and at drivers of pins over the slew limit, SLVT to LVT on failing hold paths, and, where a hold miss has no SLVT cell left, a clock buffer above the capturing register to SLVT. It needs no routing, but it can reach only what a twin of a cell on the path gives. In signoff-25 it swapped 70 cells, two of them clock buffers (`make clock-swaps`; the shift of each sink is in the specification's clock plan). Its two forerunners, which inserted buffers, had to route again and lost 45.5 ps (eco-16) or stopped in the router with DRT-1231 (signoff-17, eco-17). Why the router found no access point at pins that it had routed before is not known. The drift seen in the ECO's session between a swap and a fresh read of the parasitics is handled by reading them again after each step, and its cause is not traced.
 - Scan mode: `scan_en` is now timed in scan mode (+2,222.6 ps at SS). The flow false-paths its setup and repairs its buffer tree for slew only, so it reaches the scan enables 3.6 ns after the pin at SS. A scan clock faster than 10 ns is not supported.
 - Views: the hand-off reading (`runs/handoff-25.rst`) timed the netlist, SPEF and SDC flat at every corner and mode. Paths between registers agree exactly with sign-off, but port paths read up to 1.2 ps worse, because the views' SDC names one reference register for all corners where sign-off chooses one at each. The check's tolerance is 0.5 ps, so `make handoff` fails on four of six corner and mode pairs; the difference is traced and conservative. The timing models met every port budget in a one-instance wrapper with their own clock insertion, but they carry no derates and only the latest path of each arc, and they read inputs 26 to 36 ps better in setup and 64 to 75 ps better in hold than the block at SS; that difference is not traced path by path. The abstract obstructs M1 to M8, because the block's grid has straps on M8. The TT and FF SPEF files repeat the SS extraction, because the kit has one set of extraction rules.
