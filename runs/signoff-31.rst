@@ -96,7 +96,7 @@ Figures (``build/signoff/full/report.json``):
 Causes
 ------
 
-- Electrical: the three pins are on net ``net1663``. The INVx1 (SLVT) ``_080496_`` at (198.5, 48.1) um, behind the register ``u_l2_request.l2_req_data[357]``, drives ``_121422_`` beside it and the output port buffer ``place11772`` of ``l2_req_data[357]``, which the global route's repair put on its pin at (199.4, 163.1) um; the net's route is 120.9 um. The flow's own extraction read the same three pins over (``place11772/A`` 357.1 ps at the slow corner, probe slew31 on the eco variant), where the repair's slew reading on the global route had none over. Signoff-20 failed on the same pattern (``l2_req_data[386]``); the repair has rerouted moved nets before reading them since then, which did not cover this net. Not fixed in this run: it needs a change of the global route's repair or a routed-database ECO that may resize and reroute, and a new run from the global route.
+- Electrical: the three pins are on net ``net1663``. The INVx1 (SLVT) ``_080496_`` at (198.5, 48.1) um, behind the register ``u_l2_request.l2_req_data[357]``, drives ``_121422_`` beside it and the output port buffer ``place11772`` of ``l2_req_data[357]``, which the global route's repair put on its pin at (199.4, 163.1) um; the net's route is 120.9 um. The flow's own extraction read the same three pins over (``place11772/A`` 357.1 ps at the slow corner, probe slew31 on the eco variant), where the repair's slew reading on the global route had none over. Signoff-20 failed on the same pattern (``l2_req_data[386]``); the repair has rerouted moved nets before reading them since then, which did not cover this net. The same reading with the limit set to 280 ps (probe slew31b) finds 105 pins over, 318.4 ps and below after the worst net, most of them inputs of output port buffers (``output*``, ``place*``) and the INVx1 cells that drive them, so the net over the limit is the worst of a pattern, not an outlier. Not fixed in this run: it needs a change of the global route's repair or a routed-database ECO that may resize and reroute, and a new run from the global route.
 - Clocks: the clock tree stage fed the leaf of ``u_pipe.p_valid``, ``rsp_valid`` and ``rsp_miss`` from the root net through two BUFx4 stages; sign-off reads those registers within the limit, and the worst port register is now an early one (``u_pipe.xbar_byte_mask[14]``, 35.0 ps before the mean at SS). The worst clock slew is 29.2 ps, against 74.7 ps in signoff-30.
 - Own checks, 8 of 8 on the eco variant: reset on the RTL and the final netlist, SLVT 5.68% of 93,153 cells, utilisation 48.79% at the start and 52.30% in the database, floorplan and scan, scan shift over 11,432 flops on 16 chains, floorplan note (``build/own/bank_note.rst``; ``doc/floorplan_note.rst`` stays release 1.1's, since this layout is not signed off). The reset check of the final netlist, counting each ``scan_out`` bit, passed; the floorplan check found 275 lockup latches and no change of clock branch without one (one latch added after the tree at ``u_pipe.fill_keep_read_q``).
 

@@ -110,7 +110,7 @@ On the final database of signoff-25 all eight own checks pass. The block is flat
 `signoff/pending` lists one item, `electrical`, for the current RTL. What follows is what a receiving team should know about the layout of the mended RTL, the margins, the flow, the views and the verification.
 
 - Layout of the mended RTL: routed in signoff-31 (f90a067), not signed off. Three earlier runs ended in global routing 54.3 to 128.7 ps short on the S2 compare paths (signoff-27 to -29, trial-28); resistance-aware layers for the 30% of nets with the least slack and a setup margin of 30 ps in the global route's repair closed that (`runs/trial-30.rst`). Signoff-30 then routed and met timing but failed `clocks` and two own checks; signoff-31, with the clock tree and scan fixes of `runs/trial-31.rst`, passed them. Its database up to the clock tree is trial-31d's and its placement trial-31c's, made with the same stage inputs in clones, so signoff-31 is not one `make signoff` from an empty build folder. No ECO script or patch outside the flow exists for either layout: the timing ECO is a stage of `make signoff`.
-- Data slew of the current RTL (`electrical` in `signoff/pending`): in signoff-31 one net is over 320 ps at SS. The global route's repair puts every port buffer on its pin; the output port buffer of `l2_req_data[357]` went 121 um from the INVx1 (SLVT) that drives it, and the repair's slew estimate on the global route saw no pin over the limit, where the extraction reads 357.0 ps at the buffer's input and 343.1 ps at the inverter's output. The ECO swaps masters only, and that driver has no faster twin left. Signoff-20 met the same pattern on `l2_req_data[386]`; the repair has since rerouted the moved nets before reading them, which did not cover this one. The fix belongs in the global route's repair (a larger driver or a buffer on a port buffer's long net, judged with margin against the estimate's known shortfall on long nets) or in a routed-database ECO that may resize and reroute; either needs a new run from the global route.
+- Data slew of the current RTL (`electrical` in `signoff/pending`): in signoff-31 one net is over 320 ps at SS. The global route's repair puts every port buffer on its pin; the output port buffer of `l2_req_data[357]` went 121 um from the INVx1 (SLVT) that drives it, and the repair's slew estimate on the global route saw no pin over the limit, where the extraction reads 357.0 ps at the buffer's input and 343.1 ps at the inverter's output. The ECO swaps masters only, and that driver has no faster twin left. It is the worst of a pattern: with a limit of 280 ps the flow's extraction puts 105 pins over at the slow corner, most of them output port buffers' inputs and the INVx1 cells that drive them (probe slew31b in `runs/signoff-31.rst`). Signoff-20 met the same pattern on `l2_req_data[386]`; the repair has since rerouted the moved nets before reading them, which did not cover this one. The fix belongs in the global route's repair (a larger driver or a buffer on a port buffer's long net, judged with margin against the estimate's known shortfall on long nets) or in a routed-database ECO that may resize and reroute; either needs a new run from the global route.
 - Clock tree and scan of the current RTL: the clock tree stage feeds a leaf of port registers that is over 25 ps late against the mean arrival, on the stage's estimates, from an earlier tap with BUFx4 stages in front where that makes it early (in signoff-31 the leaf of `u_pipe.p_valid` from the root net through two stages), cuts a leaf at its widest gap, and adds a lockup latch at each scan chain step that the tree builder's copy of a clock gate splits (one, at `u_pipe.fill_keep_read_q`). The scan chains end on flops that reset sets, found by structure: the D gate reads the registered reset and, behind a clock gate, so does the gate's enable. Structure does not prove that reset controls those gates; the reset check of the final netlist, which now counts each `scan_out` bit, judges it, and it passed in signoff-31. The tap choice rests on an assumed 0.5 ps of wire delay a micron and on the stage's placement estimates, which put that leaf's registers 67 ps late on trial-31c's tree where sign-off had read 59.5 ps on signoff-30's. The chains' last steps run up to 215 um, to flops near the north edge.
 - Margins: in release 1.1, setup at SS passes by 2.8 ps, hold at FF by 0.2 ps, and the worst data slew at SS is 319.4 ps against 320 (signoff-25, as in signoff-22 and -24). The routed base misses setup by 44.9 ps at extraction, and the ECO closes it by LVT to SLVT swaps. The margins that the repair before routing and the ECO would need are derived in `doc/specification.rst` (Timing closure). One attempt at them was made for release 1.1 (`runs/signoff-26.rst`): a 45 ps setup margin at the global route left that stage at -7.7 ps of setup and +3.1 ps of hold at FF against +0.2 and +10.0 ps, so it was not routed; a hold floor of 2 ps could not be reached by swaps; a slew ceiling of 310 ps took the worst slew at SS to 303.5 ps on signoff-25's routed base (trial eco-25, four sign-off checks). Since 7ce4816 the global route repairs setup to 30 ps on resistance-aware layers, which on the current RTL left +7.6 ps at SS, hold +4.1 ps at FF and one net over the data slew limit at SS (signoff-31; signoff-30: +8.7 ps, +1.6 ps and 319.7 ps). The hold and slew floors wait for a whole run of their own.
 - The ECO changes only masters: LVT to SLVT on failing setup paths, at their ends and at drivers of pins over the slew limit, SLVT to LVT on failing hold paths, and, where a hold miss has no SLVT cell left, a clock buffer above the capturing register to SLVT. It needs no routing, but it can reach only what a twin of a cell on the path gives. In signoff-25 it swapped 70 cells, two of them clock buffers (`make clock-swaps`; the shift of each sink is in the specification's clock plan). Its two forerunners, which inserted buffers, had to route again and lost 45.5 ps (eco-16) or stopped in the router with DRT-1231 (signoff-17, eco-17). Why the router found no access point at pins that it had routed before is not known. The drift seen in the ECO's session between a swap and a fresh read of the parasitics is handled by reading them again after each step, and its cause is not traced.
