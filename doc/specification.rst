@@ -262,6 +262,12 @@ The margins follow from how far each estimate lies from the extraction that sign
      - 36.0 ps
      - +10.0 ps
      - -3.1 ps
+   * - signoff-31 (f90a067), the same with the clock tree and scan chain changes
+     - +18.6 ps
+     - +7.6 ps
+     - 11.0 ps
+     - +9.4 ps
+     - +4.1 ps
 
 The global route estimates long wires on M6 and M7 light (extraction gave 18% more capacitance and 41% more resistance than the estimate on the long nets that run mostly on M6) and wires on M2 heavy, while over all nets of 10 to 200 um it lies within 2% of extraction (run rc-16). The loss therefore depends on which paths the router puts high, and it moved from 5 to 53 ps as the flow changed. At one commit and thread count it does not move: signoff-22, -24 and -25 gave the same figures. Without resistance-aware layers, the global route of the RTL after release 1.1 started its repair 321.4 ps short and ended it 54.3 ps short (signoff-28); with them the same placement started 14.5 ps short (probe grt-30, ``runs/trial-30.rst``).
 
@@ -275,7 +281,7 @@ The global route estimates long wires on M6 and M7 light (extraction gave 18% mo
    * - Setup, repair at the global route
      - The loss above, 45.1 to 53.2 ps in the last two flows
      - 45 ps or more, for a routed base that meets setup before the ECO
-     - 30 ps; the ECO closes the rest (7.6 ps in signoff-30)
+     - 30 ps; the ECO closes the rest (7.6 ps in signoff-30; in signoff-31 the routed base met setup)
    * - Setup, ECO
      - The ECO reads the same extraction as sign-off, and its setup agreed with sign-off's (signoff-24 and -25: 2.8 ps in both)
      - 1 ps or more
@@ -285,7 +291,7 @@ The global route estimates long wires on M6 and M7 light (extraction gave 18% mo
      - 2 ps
      - 0 ps
    * - Slew, ECO
-     - No gap is measured: the ECO reads sign-off's extraction, and in signoff-25 both found no pin over 320 ps, with sign-off's worst at 319.4 ps. The 10 ps (3% of the limit) leave room for an extraction or wire change that neither has seen
+     - No gap is measured: the ECO reads sign-off's extraction, and in signoff-25 both found no pin over 320 ps, with sign-off's worst at 319.4 ps; in signoff-31 both found the same 3 pins over, which the ECO could not mend by swaps. The 10 ps (3% of the limit) leave room for an extraction or wire change that neither has seen
      - 310 ps
      - 320 ps, the limit
 
