@@ -869,6 +869,16 @@ Each row is one run of the flow. WNS and TNS are setup slack at the slow corner 
      - -
      - -
      - -
+   * - ci-dry-28
+     - f2545d3 (signoff-31's records, pending row for electrical), fresh clone, empty HOME
+     - CI 5 of 5 steps passed in 1,313 s beside two short timing probes (function step 184 s with coverage 100% of lines and branches and 29 of 30 and 19 of 20 mutants caught, placement 973 s, early 124 s); the later commits change documents only
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Records
 -------
