@@ -1,5 +1,5 @@
 Signoff-31: the clock tree and scan fixes signed off to SIGNOFF FAIL on one net's data slew
-==========================================================================================
+===========================================================================================
 
 Run signoff-31 is ``make signoff`` at f90a067 (RTL of 4f8852c; flow of 6e4ed0d) in the clone of trial-31d, 8 threads (detailed routing and its repair stage 14), started at 00:48:15 UTC on 2026-12-26 and ended at 04:00:20 UTC with exit status 2. Its placement is trial-31c's and its clock tree trial-31d's fourth start (``runs/trial-31.rst``), each made in a clone with the same stage inputs as f90a067 (the stage stamps hash their content, and ``flow/scan_stitch.tcl``, ``flow/post_cts.tcl`` and the leaf scripts were byte for byte those of the commit), so the run started at the global route. It is the first layout with the scan chain ends of 925353e and the clock tree stage of 6e4ed0d. ``signoff/pending`` was empty for the run.
 

@@ -1,5 +1,5 @@
 Trial-31: scan chain ends, the clock gate copy and the port register leaf
-========================================================================
+=========================================================================
 
 Signoff-30 (``runs/signoff-30.rst``) failed sign-off's ``clocks`` on port skew (59.5 ps at SS against 46.9 ps) and clock slew (74.7 ps at TT against 60 ps), and two own checks: the floorplan check's lockup-latch item, at a copy of the clock gate ``u_pipe.u_cg_fill_way.u_icg``, and the reset check of the final netlist, on ``scan_out``. These runs and probes traced the causes and tried the fixes, on the RTL of 4f8852c, from the frozen floorplan. Each trial ran in a clone of ``/work/main`` with its working changes, 8 threads, on 2026-12-25 and -26 (UTC); a failed start is listed with its cause.
 
