@@ -128,13 +128,18 @@ report_repair "after the second round"
 
 # The last legalisation moves cells, and their nets are routed again only
 # when the session ends, after the last repair. One more slew repair reads
-# every net on its final route; its new cells are legalised and routed.
+# every net on its final route, the output port buffers' long nets get
+# stronger drivers (flow/port_net_drive.tcl), and the new and resized cells
+# are legalised and routed.
+source flow/port_net_drive.tcl
 global_route -start_incremental
 repair_design_helper
+strengthen_port_nets
 detailed_placement
 global_route -end_incremental {*}$::l1d_grt_args
 check_placement -verbose
 report_repair "after the last slew repair"
+report_port_nets
 puts [format "global_route_repair: %d pins over their slew limit, %d over their capacitance limit, on global-route parasitics" \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 

@@ -40,7 +40,7 @@ FLOORPLAN_INPUTS := flow/layout.mk flow/pins.tcl flow/macros.tcl flow/scan_repla
 PLACE_INPUTS     := flow/clock_gate_split.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/global_connect.tcl \
                     flow/check_place.tcl
 CTS_INPUTS       := flow/cts.mk flow/pre_cts.tcl flow/clock_leaf_split.tcl flow/clock_leaf_slew.tcl flow/post_cts.tcl
-GRT_INPUTS       := flow/global_route_layers.tcl flow/global_route_repair.tcl
+GRT_INPUTS       := flow/global_route_layers.tcl flow/global_route_repair.tcl flow/port_net_drive.tcl
 ROUTE_INPUTS     := flow/route.mk flow/route_repair.tcl
 FINAL_INPUTS     := flow/final_rc.tcl flow/final_timing.tcl constraints/l1d_func.sdc
 
