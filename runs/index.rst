@@ -879,6 +879,16 @@ Each row is one run of the flow. WNS and TNS are setup slack at the slow corner 
      - -
      - -
      - -
+   * - ci-dry-29
+     - d2d6435 (stronger drivers on the output port buffers' long nets at the global route), fresh clone, empty HOME
+     - CI 5 of 5 steps passed in 1,444 s beside signoff-32's global route (function step 208 s with coverage 100% of lines and branches and 29 of 30 and 19 of 20 mutants caught, placement 1,078 s, early 131 s); CI does not run the global route
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Records
 -------
