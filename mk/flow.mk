@@ -42,7 +42,7 @@ PLACE_INPUTS     := flow/clock_gate_split.tcl flow/scan_stitch.tcl flow/place_re
 CTS_INPUTS       := flow/cts.mk flow/pre_cts.tcl flow/clock_leaf_split.tcl flow/clock_leaf_slew.tcl flow/post_cts.tcl
 GRT_INPUTS       := flow/global_route_layers.tcl flow/global_route_repair.tcl flow/port_net_drive.tcl
 ROUTE_INPUTS     := flow/route.mk flow/route_repair.tcl
-FINAL_INPUTS     := flow/final_rc.tcl flow/final_timing.tcl constraints/l1d_func.sdc
+FINAL_INPUTS     := flow/final_rc.tcl flow/final_names.tcl flow/final_timing.tcl constraints/l1d_func.sdc
 
 # A stage is redone when the content of its inputs changes, never for a file
 # date. Its stamp holds a hash of its input files, of the flow settings and of
