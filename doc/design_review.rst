@@ -182,3 +182,13 @@ The plan was reviewed before design work by reading it against the requirements 
      - The reset check of the netlist took the OR of the 16 ``scan_out`` bits as one control output. Each bit is the last flop of a chain, and the chains ended on data flops that nothing loads in reset, so their values stay unknown; one chain ending on a flop set to 1 hid the rest. In signoff-30 no chain did, and the OR was unknown in cycles 2 to 5; with each bit checked on its own, 15 bits stay unknown through cycle 39.
      - Each chain ends on a flop that reset sets: a flop whose D is driven by a gate that reads the registered reset, and, behind a clock gate, whose clock gate's enable is driven by such a gate too (``flow/scan_stitch.tcl``). The reset check counts each ``scan_out`` bit on its own (``tests/xcheck/l1d_xcheck_tb.sv``).
      - Own check ``xcheck_netlist``: the check with each bit counted fails on signoff-30's final netlist and passes on the clock tree database of trial-31c; run signoff-31, in ``runs/``
+   * - R35
+     - medium
+     - The global route's repair aims each net 20% under the libraries' slew limit of 320 ps on its own estimate, and puts each output port buffer on its pin, so the wire from the logic to that buffer is as long as the logic is far from the pin. On those nets the estimate reads low: against the flow's extraction of signoff-31's layout at the slow corner, the slew was 1.26 to 1.32 times the estimate at the median from 40 um on, and up to 1.82 times (probe slew32). In signoff-31 the INVx1 behind ``l2_req_data[357]`` drove its port buffer over 121 um and read 212 ps on the estimate and 357 ps at sign-off.
+     - After the last slew repair, every output port buffer's net whose worst pin reads over 150 ps on the global route's estimate gets a stronger driver: an inverter or buffer is sized up a step a round, up to x8, and any other driver gets a BUFx4 beside it (``flow/port_net_drive.tcl``). Every such net over 250 ps extracted in signoff-31 read 162.8 ps or more on the estimate. On signoff-31's clock tree database the step took 247 of 1,177 nets in one round (241 drivers sized up, 6 buffers), with setup and hold at the end of the stage as before it.
+     - Sign-off's ``electrical``: fails on signoff-31, passes in signoff-32 (worst 303.7 ps at SS); run records in ``runs/``
+   * - R36
+     - low
+     - The step of R35 named each buffer that it added and the net from the driver to it alike (``port_drive_1`` to ``port_drive_6``). SPEF names a net's inner nodes ``NET:N``, and OpenSTA read those nodes as pins of the instance of that name, which do not exist (STA-1652), and dropped their resistors and capacitors: the six nets were timed without their wire, and the views stage of signoff-32's first part stopped on them.
+     - The final stage renames every net that shares its name with an instance before the final database, netlist and extraction are written (``flow/final_names.tcl``).
+     - The views stage's check that every loaded net is fully annotated, and sign-off's ``parasitics``: the first fails on signoff-32's first part; both pass in its second part; run signoff-32, in ``runs/``

@@ -1,10 +1,15 @@
 Release notes
 =============
 
-After release 1.1 (not signed off)
-----------------------------------
+Release 1.2
+-----------
 
-The commits after release 1.1 mend three faults of its RTL against :doc:`interface`, change the global route, the clock tree stage and the scan chain ends, and are not released. The RTL is that of commit 4f8852c, which 6bb0c29 restores. Its latest routed layout (run signoff-31, commit f90a067) is not signed off.
+Release 1.2 is commit eb8e38a, tagged ``v1.2``. It is the first signed-off release of the RTL that mends three faults of release 1.1 against :doc:`interface` (RTL of 4f8852c, which 6bb0c29 restores). Run signoff-32 (``runs/signoff-32.rst``) made its layout and signed it off; the commits after it add that run's records, the floorplan note, these notes, the README and the pictures, and change no input of the flow.
+
+Signoff-32 is not one ``make signoff`` from an empty build folder. Its database up to the clock tree was made in trial clones with the same stage inputs (trial-31c and trial-31d, ``runs/trial-31.rst``), and its global and detailed routes by the run's first part at d2d6435, whose inputs to those stages are those of eb8e38a; the second part, at eb8e38a, made the final stage, the ECO, the views and the sign-off on that build. The stage stamps hash their inputs' content, so ``make signoff`` at eb8e38a makes the same databases; that has not been shown by a run from an empty build folder.
+
+Changes since release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -34,20 +39,36 @@ The commits after release 1.1 mend three faults of its RTL against :doc:`interfa
    * - The clock tree stage adds a lockup latch at each scan chain step that the tree builder's copy of a clock gate splits, feeds a port register leaf that is late against the mean arrival from an earlier tap, with BUFx4 stages where that makes it early, cuts a leaf at the widest gap between its sinks, and moves dummy loads with their buffer (6e4ed0d)
      - Signoff-30 failed ``clocks`` on port skew and clock slew, and the floorplan check on a chain step across a gate copy (R32, R33)
      - Trial-31d: the worst port register 71.2 ps from the mean on the stage's estimates before, 33.8 ps after (``runs/trial-31.rst``)
+   * - The global route's repair sizes up the inverter or buffer that drives each output port buffer's net whose worst pin reads over 150 ps on its estimate, a step a round to x8, and puts a BUFx4 beside any other driver (d2d6435)
+     - Signoff-31 failed ``electrical``: the INVx1 behind ``l2_req_data[357]`` drove its port buffer over 121 um, 212 ps on the estimate and 357.0 ps at sign-off; the estimate reads such nets 1.26 to 1.82 times low (design review R35)
+     - Signoff-32: 247 nets taken, worst data slew at SS 303.7 ps, on another net (``runs/signoff-32.rst``)
+   * - The final stage renames every net that shares its name with an instance (eb8e38a)
+     - The step above named its buffers and their input nets alike, and a SPEF reader took the nets' nodes for pins of the buffers and dropped them (R36)
+     - Signoff-32's first part stopped in the views stage on six partly annotated nets; its second part: no net partly annotated
    * - :doc:`interface` states the ``req_ready`` rule cycle by cycle, the offer cycle of reads and stores, the order of a beat against the requests taken with it, the cap of a fill by invalidations up to beat 1, the latest cycle of ``inv_ack`` and of a flush, and what each STATUS field counts; :doc:`protocol_models` says where its pipeline model's edges differ from the RTL
      - Statements that were false for the RTL or left an outcome open
      - Documents only
 
-Status of the layout: run signoff-31 (``runs/signoff-31.rst``) placed and routed the mended RTL at f90a067 and ended in SIGNOFF FAIL for ``l1d``: 26 checks passed, among them ``clocks`` (port skew 35.0 ps at SS against 46.9 ps, clock slew 29.2 ps at TT against 60 ps), ``slack`` (setup +7.6 ps at SS, hold +4.1 ps at FF), ``routing``, ``drc``, ``lvs`` and ``ir``, and ``electrical`` failed on one net over the data slew limit at SS (357.0 ps against 320 ps). All eight own checks passed. ``signoff/pending`` lists ``electrical``. The checks that need no layout pass on the current RTL (run ci-dry-27 at 925353e): ``lock``, ``design``, ``bench`` with all 12 runs, ``coverage`` (100% of lines and branches) and ``mutants`` (29 of 30 and 19 of 20 caught), and ``signoff run --early`` on its placed database.
+Sign-off verdict
+~~~~~~~~~~~~~~~~
 
-Weaknesses of the current RTL and bench, beside those of release 1.1 below:
+Sign-off verdict: the ``make signoff`` of run signoff-32 ended in SIGNOFF PASS for ``l1d``, with 27 checks passed and lock, frozen, antenna, rebuilt, levels, faults and record not applicable: setup +8.9 ps at SS, hold +3.3 ps at FF, port skew 35.0 ps at SS, clock slew 29.2 ps at TT, worst data slew 303.7 ps at SS. The project's own checks passed 8 of 8, and ``make signoff`` exited 0.
 
-- Data slew. One net is over the limit at SS in signoff-31: the INVx1 behind ``u_l2_request.l2_req_data[357]`` drives that port's buffer 121 um away on its pin (357.0 ps at the buffer's input). The global route's repair read no pin over the limit on its estimate, and the ECO has no faster twin of that driver. Not mended: it needs a new run from the global route.
-- Clock tree. A late leaf of port registers is fed anew from a tap chosen on an assumed 0.5 ps of wire delay a micron and measured on the stage's placement estimates; in signoff-31 it fed the leaf of ``u_pipe.p_valid`` from the root net through two BUFx4 stages over about 123 um. The tree builder still copies clock gates; each chain step that a copy splits gets a lockup latch after the tree.
-- Scan. The chain ends are chosen by structure as flops that reset sets; only the reset check of the final netlist shows that they are. The last steps of some chains run up to 215 um. The stricter reset check, which counts each ``scan_out`` bit, was not run on release 1.1's netlist.
-- Timing. Setup passes by 7.6 ps at SS and hold by 4.1 ps at FF (signoff-31). Its database up to the clock tree was made in trial clones with the same stage inputs, so no single ``make signoff`` from an empty build folder has run at f90a067.
+Release verdict: ``signoff run signoff/l1d.toml --release -D flow=build/flow/results/asap7/l1d/eco -j 8 --out build/signoff/release`` on the same build, in the clone (09:32 to 09:59 UTC on 2026-12-26), ended in SIGNOFF PASS for ``l1d``, with 28 checks passed (``record`` compared 22 of 22 items against ``runs/signoff.csv``) and lock, frozen, antenna, rebuilt, levels and faults not applicable. In both runs the ``lock`` check was not applicable because the clone has no locked copy beside it. ``signoff run --only lock`` in the repository passed 2 of 2 items at e94e88c, whose ``signoff/`` is that of the release commit.
+
+Weaknesses
+~~~~~~~~~~
+
+Weaknesses of release 1.2, beside those of release 1.1 below:
+
+- Build. Signoff-32 was not made from an empty build folder (above).
+- Output port nets. The bar of 150 ps on the global route's estimate rests on one probe of one layout (slew32: extracted slew up to 1.82 times the estimate on those nets), and the step looks at no other net; the worst data slew at SS, 303.7 ps, is on a 182 um net of the ordinary repair. The step names each added buffer and its input net alike, and only the final stage renames such nets, so the global and detailed routes' databases hold the shared names.
+- Clock tree. A late leaf of port registers is fed anew from a tap chosen on an assumed 0.5 ps of wire delay a micron and measured on the stage's placement estimates; in signoff-31 and -32 it fed the leaf of ``u_pipe.p_valid`` from the root net through two BUFx4 stages over about 123 um. The tree builder still copies clock gates; each chain step that a copy splits gets a lockup latch after the tree.
+- Scan. The chain ends are chosen by structure as flops that reset sets; only the reset check of the final netlist shows that they are. The last steps of some chains run up to 215 um. The stricter reset check, which counts each ``scan_out`` bit, was not run on release 1.1's netlist. Five chain ends now drive their ``scan_out`` port buffer and their logic loads through a BUFx4 that the global route's repair added.
+- Timing. Setup passes by 8.9 ps at SS and hold by 3.3 ps at FF (signoff-32).
 - Fill cap. The read-only cases of ``+case=inv_at_beats`` pass on release 1.1's RTL too, so they show nothing about the mend.
 - Reference model. It tracks neither ways nor the replacement pointer. Once a set may hold four lines at beat 0, it accepts any eviction there until a miss, an invalidating store, an ``inv_ack``, the end of a flush or a reset settles the set, so which line such a fill evicts is checked only by the directed cases. It also accepts either outcome for loads and stores of a refetched present line taken from 2 cycles before beat 0 (looser than the interface up to beat 0 + 1), for the cap of a fill by an invalidation acknowledged between the missing load and beat 1 + 5, for the memory type of a flush in the 3 cycles before its FLUSH write and for fills that only partly overlap it, and for a miss with no line read while 7 or more miss-queue entries may be busy. The README lists each case.
+- Views. The hand-off reading (``runs/handoff-32.rst``) agrees with sign-off within 0.5 ps at five of six corner and mode pairs; setup in scan mode at SS reads 0.7 ps worse in the views, not traced. The timing models met every budget in the wrapper and were not compared with the block group by group.
 
 Release 1.1
 -----------

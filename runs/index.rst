@@ -3,7 +3,7 @@ Runs
 
 Each row is one run of the flow. WNS and TNS are setup slack at the slow corner (SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty) as the flow reports them, and hold is at the fast corner. A dash means the stage was not reached. The records below the table give the cause and fix of each run that decided something.
 
-``runs/signoff.csv`` is a generated file: ``signoff run --record``, which ``make signoff`` calls, writes the figures of the last whole sign-off run into it (signoff-31, SIGNOFF FAIL on ``electrical``; release 1.1's figures, from signoff-25, are those at tag ``v1.1``).
+``runs/signoff.csv`` is a generated file: ``signoff run --record``, which ``make signoff`` calls, writes the figures of the last whole sign-off run into it (signoff-32, SIGNOFF PASS, release 1.2; release 1.1's figures, from signoff-25, are those at tag ``v1.1``).
 
 .. list-table::
    :header-rows: 1
@@ -729,6 +729,26 @@ Each row is one run of the flow. WNS and TNS are setup slack at the slow corner 
      - 0
      - 93,153
      - 326.7 x 165.5
+   * - signoff-32
+     - d2d6435 to the route, eb8e38a from the final stage (RTL 4f8852c; stronger drivers on the output port buffers' nets at the global route, nets named like instances renamed in the final stage), make signoff in a clone from signoff-31's clock tree, 8 threads (routing 14)
+     - sign-off: SIGNOFF PASS, 27 checks passed; worst data slew 303.7 ps at SS; own checks 8 of 8; make signoff exit 0; --release SIGNOFF PASS (28 checks); the first part stopped in the views stage on six partly annotated nets (``runs/signoff-32.rst``)
+     - +8.9 (base and ECO; global route +18.6)
+     - 0.0
+     - +3.3
+     - 0
+     - 0
+     - 93,159
+     - 326.7 x 165.5
+   * - handoff-32
+     - signoff-32's views, make handoff
+     - flat timing of the views: 5 of 6 corner and mode pairs within 0.5 ps of sign-off, setup in scan mode at SS 0.7 ps worse; 6 of 6 models met every budget in the wrapper; 2,540 of 2,540 pins match; make handoff exit 2 (``runs/handoff-32.rst``)
+     - +8.9 (flat, SS)
+     - 0
+     - +3.3 (flat, FF)
+     - -
+     - -
+     - -
+     - -
    * - ci-dry-14
      - a79d20f, fresh clone, empty HOME
      - CI 6 of 6 steps passed in 1,587 s, beside the flow's final stage and ECO
@@ -936,3 +956,5 @@ Records
    signoff-30
    trial-31
    signoff-31
+   signoff-32
+   handoff-32

@@ -100,4 +100,4 @@ Causes
 - Clocks: the clock tree stage fed the leaf of ``u_pipe.p_valid``, ``rsp_valid`` and ``rsp_miss`` from the root net through two BUFx4 stages; sign-off reads those registers within the limit, and the worst port register is now an early one (``u_pipe.xbar_byte_mask[14]``, 35.0 ps before the mean at SS). The worst clock slew is 29.2 ps, against 74.7 ps in signoff-30.
 - Own checks, 8 of 8 on the eco variant: reset on the RTL and the final netlist, SLVT 5.68% of 93,153 cells, utilisation 48.79% at the start and 52.30% in the database, floorplan and scan, scan shift over 11,432 flops on 16 chains, floorplan note (``build/own/bank_note.rst``; ``doc/floorplan_note.rst`` stays release 1.1's, since this layout is not signed off). The reset check of the final netlist, counting each ``scan_out`` bit, passed; the floorplan check found 275 lockup latches and no change of clock branch without one (one latch added after the tree at ``u_pipe.fill_keep_read_q``).
 
-Pictures: ``doc/images/l1d_current_overview.png`` and ``doc/images/l1d_current_routed.png`` are drawn from this run's eco variant (``scripts/overview_picture.py``, ``scripts/layout_picture.py``).
+Pictures: drawn from this run's eco variant (``scripts/overview_picture.py``, ``scripts/layout_picture.py``), they stood in ``doc/images/`` as the current RTL's layout until signoff-32's pictures replaced them.

@@ -1,50 +1,44 @@
 # PORCUPINE-L1D
 
-PORCUPINE-L1D is the virtually tagged vector L1 data cache of one GPU compute unit: 32 KB in 4 ways of 128-byte lines, write-through with no write allocate, one coalesced request a cycle, and a 6-cycle load hit on every one of its 16 data banks. It translates only on a miss, at the shared L2 TLB, and takes ranged invalidations from the page-table owner. The block is implemented flat in ASAP7 at 937.5 ps (1.0667 GHz) with OpenROAD-flow-scripts and the project's own Tcl hooks: 18 SRAM macros (16 data banks of 256 x 64, two tag copies of 64 x 256) and 92,850 standard cells in the final database of release 1.1 (signoff-25).
+PORCUPINE-L1D is the virtually tagged vector L1 data cache of one GPU compute unit: 32 KB in 4 ways of 128-byte lines, write-through with no write allocate, one coalesced request a cycle, and a 6-cycle load hit on every one of its 16 data banks. It translates only on a miss, at the shared L2 TLB, and takes ranged invalidations from the page-table owner. The block is implemented flat in ASAP7 at 937.5 ps (1.0667 GHz) with OpenROAD-flow-scripts and the project's own Tcl hooks: 18 SRAM macros (16 data banks of 256 x 64, two tag copies of 64 x 256) and 93,159 standard cells in the final database of release 1.2 (signoff-32).
 
 ![l1d: the bank columns and the two tag macros along the south edge in blue, the standard cells in grey, and the signal pins in red along the north edge](doc/images/l1d_overview.png)
 
-*Run signoff-25, final database of its eco variant (commit cc6236a, release 1.1, made from an empty build folder), 326.7 x 165.5 um: macros in blue, standard cells in grey, signal pins in red (`scripts/overview_picture.py`). The routed layout of the same database, M2 to M7 drawn, is `doc/images/l1d_routed.png` (`scripts/layout_picture.py`). Both pictures drawn from this run are byte for byte those of signoff-24. The current RTL's routed layout, which is not signed off, is drawn in `doc/images/l1d_current_overview.png` and `doc/images/l1d_current_routed.png` (run signoff-31, commit f90a067, eco variant).*
+*Run signoff-32, final database of its eco variant (commit eb8e38a, release 1.2), 326.7 x 165.5 um: macros in blue, standard cells in grey, signal pins in red (`scripts/overview_picture.py`). The routed layout of the same database, M2 to M7 drawn, is `doc/images/l1d_routed.png` (`scripts/layout_picture.py`). The pictures of release 1.1 are those at tag `v1.1`.*
 
-**Status: the current RTL is not signed off. Release 1.1 (commit cc6236a, tag `v1.1`) is, but its RTL has three faults against the interface.** After release 1.1 three faults were found in the RTL and mended (the RTL paragraph below, and design review R29 to R31 in `doc/design_review.rst`). The latest layout of the mended RTL, run signoff-31 (`runs/signoff-31.rst`, commit f90a067), ended in SIGNOFF FAIL for `l1d` on one check: 26 checks passed, among them `clocks` (port skew 35.0 ps at SS against 46.9 ps, clock slew 29.2 ps at TT against 60 ps), `slack` (setup +7.6 ps at SS, hold +4.1 ps at FF), `routing`, `drc`, `lvs`, `ir` and every functional check, and `electrical` failed on 3 pins of one net over the data slew limit at SS (357.0 ps against 320 ps, at the input of the output port buffer of `l2_req_data[357]`, which the global route's repair had put on its pin 121 um from the INVx1 that drives it). All eight of the project's own checks passed on it. `signoff/pending` lists `electrical`; the fix needs a new run from the global route. Signoff-31 followed signoff-30, which failed `clocks` and two own checks; the clock tree stage now feeds late port register leaves from an earlier tap, cuts leaves at their widest gap, and adds a lockup latch where the tree builder's copy of a clock gate splits a scan chain step, and the scan chains end on flops that reset sets (`runs/trial-31.rst`). Release 1.1 stays the signed-off layout: run signoff-25 (`runs/signoff-25.rst`), one `make signoff` in a fresh clone of cc6236a with an empty build folder, ended in SIGNOFF PASS for `l1d` with 27 checks passed and every own check passing, and `signoff run --release` on its build in SIGNOFF PASS with 28 checks. Release notes, with the changes since release 1.1 and the listed weaknesses, are in `doc/release_notes.rst`.
+**Status: signed off. Release 1.2 (commit eb8e38a, tag `v1.2`) is the signed-off layout of the current RTL.** Run signoff-32 (`runs/signoff-32.rst`) placed and routed the RTL of 4f8852c, which mends three faults of release 1.1 against the interface, and ended in SIGNOFF PASS for `l1d` with 27 checks passed and all eight of the project's own checks passing; `signoff run --release` on its build ended in SIGNOFF PASS with 28 checks passed. It is not one `make signoff` from an empty build folder: its database up to the clock tree was made in trial clones with the same stage inputs (trial-31c and trial-31d, `runs/trial-31.rst`), and its global and detailed routes by the run's first part at d2d6435, whose inputs to those stages are those of eb8e38a; the stage stamps hash their inputs' content, so `make signoff` at eb8e38a makes the same databases. Since signoff-31, which failed on the data slew of one output port's net, the global route's repair gives the output port buffers' long nets stronger drivers (design review R35), and the final stage renames nets that share an instance's name (R36). Release 1.1 (commit cc6236a, tag `v1.1`), signed off from an empty build folder in run signoff-25, has the RTL with the three faults. Release notes, with the changes since release 1.1 and the listed weaknesses, are in `doc/release_notes.rst`.
 
 **RTL: commit 4f8852c (restored by 6bb0c29).** The RTL was frozen at commit 41d2c80, and the outline, derived from that netlist in `doc/specification.rst` (Floorplan), stays as it was: core 322.38 x 161.19 um, die 326.70 x 165.51 um (54,072.1 um2). After release 1.1 three faults against the interface were found, each shown by a bench case that fails on the RTL of release 1.1 (design review R29 to R31): `+case=free_way` in `test=replacement` (a fill evicted a valid line while the invalidating store directly ahead of its beat 0 had freed a way of the set), `+case=inv_at_beats` in `test=directed` (13 of 16 invalidations to no permission taken with beat 1 let the fill become valid), and `+case=reset_access` in `test=reset` (a register access offered in the cycle after `rst_n` rose was acknowledged and performed, for every reset length from 1 to 4). Commit 6d2fbb2 mends the three, and 4f8852c computes the victim correction from a registered flag, for timing (run signoff-27). Commit 1f4f094 gave the downgrade unit's range compares their own copies of the store's and the fill's page, for timing too (run signoff-28), and 6bb0c29 takes them back, since its run (signoff-29) ended the global route further from closure. At 6bb0c29 the bench passes all 12 runs, coverage is 100% of 670 lines and 245 branches, and 29 of 30 and 19 of 20 mutants are caught (run ci-dry-24). Every later RTL change needs a reason from a report, a review row or a failing test.
 
 ## Targets and results
 
-Figures are the sign-off command's (`build/signoff/full/report.json`) of run signoff-25 (commit cc6236a, release 1.1, one make signoff from an empty build folder; signoff-22 to -24 gave the same functional figures), unless the row says otherwise. They belong to release 1.1's layout, whose RTL has the three faults that the current RTL mends; the rows marked *current RTL* give what the mended RTL has reached. Signoff-16 (commit a772c90) gave the figures in brackets.
+Figures are the sign-off command's (`build/signoff/full/report.json`) of run signoff-32 (commit eb8e38a, release 1.2), unless the row says otherwise. Signoff-25 (release 1.1, the RTL before the three mends) gave the figures in brackets.
 
 | Target | Specification | Measured | Met |
 |---|---|---|---|
-| Clock, setup at SS 0.63 V 100 C, 5% OCV | 937.5 ps, slack >= 0 | +2.8 ps at SS, +105.6 ps at TT, +148.6 ps at FF (the flow's final timing +2.8 ps, total 0; base before the ECO -44.9 ps) [-28.4 ps base]; scan mode +2,222.6 ps at SS, from `scan_en` | yes, by 2.8 ps |
-| *Current RTL*: clock, setup at SS | 937.5 ps, slack >= 0 | +7.6 ps at SS, +116.7 ps at TT, +160.2 ps at FF (signoff-31, f90a067; the routed base before the ECO +7.6 ps, global route +18.6 ps); scan mode +1,308.1 ps at SS | yes, by 7.6 ps |
-| Hold at FF, TT and SS | slack >= 0 | +0.2 ps at FF, +11.6 ps at TT, +4.0 ps at SS (base before the ECO -2.4 ps at FF; two clock-buffer swaps of the ECO, in the specification's clock plan) [+0.3, +16.6, +16.7] | yes, by 0.2 ps at FF |
-| Clock tree | slew at most 60 ps (TT), port register skew at most 46.9 ps | slew up to 57.0 ps, no pin over [43.0 ps]; port skew 39.7, 37.8 and 36.3 ps at SS, TT and FF [38.5 ps at SS] | yes |
-| *Current RTL*: hold | as above | +25.6 ps at SS, +16.2 ps at TT, +4.1 ps at FF (signoff-31) | yes |
-| *Current RTL*: data slew | at most 320 ps | 3 pins over at SS on one net, worst 357.0 ps (`place11772/A`, the port buffer of `l2_req_data[357]`); none at TT or FF (signoff-31) | no |
-| *Current RTL*: clock tree | as above | slew up to 29.2 ps at TT, no pin over; port skew 35.0, 26.3 and 21.6 ps at SS, TT and FF (`u_pipe.xbar_byte_mask[14]`, 0 of 2,566 port registers over) (signoff-31) | yes |
-| *Current RTL*: own checks | all eight pass | 8 of 8, the reset check now counting each `scan_out` bit (signoff-31) | yes |
-| Data slew, port buffers | at most 320 ps; a buffer at every port | no pin over at SS, TT or FF; worst 319.4 ps at SS (`place23679/A`), 285.1 ps at TT, 279.6 ps at FF [40 at SS, worst 352.2 ps]; a buffer at every port | yes, by 0.6 ps at SS |
+| Clock, setup at SS 0.63 V 100 C, 5% OCV | 937.5 ps, slack >= 0 | +8.9 ps at SS, +115.7 ps at TT, +159.1 ps at FF (the flow's final timing +8.9 ps, total 0; the routed base before the ECO +8.9 ps, the global route +18.6 ps) [+2.8 ps at SS, base -44.9 ps]; scan mode +1,301.2 ps at SS, from `scan_en` | yes, by 8.9 ps |
+| Hold at FF, TT and SS | slack >= 0 | +3.3 ps at FF, +15.9 ps at TT, +26.3 ps at SS, the routed base the same [+0.2, +11.6, +4.0] | yes, by 3.3 ps at FF |
+| Clock tree | slew at most 60 ps (TT), port register skew at most 46.9 ps | slew up to 29.2 ps, no pin over [57.0 ps]; port skew 35.0, 26.3 and 21.6 ps at SS, TT and FF (`u_pipe.xbar_byte_mask[14]`, 0 of 2,566 port registers over) [39.7 ps at SS] | yes |
+| Data slew, port buffers | at most 320 ps; a buffer at every port | no pin over at SS, TT or FF; worst 303.7 ps at SS (`_107854_/B`), 272.0 ps at TT, 255.7 ps at FF [319.4 ps at SS]; a buffer at every port | yes, by 16.3 ps at SS |
 | Requests per cycle (sustained workload) | >= 1.0 | 1.0 | yes |
 | Hit, store and fill bytes per cycle | >= 64 each | 64, 64, 64 | yes |
 | Load-hit latency, port register to response register | <= 6 cycles, equal on all 16 banks | 6 on every bank, in RTL and on the synthesized and final netlists (24 gate-level runs) | yes |
-| Cells | planned 50,000 (corrected to 82,000), at most 100,000 | 85,910 placed, 92,850 in the final database (84,217 synthesized); 74,972 without buffers and ties | yes, within the ceiling |
-| SLVT share | <= 32% of cells | 4.56% (`scripts/vt_share.py`) [3.97%] | yes |
-| Outline | about 2:1, long edge north, 48% at RTL freeze; die at most 54,073 um2 | 326.70 x 165.51 um, 54,072 um2; 48.58% at the start, 52.18% in the final database, 36.3% of the free core against the derived bound of 40% (`scripts/core_util.py`, `scripts/check_floorplan.py`) | yes |
+| Cells | planned 50,000 (corrected to 82,000), at most 100,000 | 84,934 synthesized, 93,159 in the final database [84,217 and 92,850] | yes, within the ceiling |
+| SLVT share | <= 32% of cells | 5.67% (`scripts/vt_share.py`) [4.56%] | yes |
+| Outline | about 2:1, long edge north, 48% at RTL freeze; die at most 54,073 um2 | 326.70 x 165.51 um, 54,072 um2; 48.79% at the start, 52.30% in the final database, 36.5% of the free core against the derived bound of 40% (`scripts/core_util.py`, `scripts/check_floorplan.py`) | yes |
 | Pins | all on the north edge, M5 and M7, spine order | the floorplan check passes on the final database | yes |
-| Scan | 16 chains, every flop | 11,431 flops on 16 chains, 258 lockup latches, a buffer at every scan port; a pattern shifts through every chain of the final netlist (`scripts/scan_shift.sh`) | yes |
-| Reset | no control output unknown after reset | passes on the RTL and on the final netlist (Icarus, four-state) | yes |
-| Constraints | every endpoint constrained, budgets, derates, exceptions | sdc, constrained (64,223 timed endpoints in both modes, 52,534 before `scan_en` was timed in scan mode) and exceptions pass | yes |
+| Scan | 16 chains, every flop | 11,432 flops on 16 chains, 275 lockup latches, a buffer at every scan port; a pattern shifts through every chain of the final netlist (`scripts/scan_shift.sh`) | yes |
+| Reset | no control output unknown after reset | passes on the RTL and on the final netlist (Icarus, four-state), each `scan_out` bit counted | yes |
+| Constraints | every endpoint constrained, budgets, derates, exceptions | sdc, constrained (64,265 timed endpoints in both modes) and exceptions pass | yes |
 | Logic | equivalence with the synthesized netlist and the RTL, structure, crossings | all pass on the final netlist | yes |
-| Coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 100% of 661 lines and 237 branches; 29 of 30 and 19 of 20 mutants caught | yes |
-| *Current RTL*: bench, coverage, mutants | every bench run passes; 90% of lines and branches; 85% and 70% of mutants | 12 of 12 runs, with the three cases of the mended faults; coverage 100% of 670 lines and 245 branches; 29 of 30 and 19 of 20 mutants caught, the same two survivors as in release 1.1 (ci-dry-24) | yes |
-| Static IR drop | <= 2.5% per rail | 1.58% (11.0 mV), worst rail [1.48% on VDD] | yes |
+| Bench, coverage, mutants | every bench run passes; 90% of lines and branches; 85% and 70% of mutants | 12 of 12 runs, with the three cases of the mended faults; 100% of 670 lines and 245 branches; 29 of 30 and 19 of 20 mutants caught, the same two survivors as in release 1.1 | yes |
+| Static IR drop | <= 2.5% per rail | 1.48% (10.4 mV) on VDD, 1.44% on VSS [1.58%] | yes |
 | Power | no limit | 112.9 mW on `test=workload` at TT, 78.3 mW of it in the macros (estimate: typical-only SRAM models) | - |
-| Signal layers | M1 to M7, power on M8 and M9 | signals on M2 to M7 (1,166,515 um), no net above M7 | yes |
-| Routing | no violation | none: detailed routing converged in its seventh pass (signoff-25, as in signoff-22 and -24) [seventh] | yes |
-| DRC, LVS | no error beyond a stock block's | drc: 0 judged violations (48,654 markers in 16 rules that stock blocks break too are not judged); lvs: no short or open | yes |
+| Signal layers | M1 to M7, power on M8 and M9 | signals on M2 to M7 (1,143,210 um), no net above M7 | yes |
+| Routing | no violation | none: detailed routing converged in its seventh pass | yes |
+| DRC, LVS | no error beyond a stock block's | drc: 0 judged violations (55,577 markers in 16 rules that stock blocks break too are not judged); lvs: no short or open | yes |
 
-Closed for release 1.1's layout: function and throughput, latency, coverage and mutants, equivalence, constraints, outline and pins, scan, reset, IR drop, setup and hold, the clock tree's slew and port skew, data slew and port buffers, routing, DRC and LVS. The sign-off command's `lock` check reports itself not applicable in a clone that has no locked copy beside it, as in signoff-20 to -25; `signoff run --only lock` in the repository passed 2 of 2 items at d28a077, and again at b06ec7d and at fa761a5. For the current RTL (signoff-31), function and throughput, coverage and mutants, setup and hold, the clock tree's slew and port skew, routing, DRC, LVS, IR drop and every own check are closed; the data slew of one net at SS is open.
+Closed for release 1.2's layout: function and throughput, latency, coverage and mutants, equivalence, constraints, outline and pins, scan, reset, IR drop, setup and hold, the clock tree's slew and port skew, data slew and port buffers, routing, DRC and LVS. The sign-off command's `lock` check reports itself not applicable in a clone that has no locked copy beside it, as in signoff-20 to -32; `signoff run --only lock` in the repository passed 2 of 2 items at d28a077, b06ec7d, fa761a5 and e94e88c.
 
 ## Using it
 
@@ -56,7 +50,7 @@ The test command, which CI runs, is:
 make test
 ```
 
-It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` on the RTL, the flow through placement (`make place`), `signoff run --early` on the placed database, the floorplan and scan check, and the ECO's proof on the placed database. Each step logs to `build/ci/`, and the last line counts the steps that passed and failed. It took 977 s (16.3 minutes) on 8 threads on a fresh clone of b06ec7d with an empty HOME, with nothing else running, 704 s of it in placement (run ci-dry-26 in `runs/`); beside the last stages of a layout run it took 1,175 s at 613bfca (ci-dry-25), 1,126 s at 925353e beside a clock tree and a global route (ci-dry-27), and 1,313 s at f2545d3 (ci-dry-28).
+It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` on the RTL, the flow through placement (`make place`), `signoff run --early` on the placed database, the floorplan and scan check, and the ECO's proof on the placed database. Each step logs to `build/ci/`, and the last line counts the steps that passed and failed. It took 977 s (16.3 minutes) on 8 threads on a fresh clone of b06ec7d with an empty HOME, with nothing else running, 704 s of it in placement (run ci-dry-26 in `runs/`); beside the last stages of a layout run it took 1,175 s at 613bfca (ci-dry-25), 1,126 s at 925353e beside a clock tree and a global route (ci-dry-27), 1,313 s at f2545d3 (ci-dry-28), and 1,444 s at d2d6435 beside a global route (ci-dry-29).
 
 | Target | What it does |
 |---|---|
@@ -69,7 +63,7 @@ It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` 
 | `make check-floorplan-bad`, `check-floorplan-routed-bad` | run the floorplan check on its bad inputs, placed and routed, and fail unless it fails on each |
 | `make model` | the protocol models (about nine minutes, outside CI) |
 | `make signoff` | the flow, the views, the whole sign-off on the routed design (recorded in `runs/signoff.csv`) and the project's own checks; it fails unless the command's last line is SIGNOFF PASS (the command itself exits 0 on SIGNOFF OPEN) and every own check passes; 3 hours 10 minutes from an empty build folder in signoff-25 (global route and its repair 31 minutes, detailed routing 1 hour 14 minutes, peak 40.8 GB; the ECO and the eco variant's final report 20 minutes, the views 10, the sign-off command 25, the own checks 5), outside CI |
-| `make handoff` | reads `build/views` as integration would, against `build/signoff/full/report.json`: the netlist, SPEF and SDC timed flat in OpenSTA at SS, TT and FF in both modes and compared with sign-off's setup and hold (within 0.5 ps), each timing model in a one-instance wrapper with the model's clock insertion and the mode's budgets, and the GDS pins against the LEF; logs in `build/handoff` (`runs/handoff-25.rst`) |
+| `make handoff` | reads `build/views` as integration would, against `build/signoff/full/report.json`: the netlist, SPEF and SDC timed flat in OpenSTA at SS, TT and FF in both modes and compared with sign-off's setup and hold (within 0.5 ps), each timing model in a one-instance wrapper with the model's clock insertion and the mode's budgets, and the GDS pins against the LEF; logs in `build/handoff` (`runs/handoff-25.rst`, `runs/handoff-32.rst`) |
 | `make clock-swaps` | the clock buffers that the ECO swapped, checked against its log, with the sinks behind each and their arrival shift at SS, TT and FF, in `build/clock_swaps/summary.txt` |
 | `make layer-rc` | a diagnostic of the final database: the global route's wire estimate against the extraction, net by net, and per-layer values scaled to it, in `build/flow/layer_rc/`; the flow does not read them (signoff-17 did, and ended 38.7 ps further from setup closure, `runs/signoff-17.rst`) |
 | `scripts/own_checks.sh DB [SPEF]` | the project's own checks of a database, listed below |
@@ -84,9 +78,9 @@ The project's own checks, each seen to fail on the bad inputs under `tests/cases
 | Utilization | `scripts/core_util.py` | the frozen netlist fills 48% of the core within 1 point, and the database at most 70% |
 | Floorplan and scan | `scripts/check_floorplan.py` | outline, pins, macros, layers, chains and lockup latches are as planned; the database is near 48% before the clock tree and within 40% of the free core after it |
 | Scan shift | `scripts/scan_shift.sh DB` | a pattern shifts through all 16 chains of the netlist, lockup latches included |
-| Floorplan note | `scripts/bank_note.tcl` | every bank has its distance from the read crossbar and its worst read-path setup slack; the note of signoff-25 is `doc/floorplan_note.rst` |
+| Floorplan note | `scripts/bank_note.tcl` | every bank has its distance from the read crossbar and its worst read-path setup slack; the note of signoff-32 is `doc/floorplan_note.rst` |
 
-On the final database of signoff-25 all eight own checks pass. The block is flat, so no timing script across levels is needed.
+On the final database of signoff-32 all eight own checks pass, as they did on signoff-25's. The block is flat, so no timing script across levels is needed.
 
 `build/` holds every result and is not kept in git.
 
@@ -107,15 +101,15 @@ On the final database of signoff-25 all eight own checks pass. The block is flat
 
 ## Open items
 
-`signoff/pending` lists one item, `electrical`, for the current RTL. What follows is what a receiving team should know about the layout of the mended RTL, the margins, the flow, the views and the verification.
+`signoff/pending` is empty. What follows is what a receiving team should know about the layout of release 1.2, the margins, the flow, the views and the verification.
 
-- Layout of the mended RTL: routed in signoff-31 (f90a067), not signed off. Three earlier runs ended in global routing 54.3 to 128.7 ps short on the S2 compare paths (signoff-27 to -29, trial-28); resistance-aware layers for the 30% of nets with the least slack and a setup margin of 30 ps in the global route's repair closed that (`runs/trial-30.rst`). Signoff-30 then routed and met timing but failed `clocks` and two own checks; signoff-31, with the clock tree and scan fixes of `runs/trial-31.rst`, passed them. Its database up to the clock tree is trial-31d's and its placement trial-31c's, made with the same stage inputs in clones, so signoff-31 is not one `make signoff` from an empty build folder. No ECO script or patch outside the flow exists for either layout: the timing ECO is a stage of `make signoff`.
-- Data slew of the current RTL (`electrical` in `signoff/pending`): in signoff-31 one net is over 320 ps at SS. The global route's repair puts every port buffer on its pin; the output port buffer of `l2_req_data[357]` went 121 um from the INVx1 (SLVT) that drives it, and the repair's slew estimate on the global route saw no pin over the limit, where the extraction reads 357.0 ps at the buffer's input and 343.1 ps at the inverter's output. The ECO swaps masters only, and that driver has no faster twin left. It is the worst of a pattern: with a limit of 280 ps the flow's extraction puts 105 pins over at the slow corner, most of them output port buffers' inputs and the INVx1 cells that drive them (probe slew31b in `runs/signoff-31.rst`). Signoff-20 met the same pattern on `l2_req_data[386]`; the repair has since rerouted the moved nets before reading them, which did not cover this one. The fix belongs in the global route's repair (a larger driver or a buffer on a port buffer's long net, judged with margin against the estimate's known shortfall on long nets) or in a routed-database ECO that may resize and reroute; either needs a new run from the global route.
-- Clock tree and scan of the current RTL: the clock tree stage feeds a leaf of port registers that is over 25 ps late against the mean arrival, on the stage's estimates, from an earlier tap with BUFx4 stages in front where that makes it early (in signoff-31 the leaf of `u_pipe.p_valid` from the root net through two stages), cuts a leaf at its widest gap, and adds a lockup latch at each scan chain step that the tree builder's copy of a clock gate splits (one, at `u_pipe.fill_keep_read_q`). The scan chains end on flops that reset sets, found by structure: the D gate reads the registered reset and, behind a clock gate, so does the gate's enable. Structure does not prove that reset controls those gates; the reset check of the final netlist, which now counts each `scan_out` bit, judges it, and it passed in signoff-31. The tap choice rests on an assumed 0.5 ps of wire delay a micron and on the stage's placement estimates, which put that leaf's registers 67 ps late on trial-31c's tree where sign-off had read 59.5 ps on signoff-30's. The chains' last steps run up to 215 um, to flops near the north edge.
-- Margins: in release 1.1, setup at SS passes by 2.8 ps, hold at FF by 0.2 ps, and the worst data slew at SS is 319.4 ps against 320 (signoff-25, as in signoff-22 and -24). The routed base misses setup by 44.9 ps at extraction, and the ECO closes it by LVT to SLVT swaps. The margins that the repair before routing and the ECO would need are derived in `doc/specification.rst` (Timing closure). One attempt at them was made for release 1.1 (`runs/signoff-26.rst`): a 45 ps setup margin at the global route left that stage at -7.7 ps of setup and +3.1 ps of hold at FF against +0.2 and +10.0 ps, so it was not routed; a hold floor of 2 ps could not be reached by swaps; a slew ceiling of 310 ps took the worst slew at SS to 303.5 ps on signoff-25's routed base (trial eco-25, four sign-off checks). Since 7ce4816 the global route repairs setup to 30 ps on resistance-aware layers, which on the current RTL left +7.6 ps at SS, hold +4.1 ps at FF and one net over the data slew limit at SS (signoff-31; signoff-30: +8.7 ps, +1.6 ps and 319.7 ps). The hold and slew floors wait for a whole run of their own.
-- The ECO changes only masters: LVT to SLVT on failing setup paths, at their ends and at drivers of pins over the slew limit, SLVT to LVT on failing hold paths, and, where a hold miss has no SLVT cell left, a clock buffer above the capturing register to SLVT. It needs no routing, but it can reach only what a twin of a cell on the path gives. In signoff-25 it swapped 70 cells, two of them clock buffers (`make clock-swaps`; the shift of each sink is in the specification's clock plan). Its two forerunners, which inserted buffers, had to route again and lost 45.5 ps (eco-16) or stopped in the router with DRT-1231 (signoff-17, eco-17). Why the router found no access point at pins that it had routed before is not known. The drift seen in the ECO's session between a swap and a fresh read of the parasitics is handled by reading them again after each step, and its cause is not traced.
-- Scan mode: `scan_en` is now timed in scan mode (+2,222.6 ps at SS). The flow false-paths its setup and repairs its buffer tree for slew only, so it reaches the scan enables 3.6 ns after the pin at SS. A scan clock faster than 10 ns is not supported.
-- Views: the hand-off reading (`runs/handoff-25.rst`) timed the netlist, SPEF and SDC flat at every corner and mode. Paths between registers agree exactly with sign-off, but port paths read up to 1.2 ps worse, because the views' SDC names one reference register for all corners where sign-off chooses one at each. The check's tolerance is 0.5 ps, so `make handoff` fails on four of six corner and mode pairs; the difference is traced and conservative. The timing models met every port budget in a one-instance wrapper with their own clock insertion, but they carry no derates and only the latest path of each arc, and they read inputs 26 to 36 ps better in setup and 64 to 75 ps better in hold than the block at SS; that difference is not traced path by path. The abstract obstructs M1 to M8, because the block's grid has straps on M8. The TT and FF SPEF files repeat the SS extraction, because the kit has one set of extraction rules.
+- Layout of release 1.2: signoff-32 is not one `make signoff` from an empty build folder (see Status), and no such run has been made at eb8e38a. Three earlier runs of the mended RTL ended in global routing 54.3 to 128.7 ps short on the S2 compare paths (signoff-27 to -29, trial-28); resistance-aware layers for the 30% of nets with the least slack and a setup margin of 30 ps in the global route's repair closed that (`runs/trial-30.rst`). Signoff-30 then routed and met timing but failed `clocks` and two own checks, which the clock tree and scan fixes of `runs/trial-31.rst` closed in signoff-31; signoff-31 failed `electrical` on one output port's net, which signoff-32 closed. No ECO script or patch outside the flow exists for any of these layouts: the timing ECO is a stage of `make signoff`.
+- Output port nets: the global route's repair puts every port buffer on its pin, and then sizes up, a step a round to x8, the inverter or buffer that drives each output port buffer's net whose worst pin reads over 150 ps on the repair's estimate, or puts a BUFx4 beside any other driver (`flow/port_net_drive.tcl`, design review R35). In signoff-32 it sized up 241 drivers and added 6 buffers; five of those stand behind the last register of a scan chain, so they also drive that register's logic loads. The bar of 150 ps rests on one probe of one layout (slew32: the extracted slew up to 1.82 times the estimate on those nets); the step looks at no other net, and the worst data slew at SS (303.7 ps) is on a 182 um net of the ordinary repair. The step names each added buffer and its input net alike (`port_drive_N`), and only the final stage renames such nets (R36), so the databases of the global and detailed routes still hold the shared names.
+- Clock tree and scan: the clock tree stage feeds a leaf of port registers that is over 25 ps late against the mean arrival, on the stage's estimates, from an earlier tap with BUFx4 stages in front where that makes it early (in signoff-31 and -32, which share the clock tree, the leaf of `u_pipe.p_valid` from the root net through two stages), cuts a leaf at its widest gap, and adds a lockup latch at each scan chain step that the tree builder's copy of a clock gate splits (one, at `u_pipe.fill_keep_read_q`). The scan chains end on flops that reset sets, found by structure: the D gate reads the registered reset and, behind a clock gate, so does the gate's enable. Structure does not prove that reset controls those gates; the reset check of the final netlist, which now counts each `scan_out` bit, judges it, and it passed in signoff-31 and -32. The tap choice rests on an assumed 0.5 ps of wire delay a micron and on the stage's placement estimates, which put that leaf's registers 67 ps late on trial-31c's tree where sign-off had read 59.5 ps on signoff-30's. The chains' last steps run up to 215 um, to flops near the north edge.
+- Margins: in release 1.2, setup at SS passes by 8.9 ps, hold at FF by 3.3 ps, and the worst data slew at SS is 303.7 ps against 320 (signoff-32). The routed base met setup and hold before the ECO, which swapped one driver for slew. The extraction lost 9.7 ps of setup against the global route's estimate (11.0 ps in signoff-31). The margins that the repair before routing and the ECO would need are derived in `doc/specification.rst` (Timing closure): the global route repairs setup to 30 ps against the derived 45 ps, and the ECO's derived hold floor of 2 ps and slew ceiling of 310 ps are not used; one attempt at them was made for release 1.1 (`runs/signoff-26.rst`, trial eco-25), and no whole run has been made with them.
+- The ECO changes only masters: LVT to SLVT on failing setup paths, at their ends and at drivers of pins over the slew limit, SLVT to LVT on failing hold paths, and, where a hold miss has no SLVT cell left, a clock buffer above the capturing register to SLVT. It needs no routing, but it can reach only what a twin of a cell on the path gives. In signoff-25 it swapped 70 cells, two of them clock buffers (`make clock-swaps`; the shift of each sink is in the specification's clock plan); in signoff-32 it swapped one data driver, for slew. Its two forerunners, which inserted buffers, had to route again and lost 45.5 ps (eco-16) or stopped in the router with DRT-1231 (signoff-17, eco-17). Why the router found no access point at pins that it had routed before is not known. The drift seen in the ECO's session between a swap and a fresh read of the parasitics is handled by reading them again after each step, and its cause is not traced.
+- Scan mode: `scan_en` is timed in scan mode (+1,301.2 ps at SS in signoff-32). The flow false-paths its setup and repairs its buffer tree for slew only, so it reaches the scan enables nanoseconds after the pin at SS (3.6 ns in signoff-25). A scan clock faster than 10 ns is not supported.
+- Views: the hand-off reading of release 1.2 (`runs/handoff-32.rst`) timed the netlist, SPEF and SDC flat at every corner and mode. Paths between registers agree exactly with sign-off; setup in scan mode at SS, on a path from `scan_en`, reads 0.7 ps worse in the views, over the check's tolerance of 0.5 ps, so `make handoff` fails on one of six corner and mode pairs (in release 1.1, four pairs, up to 1.2 ps on port paths, traced to the views' SDC, which names one reference register for all corners where sign-off chooses one at each; the release 1.2 difference was not traced). The timing models met every port budget in a one-instance wrapper with their own clock insertion, but they carry no derates and only the latest path of each arc; in release 1.1 they read inputs 26 to 36 ps better in setup and 64 to 75 ps better in hold than the block at SS, and release 1.2's models were not compared with the block group by group. Every GDS pin matches the LEF. The abstract obstructs M1 to M8, because the block's grid has straps on M8. The TT and FF SPEF files repeat the SS extraction, because the kit has one set of extraction rules.
 - CI: in the dry run at 57f5869 (ci-dry-19), beside a sign-off run, the sign-off command's `mutants` check stopped with `Text file busy` before its first bench, a fault of the command's own start of the bench. The project does not retry the step. The next dry runs with nothing beside them passed.
 - Fill cap: the bench's read-only cases of `+case=inv_at_beats` (an invalidation to read-only taken with beat 1) pass on release 1.1's RTL too, because a pending range already keeps stores from fast permission and the walk clears write permission after the install, so they show nothing about the mend. Only the cases to no permission fail on release 1.1.
 - Mutants: the two survivors force one line-state clock gate open (its scan enable inverted, or its update enable stuck at 1), which changes power and no output that the testbench can see. Sign-off's proof of that did not finish.
