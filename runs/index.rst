@@ -909,6 +909,16 @@ Each row is one run of the flow. WNS and TNS are setup slack at the slow corner 
      - -
      - -
      - -
+   * - ci-dry-30
+     - df6437e (signoff-32's records and release 1.2's documents; the final stage's net renaming of eb8e38a), fresh clone, empty HOME, nothing else running
+     - CI 5 of 5 steps passed in 914 s (function step 157 s with coverage 100% of lines and branches and 29 of 30 and 19 of 20 mutants caught, placement 663 s, early 78 s)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Records
 -------

@@ -3,7 +3,7 @@ Signoff-32: stronger drivers on the output port buffers' nets, signed off to SIG
 
 Run signoff-32 is ``make signoff`` in a clone of the repository, 8 threads (detailed routing and its repair stage 14), in two parts on one build folder:
 
-- At d2d6435 (RTL of 4f8852c; the global route's repair with ``flow/port_net_drive.tcl``), started at 05:37:02 UTC on 2026-12-26 from signoff-31's clock tree database (the clone's build folder began as a copy of trial-31d's; the stage stamps hash their content, and every input of synthesis to the clock tree was byte for byte that of the commit, so the run started at the global route). It routed, passed the final stage and the ECO, and stopped at 08:16:43 in the views stage with exit status 2: ``views: 0 loaded nets have no parasitics and 6 have some``.
+- At d2d6435 (RTL of 4f8852c; the global route's repair with ``flow/port_net_drive.tcl``), started at 05:37:02 UTC on 2026-12-26 from signoff-31's clock tree database (the clone's build folder began as a copy of trial-31d's; the stage stamps hash their inputs' content, and make found the stamps of synthesis to the clock tree unchanged and redid the global route and every later stage (``flow: grt inputs changed``)). It routed, passed the final stage and the ECO, and stopped at 08:16:43 in the views stage with exit status 2: ``views: 0 loaded nets have no parasitics and 6 have some``.
 - At eb8e38a (the final stage renames nets that share an instance's name, ``flow/final_names.tcl``), started at 08:31:58 UTC on the same build folder. Only the final stage's inputs had changed, so the run went on from the routed database of the first part: final stage, ECO, views, sign-off command and own checks. It ended at 09:32:12 UTC with exit status 0.
 
 ``signoff/pending`` was empty for the run.

@@ -50,7 +50,7 @@ The test command, which CI runs, is:
 make test
 ```
 
-It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` on the RTL, the flow through placement (`make place`), `signoff run --early` on the placed database, the floorplan and scan check, and the ECO's proof on the placed database. Each step logs to `build/ci/`, and the last line counts the steps that passed and failed. It took 977 s (16.3 minutes) on 8 threads on a fresh clone of b06ec7d with an empty HOME, with nothing else running, 704 s of it in placement (run ci-dry-26 in `runs/`); beside the last stages of a layout run it took 1,175 s at 613bfca (ci-dry-25), 1,126 s at 925353e beside a clock tree and a global route (ci-dry-27), 1,313 s at f2545d3 (ci-dry-28), and 1,444 s at d2d6435 beside a global route (ci-dry-29).
+It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` on the RTL, the flow through placement (`make place`), `signoff run --early` on the placed database, the floorplan and scan check, and the ECO's proof on the placed database. Each step logs to `build/ci/`, and the last line counts the steps that passed and failed. It took 977 s (16.3 minutes) on 8 threads on a fresh clone of b06ec7d with an empty HOME, with nothing else running, 704 s of it in placement (run ci-dry-26 in `runs/`); beside the last stages of a layout run it took 1,175 s at 613bfca (ci-dry-25), 1,126 s at 925353e beside a clock tree and a global route (ci-dry-27), 1,313 s at f2545d3 (ci-dry-28), 1,444 s at d2d6435 beside a global route (ci-dry-29), and 914 s at df6437e with nothing beside it (ci-dry-30).
 
 | Target | What it does |
 |---|---|
