@@ -1,7 +1,7 @@
 Floorplan note: banks and the read crossbar
 ===========================================
 
-*Generated file.* ``scripts/bank_note.tcl`` wrote the table below from the final database of run signoff-32 (RTL 4f8852c; the eco variant of the make signoff at commit eb8e38a, release 1.2), timed at the slow corner (SS) with the parasitics that sign-off extracted from that database. ``scripts/own_checks.sh`` writes it again as ``build/own/bank_note.rst`` on every run. The testbench measures a load-hit latency of 6 cycles on every bank, on the RTL and on the synthesized and final netlists of the same run (sign-off's bench and gatesim checks, 24 gate-level runs), so the latency column of the plan is 6 for every row and is not repeated.
+*Generated file.* ``scripts/bank_note.tcl`` wrote the table below from the final database of run signoff-33 (RTL 4f8852c; the eco variant of the make signoff at commit eb8e38a, release 1.2, from an empty build folder), timed at the slow corner (SS) with the parasitics that sign-off extracted from that database. ``scripts/own_checks.sh`` writes it again as ``build/own/bank_note.rst`` on every run. The testbench measures a load-hit latency of 6 cycles on every bank, on the RTL and on the synthesized and final netlists of the same run (sign-off's bench and gatesim checks, 24 gate-level runs), so the latency column of the plan is 6 for every row and is not repeated.
 
 The read crossbar's centre is the mean place of the 512 registers ``u_read_path.s5_data`` that it feeds, at (66.8, 139.0) um. A bank's distance is the Manhattan distance from the middle of its pin edge (west, or east where the macro is mirrored) to that point. Each bank's read path has two register stages: from the macro's clock into the column register (the worst setup path that starts at the macro), then from the column register (``u_read_path.s4_data``, 64 bits a column) through the crossbar. Eight columns serve the 16 banks, banks N and N + 8 sharing column N mod 8, so the second figure repeats within a pair.
 

@@ -56,11 +56,11 @@ The SRAMs have typical-only Liberty, and the SS and FF views time them with that
 Placement in the compute unit
 -----------------------------
 
-The figures on this page come from run signoff-32 (commit eb8e38a, release 1.2, ``runs/signoff-32.rst``), whose views ``make views`` wrote from the database that sign-off read, the ECO's ``eco`` variant, unless a sentence names another run. The hand-off reading of those views is ``runs/handoff-32.rst``. Release 1.2 mends three faults of release 1.1's RTL (:doc:`design_review`, R29 to R31); release 1.1's views are those of run signoff-25 (``runs/signoff-25.rst``, ``runs/handoff-25.rst``).
+The figures on this page come from run signoff-33 (commit eb8e38a, release 1.2, ``runs/signoff-33.rst``), whose views ``make views`` wrote from the database that sign-off read, the ECO's ``eco`` variant, unless a sentence names another run. The hand-off reading of those views is ``runs/handoff-33.rst``. Release 1.2 mends three faults of release 1.1's RTL (:doc:`design_review`, R29 to R31); release 1.1's views are those of run signoff-25 (``runs/signoff-25.rst``, ``runs/handoff-25.rst``).
 
 The block is a rectangle of 326.70 x 165.51 um (54,072.1 um\ :sup:`2`) with its origin at the lower left corner, (0, 0) in the abstract. Its core sits 2.16 um inside the die on every side. The block needs no halo of its own, because its standard cells stay inside the core and the abstract obstructs M1 to M8 over the whole outline. Keep your own cells and wires out of the outline on M1 to M8, and keep the area north of the pin edge free for the spine's wiring into the pins.
 
-The ports are listed in the Ports table of :doc:`interface`. Every signal pin is on the north edge, in the spine order of the compute unit: lanes 0 to 15 from west to east (each lane's request and response bits side by side), then the common request group, the L2 request channel, the fill channel, the invalidation channel, the register port and scan. ``clk`` enters at the middle of the north edge. Pins alternate between M5 (every fourth track) and M7 (every third track), both at 0.192 um. The abstract has 2,538 signal pins and the two supply pins, and the hand-off reading found every pin of the GDS on its LEF rectangle (run handoff-32).
+The ports are listed in the Ports table of :doc:`interface`. Every signal pin is on the north edge, in the spine order of the compute unit: lanes 0 to 15 from west to east (each lane's request and response bits side by side), then the common request group, the L2 request channel, the fill channel, the invalidation channel, the register port and scan. ``clk`` enters at the middle of the north edge. Pins alternate between M5 (every fourth track) and M7 (every third track), both at 0.192 um. The abstract has 2,538 signal pins and the two supply pins, and the hand-off reading found every pin of the GDS on its LEF rectangle (run handoff-33).
 
 Signals use M1 to M7. M8 and M9 carry the power mesh. You can route over the block on M9 between the supply straps, but not on M8, which the abstract obstructs.
 
@@ -69,14 +69,14 @@ Power
 
 The supply pins ``VDD`` and ``VSS`` are 15 vertical M9 straps each in the abstract, 1.6 um wide and running from y = 2.151 to 163.359 um. ``VSS`` starts at x = 7.36 um and ``VDD`` at x = 10.56 um, and each repeats every 21.6 um. You must connect them to the parent grid. Below them the block has M8 straps 1.6 um wide, a ``VDD`` and ``VSS`` pair every 21.6 um, and M5 to M7 straps down to the M1 and M2 rails, with macro grids on M5 to the M4 rails of every SRAM.
 
-The specification allows the block a static IR drop of 2.5% of the supply at TT, with 1.2 mW for each data bank and 2.4 mW for each tag macro. In run signoff-32 the block's own drop, fed at its M9 pins, was 1.48% on ``VDD`` (10.4 mV) and 1.44% on ``VSS`` (10.1 mV), which is 59% of that budget. Your grid's drop adds to it, so the two together must stay within the budget of the compute unit. The drop rests on the typical-only SRAM powers, so it is an estimate.
+The specification allows the block a static IR drop of 2.5% of the supply at TT, with 1.2 mW for each data bank and 2.4 mW for each tag macro. In run signoff-33 the block's own drop, fed at its M9 pins, was 1.48% on ``VDD`` (10.4 mV) and 1.44% on ``VSS`` (10.1 mV), which is 59% of that budget. Your grid's drop adds to it, so the two together must stay within the budget of the compute unit. The drop rests on the typical-only SRAM powers, so it is an estimate.
 
-On the sustained workload of the testbench (``test=workload``) the block drew 112.9 mW, of which 78.3 mW are in the macros, 13.2 mW in the clock tree and 2.5 mW leakage, at TT in run signoff-32. The macro power is what their Liberty and the specification state, so the figure is an estimate.
+On the sustained workload of the testbench (``test=workload``) the block drew 112.9 mW, of which 78.3 mW are in the macros, 13.2 mW in the clock tree and 2.5 mW leakage, at TT in run signoff-33. The macro power is what their Liberty and the specification state, so the figure is an estimate.
 
 Clock
 -----
 
-``clk`` is one domain at 937.5 ps in functional mode and 10 ns in scan mode. Port budgets count from the mean arrival of the clock at the block's registers, so the block's insertion delay is part of the budget that you see. Run signoff-32 gave, in functional mode:
+``clk`` is one domain at 937.5 ps in functional mode and 10 ns in scan mode. Port budgets count from the mean arrival of the clock at the block's registers, so the block's insertion delay is part of the budget that you see. Run signoff-33 gave, in functional mode:
 
 .. list-table::
    :header-rows: 1
@@ -123,14 +123,14 @@ The external delays assumed are:
      - 
      - 4,000 (40% of 10 ns)
 
-The minimum external delay is 0 ps on every port. Each input is driven by a ``BUFx2_ASAP7_75t_L`` and each output sees 2 fF (compute-unit and scan ports) or 4 fF (the others) in functional mode, and 2 fF in scan mode. The views' SDC names one reference register for all corners, where sign-off chooses one at each corner. Timed flat with it, the views of release 1.2 agree with sign-off within 0.5 ps except setup in scan mode at SS, 0.7 ps worse (run handoff-32); in release 1.1, port paths read up to 1.2 ps worse (run handoff-25). In the one-instance wrapper at SS the timing models' least setup slack against a budget is 38.0 ps, on the ``l2_*`` outputs, and their least hold slack 74.5 ps, on the ``scan_*`` inputs (run handoff-32).
+The minimum external delay is 0 ps on every port. Each input is driven by a ``BUFx2_ASAP7_75t_L`` and each output sees 2 fF (compute-unit and scan ports) or 4 fF (the others) in functional mode, and 2 fF in scan mode. The views' SDC counts every port budget from one reference register for all corners, chosen over the slow and fast corners together, where sign-off chooses one at each corner. Timed flat with it, the views of release 1.2 agree with sign-off within 0.5 ps except setup in scan mode at SS, which reads 0.7 ps worse because the two reference registers' late clock arrivals at SS differ by that much (run handoff-33). In release 1.1, port paths read up to 1.2 ps worse for the same reason (run handoff-25). In the one-instance wrapper at SS the timing models' least setup slack against a budget is 38.0 ps, on the ``l2_*`` outputs, and their least hold slack 74.5 ps, on the ``scan_*`` inputs (run handoff-33).
 
 Reset
 -----
 
-``rst_n`` is synchronous and active low. It is registered once at the pin, so it needs no synchronizer but must meet the input budget like any other input. If ``rst_n`` is low in cycles r to s, the block is in reset in cycles r + 1 to s + 1, and in exactly those cycles ``rsp_in_reset`` and ``l2_in_reset`` are high and ``req_ready``, ``inv_ready``, ``reg_ack``, ``inv_ack``, ``rsp_valid`` and ``l2_req_valid`` are low. The compute unit, the L2 TLB and the invalidation source each recover from a reset of this block alone by the rules in :doc:`interface` (section Reset). In run signoff-32 no control output was unknown after reset in a four-state simulation of the RTL and of the final netlist, each ``scan_out`` bit counted on its own (``scripts/xcheck.sh``).
+``rst_n`` is synchronous and active low. It is registered once at the pin, so it needs no synchronizer but must meet the input budget like any other input. If ``rst_n`` is low in cycles r to s, the block is in reset in cycles r + 1 to s + 1, and in exactly those cycles ``rsp_in_reset`` and ``l2_in_reset`` are high and ``req_ready``, ``inv_ready``, ``reg_ack``, ``inv_ack``, ``rsp_valid`` and ``l2_req_valid`` are low. The compute unit, the L2 TLB and the invalidation source each recover from a reset of this block alone by the rules in :doc:`interface` (section Reset). In run signoff-33 no control output was unknown after reset in a four-state simulation of the RTL and of the final netlist, each ``scan_out`` bit counted on its own (``scripts/xcheck.sh``).
 
 Test
 ----
 
-In scan mode ``clk`` runs at 10 ns, ``scan_en`` is high during shift and low for capture, and both of its edges are timed into every scan enable and clock-gate test enable. The 16 chains run from ``scan_in[i]`` to ``scan_out[i]`` and hold the 11,432 flops, 701 to 716 a chain, with 275 lockup latches where a chain passes from one clock-gate branch to another. Every scan port has a buffer of its own. Each chain inverts its data an odd or even number of times, as the shift simulation (``scripts/scan_shift.sh``) reports for each chain, and in run signoff-32 a pattern shifted through every chain of the final netlist. Every clock gate passes the clock while ``scan_en`` is high. The SRAMs are not on the chains.
+In scan mode ``clk`` runs at 10 ns, ``scan_en`` is high during shift and low for capture, and both of its edges are timed into every scan enable and clock-gate test enable. The 16 chains run from ``scan_in[i]`` to ``scan_out[i]`` and hold the 11,432 flops, 701 to 716 a chain, with 275 lockup latches where a chain passes from one clock-gate branch to another. Every scan port has a buffer of its own. Each chain inverts its data an odd or even number of times, as the shift simulation (``scripts/scan_shift.sh``) reports for each chain, and in run signoff-33 a pattern shifted through every chain of the final netlist. Every clock gate passes the clock while ``scan_en`` is high. The SRAMs are not on the chains.

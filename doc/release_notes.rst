@@ -4,9 +4,7 @@ Release notes
 Release 1.2
 -----------
 
-Release 1.2 is commit eb8e38a, tagged ``v1.2``. It is the first signed-off release of the RTL that mends three faults of release 1.1 against :doc:`interface` (RTL of 4f8852c, which 6bb0c29 restores). Run signoff-32 (``runs/signoff-32.rst``) made its layout and signed it off; the commits after it add that run's records, the floorplan note, these notes, the README and the pictures, and change no input of the flow.
-
-Signoff-32 is not one ``make signoff`` from an empty build folder. Its database up to the clock tree was made in trial clones with the same stage inputs (trial-31c and trial-31d, ``runs/trial-31.rst``), and its global and detailed routes by the run's first part at d2d6435, whose inputs to those stages are those of eb8e38a; the second part, at eb8e38a, made the final stage, the ECO, the views and the sign-off on that build. The stage stamps hash their inputs' content, so ``make signoff`` at eb8e38a makes the same databases; that has not been shown by a run from an empty build folder.
+Release 1.2 is commit eb8e38a, tagged ``v1.2``. It is the first signed-off release of the RTL that mends three faults of release 1.1 against :doc:`interface` (RTL of 4f8852c). One ``make signoff`` in a fresh clone of that commit with an empty build folder (run signoff-33, ``runs/signoff-33.rst``) built the block from the RTL to GDS and its views, and ended in SIGNOFF PASS with every own check passing. The commits after it add run records, the floorplan note, these notes, the README and the pictures, and change no input of the flow.
 
 Changes since release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -41,7 +39,7 @@ Changes since release 1.1
      - Trial-31d: the worst port register 71.2 ps from the mean on the stage's estimates before, 33.8 ps after (``runs/trial-31.rst``)
    * - The global route's repair sizes up the inverter or buffer that drives each output port buffer's net whose worst pin reads over 150 ps on its estimate, a step a round to x8, and puts a BUFx4 beside any other driver (d2d6435)
      - Signoff-31 failed ``electrical``: the INVx1 behind ``l2_req_data[357]`` drove its port buffer over 121 um, 212 ps on the estimate and 357.0 ps at sign-off; the estimate reads such nets 1.26 to 1.82 times low (design review R35)
-     - Signoff-32: 247 nets taken, worst data slew at SS 303.7 ps, on another net (``runs/signoff-32.rst``)
+     - Signoff-32 and -33: 247 nets taken, worst data slew at SS 303.7 ps, on another net (``runs/signoff-32.rst``, ``runs/signoff-33.rst``)
    * - The final stage renames every net that shares its name with an instance (eb8e38a)
      - The step above named its buffers and their input nets alike, and a SPEF reader took the nets' nodes for pins of the buffers and dropped them (R36)
      - Signoff-32's first part stopped in the views stage on six partly annotated nets; its second part: no net partly annotated
@@ -52,23 +50,22 @@ Changes since release 1.1
 Sign-off verdict
 ~~~~~~~~~~~~~~~~
 
-Sign-off verdict: the ``make signoff`` of run signoff-32 ended in SIGNOFF PASS for ``l1d``, with 27 checks passed and lock, frozen, antenna, rebuilt, levels, faults and record not applicable: setup +8.9 ps at SS, hold +3.3 ps at FF, port skew 35.0 ps at SS, clock slew 29.2 ps at TT, worst data slew 303.7 ps at SS. The project's own checks passed 8 of 8, and ``make signoff`` exited 0.
+Sign-off verdict: the ``make signoff`` of run signoff-33 ended in SIGNOFF PASS for ``l1d``, with 27 checks passed and lock, frozen, antenna, rebuilt, levels, faults and record not applicable: setup +8.9 ps at SS, hold +3.3 ps at FF, port skew 35.0 ps at SS, clock slew 29.2 ps at TT, worst data slew 303.7 ps at SS. The project's own checks passed 8 of 8, and ``make signoff`` exited 0.
 
-Release verdict: ``signoff run signoff/l1d.toml --release -D flow=build/flow/results/asap7/l1d/eco -j 8 --out build/signoff/release`` on the same build, in the clone (09:32 to 09:59 UTC on 2026-12-26), ended in SIGNOFF PASS for ``l1d``, with 28 checks passed (``record`` compared 22 of 22 items against ``runs/signoff.csv``) and lock, frozen, antenna, rebuilt, levels and faults not applicable. In both runs the ``lock`` check was not applicable because the clone has no locked copy beside it. ``signoff run --only lock`` in the repository passed 2 of 2 items at e94e88c, whose ``signoff/`` is that of the release commit.
+Release verdict: ``signoff run signoff/l1d.toml --release -D flow=build/flow/results/asap7/l1d/eco -j 8 --out build/signoff/release`` on the same build, in the clone (14:12 to 14:40 UTC on 2026-12-26), ended in SIGNOFF PASS for ``l1d``, with 28 checks passed (``record`` compared 22 of 22 items against ``runs/signoff.csv``) and lock, frozen, antenna, rebuilt, levels and faults not applicable. In both runs the ``lock`` check was not applicable because the clone has no locked copy beside it. ``signoff run --only lock`` in the repository passed 2 of 2 items at a72930e, whose ``signoff/`` is that of the release commit.
 
 Weaknesses
 ~~~~~~~~~~
 
 Weaknesses of release 1.2, beside those of release 1.1 below:
 
-- Build. Signoff-32 was not made from an empty build folder (above).
 - Output port nets. The bar of 150 ps on the global route's estimate rests on one probe of one layout (slew32: extracted slew up to 1.82 times the estimate on those nets), and the step looks at no other net; the worst data slew at SS, 303.7 ps, is on a 182 um net of the ordinary repair. The step names each added buffer and its input net alike, and only the final stage renames such nets, so the global and detailed routes' databases hold the shared names.
 - Clock tree. A late leaf of port registers is fed anew from a tap chosen on an assumed 0.5 ps of wire delay a micron and measured on the stage's placement estimates; in signoff-31 and -32 it fed the leaf of ``u_pipe.p_valid`` from the root net through two BUFx4 stages over about 123 um. The tree builder still copies clock gates; each chain step that a copy splits gets a lockup latch after the tree.
 - Scan. The chain ends are chosen by structure as flops that reset sets; only the reset check of the final netlist shows that they are. The last steps of some chains run up to 215 um. The stricter reset check, which counts each ``scan_out`` bit, was not run on release 1.1's netlist. Five chain ends now drive their ``scan_out`` port buffer and their logic loads through a BUFx4 that the global route's repair added.
-- Timing. Setup passes by 8.9 ps at SS and hold by 3.3 ps at FF (signoff-32).
+- Timing. Setup passes by 8.9 ps at SS and hold by 3.3 ps at FF (signoff-33).
 - Fill cap. The read-only cases of ``+case=inv_at_beats`` pass on release 1.1's RTL too, so they show nothing about the mend.
 - Reference model. It tracks neither ways nor the replacement pointer. Once a set may hold four lines at beat 0, it accepts any eviction there until a miss, an invalidating store, an ``inv_ack``, the end of a flush or a reset settles the set, so which line such a fill evicts is checked only by the directed cases. It also accepts either outcome for loads and stores of a refetched present line taken from 2 cycles before beat 0 (looser than the interface up to beat 0 + 1), for the cap of a fill by an invalidation acknowledged between the missing load and beat 1 + 5, for the memory type of a flush in the 3 cycles before its FLUSH write and for fills that only partly overlap it, and for a miss with no line read while 7 or more miss-queue entries may be busy. The README lists each case.
-- Views. The hand-off reading (``runs/handoff-32.rst``) agrees with sign-off within 0.5 ps at five of six corner and mode pairs; setup in scan mode at SS reads 0.7 ps worse in the views, not traced. The timing models met every budget in the wrapper and were not compared with the block group by group.
+- Views. The hand-off reading (``runs/handoff-33.rst``) agrees with sign-off within 0.5 ps at five of six corner and mode pairs. Setup in scan mode at SS reads 0.7 ps worse in the views, because their SDC counts the port budgets from a reference register chosen over the slow and fast corners together, where sign-off chooses one at each corner. The timing models met every budget in the wrapper and were not compared with the block group by group.
 
 Release 1.1
 -----------

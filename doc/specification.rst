@@ -268,14 +268,14 @@ The margins follow from how far each estimate lies from the extraction that sign
      - 11.0 ps
      - +9.4 ps
      - +4.1 ps
-   * - signoff-32 (eb8e38a, release 1.2), the same with stronger drivers on the output port buffers' nets
+   * - signoff-32, signoff-33 (eb8e38a, release 1.2), the same with stronger drivers on the output port buffers' nets
      - +18.6 ps
      - +8.9 ps
      - 9.7 ps
      - +9.4 ps
      - +3.3 ps
 
-The global route estimates long wires on M6 and M7 light (extraction gave 18% more capacitance and 41% more resistance than the estimate on the long nets that run mostly on M6) and wires on M2 heavy, while over all nets of 10 to 200 um it lies within 2% of extraction (run rc-16). The loss therefore depends on which paths the router puts high, and it moved from 5 to 53 ps as the flow changed. At one commit and thread count it does not move: signoff-22, -24 and -25 gave the same figures. Without resistance-aware layers, the global route of the RTL after release 1.1 started its repair 321.4 ps short and ended it 54.3 ps short (signoff-28); with them the same placement started 14.5 ps short (probe grt-30, ``runs/trial-30.rst``).
+The global route estimates long wires on M6 and M7 light (extraction gave 18% more capacitance and 41% more resistance than the estimate on the long nets that run mostly on M6) and wires on M2 heavy, while over all nets of 10 to 200 um it lies within 2% of extraction (run rc-16). The loss therefore depends on which paths the router puts high, and it moved from 5 to 53 ps as the flow changed. At one commit and thread count it does not move: signoff-22, -24 and -25 gave the same figures, and so did signoff-32 and -33, the second from an empty build folder. Without resistance-aware layers, the global route of the RTL after release 1.1 started its repair 321.4 ps short and ended it 54.3 ps short (signoff-28); with them the same placement started 14.5 ps short (probe grt-30, ``runs/trial-30.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -303,7 +303,7 @@ The global route estimates long wires on M6 and M7 light (extraction gave 18% mo
 
 The setup margin at the global route was first tried without resistance-aware layers (run signoff-26): with 45 ps, the repair ended at -7.7 ps of setup and +3.1 ps of hold at FF, against +0.2 and +10.0 ps without it, because legalising the cells that it had resized cost 60 ps of setup. With resistance-aware layers, 30 ps took the repair to +28.4 ps with hold at +10.0 ps (trial-30c), and the flow keeps that margin. The margin does not reach the derived 45 ps, so the ECO still closes the rest. The hold and slew floors of the ECO were tried once (run eco-25). On signoff-25's routed base the hold floor of 2 ps could not be reached by swaps, and the slew ceiling took the worst slew at SS from 319.4 to 303.5 ps with one more swap and no other figure changed. No whole run was made with these floors. The flow therefore keeps the values in the last column, and the released figures carry the margins that the release notes list. The slew ceiling of 310 ps waits for a whole run of its own.
 
-The slew repairs before routing aim 20% under the limit on the global route's estimate, which reads long nets low: on the output port buffers' nets, which run from the logic to a buffer on its pin, the extracted slew was 1.26 to 1.32 times the estimate at the median from 40 um on, and up to 1.82 times (probe slew32, ``runs/signoff-32.rst``). Those nets therefore get their own bar of 150 ps on the estimate (``flow/port_net_drive.tcl``); every such net of signoff-31 that was over 250 ps extracted read 162.8 ps or more on it. In signoff-32 the worst data slew at SS is 303.7 ps, on a net of the ordinary repair, and the ECO swapped one driver for slew.
+The slew repairs before routing aim 20% under the limit on the global route's estimate, which reads long nets low: on the output port buffers' nets, which run from the logic to a buffer on its pin, the extracted slew was 1.26 to 1.32 times the estimate at the median from 40 um on, and up to 1.82 times (probe slew32, ``runs/signoff-32.rst``). Those nets therefore get their own bar of 150 ps on the estimate (``flow/port_net_drive.tcl``); every such net of signoff-31 that was over 250 ps extracted read 162.8 ps or more on it. In release 1.2 (signoff-32 and -33) the worst data slew at SS is 303.7 ps, on a net of the ordinary repair, and the ECO swaps one driver for slew.
 
 Size
 ----

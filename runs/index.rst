@@ -3,7 +3,7 @@ Runs
 
 Each row is one run of the flow. WNS and TNS are setup slack at the slow corner (SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty) as the flow reports them, and hold is at the fast corner. A dash means the stage was not reached. The records below the table give the cause and fix of each run that decided something.
 
-``runs/signoff.csv`` is a generated file: ``signoff run --record``, which ``make signoff`` calls, writes the figures of the last whole sign-off run into it (signoff-32, SIGNOFF PASS, release 1.2; release 1.1's figures, from signoff-25, are those at tag ``v1.1``).
+``runs/signoff.csv`` is a generated file: ``signoff run --record``, which ``make signoff`` calls, writes the figures of the last whole sign-off run into it (signoff-33, SIGNOFF PASS, release 1.2; release 1.1's figures, from signoff-25, are those at tag ``v1.1``).
 
 .. list-table::
    :header-rows: 1
@@ -749,6 +749,26 @@ Each row is one run of the flow. WNS and TNS are setup slack at the slow corner 
      - -
      - -
      - -
+   * - signoff-33
+     - eb8e38a (release 1.2, RTL 4f8852c), make signoff in a fresh clone with an empty build folder, 8 threads (routing 14)
+     - sign-off: SIGNOFF PASS, 27 checks passed, every figure but a run time equal to signoff-32's; own checks 8 of 8; make signoff exit 0 in 3 h 20 min; --release SIGNOFF PASS (28 checks) (``runs/signoff-33.rst``)
+     - +8.9 (base and ECO; global route +18.6)
+     - 0.0
+     - +3.3
+     - 0
+     - 0
+     - 93,159
+     - 326.7 x 165.5
+   * - handoff-33
+     - signoff-33's views, make handoff
+     - the same lines as handoff-32; the 0.7 ps in scan mode at SS traced to the views' reference register for the port budgets (probe refsel33); make handoff exit 2 (``runs/handoff-33.rst``)
+     - +8.9 (flat, SS)
+     - 0
+     - +3.3 (flat, FF)
+     - -
+     - -
+     - -
+     - -
    * - ci-dry-14
      - a79d20f, fresh clone, empty HOME
      - CI 6 of 6 steps passed in 1,587 s, beside the flow's final stage and ECO
@@ -919,6 +939,16 @@ Each row is one run of the flow. WNS and TNS are setup slack at the slow corner 
      - -
      - -
      - -
+   * - ci-dry-31
+     - a72930e (release 1.2's documents), fresh clone, empty HOME
+     - CI 5 of 5 steps passed in 1,114 s beside signoff-33's global route (function step 155 s with coverage 100% of lines and branches and 29 of 30 and 19 of 20 mutants caught, placement 810 s, early 125 s)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Records
 -------
@@ -968,3 +998,5 @@ Records
    signoff-31
    signoff-32
    handoff-32
+   signoff-33
+   handoff-33

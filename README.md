@@ -1,18 +1,18 @@
 # PORCUPINE-L1D
 
-PORCUPINE-L1D is the virtually tagged vector L1 data cache of one GPU compute unit: 32 KB in 4 ways of 128-byte lines, write-through with no write allocate, one coalesced request a cycle, and a 6-cycle load hit on every one of its 16 data banks. It translates only on a miss, at the shared L2 TLB, and takes ranged invalidations from the page-table owner. The block is implemented flat in ASAP7 at 937.5 ps (1.0667 GHz) with OpenROAD-flow-scripts and the project's own Tcl hooks: 18 SRAM macros (16 data banks of 256 x 64, two tag copies of 64 x 256) and 93,159 standard cells in the final database of release 1.2 (signoff-32).
+PORCUPINE-L1D is the virtually tagged vector L1 data cache of one GPU compute unit: 32 KB in 4 ways of 128-byte lines, write-through with no write allocate, one coalesced request a cycle, and a 6-cycle load hit on every one of its 16 data banks. It translates only on a miss, at the shared L2 TLB, and takes ranged invalidations from the page-table owner. The block is implemented flat in ASAP7 at 937.5 ps (1.0667 GHz) with OpenROAD-flow-scripts and the project's own Tcl hooks: 18 SRAM macros (16 data banks of 256 x 64, two tag copies of 64 x 256) and 93,159 standard cells in the final database of release 1.2 (run signoff-33).
 
 ![l1d: the bank columns and the two tag macros along the south edge in blue, the standard cells in grey, and the signal pins in red along the north edge](doc/images/l1d_overview.png)
 
-*Run signoff-32, final database of its eco variant (commit eb8e38a, release 1.2), 326.7 x 165.5 um: macros in blue, standard cells in grey, signal pins in red (`scripts/overview_picture.py`). The routed layout of the same database, M2 to M7 drawn, is `doc/images/l1d_routed.png` (`scripts/layout_picture.py`). The pictures of release 1.1 are those at tag `v1.1`.*
+*Run signoff-33, final database of its eco variant (commit eb8e38a, release 1.2), 326.7 x 165.5 um: macros in blue, standard cells in grey, signal pins in red (`scripts/overview_picture.py`). The routed layout of the same database, M2 to M7 drawn, is `doc/images/l1d_routed.png` (`scripts/layout_picture.py`). The pictures of release 1.1 are those at tag `v1.1`.*
 
-**Status: signed off. Release 1.2 (commit eb8e38a, tag `v1.2`) is the signed-off layout of the current RTL.** Run signoff-32 (`runs/signoff-32.rst`) placed and routed the RTL of 4f8852c, which mends three faults of release 1.1 against the interface, and ended in SIGNOFF PASS for `l1d` with 27 checks passed and all eight of the project's own checks passing; `signoff run --release` on its build ended in SIGNOFF PASS with 28 checks passed. It is not one `make signoff` from an empty build folder: its database up to the clock tree was made in trial clones with the same stage inputs (trial-31c and trial-31d, `runs/trial-31.rst`), and its global and detailed routes by the run's first part at d2d6435, whose inputs to those stages are those of eb8e38a; the stage stamps hash their inputs' content, so `make signoff` at eb8e38a makes the same databases. Since signoff-31, which failed on the data slew of one output port's net, the global route's repair gives the output port buffers' long nets stronger drivers (design review R35), and the final stage renames nets that share an instance's name (R36). Release 1.1 (commit cc6236a, tag `v1.1`), signed off from an empty build folder in run signoff-25, has the RTL with the three faults. Release notes, with the changes since release 1.1 and the listed weaknesses, are in `doc/release_notes.rst`.
+**Status: signed off. Release 1.2 (commit eb8e38a, tag `v1.2`) is the signed-off layout of the current RTL.** One `make signoff` in a fresh clone of that commit with an empty build folder (run signoff-33, `runs/signoff-33.rst`) built the block from the RTL to GDS and its views, ended in SIGNOFF PASS for `l1d` with 27 checks passed, and all eight of the project's own checks passed; `signoff run --release` on its build ended in SIGNOFF PASS with 28 checks passed. Release 1.1 (commit cc6236a, tag `v1.1`) is the signed-off layout of the RTL before the three mends below. The release notes, with the changes since release 1.1 and the listed weaknesses, are in `doc/release_notes.rst`.
 
-**RTL: commit 4f8852c (restored by 6bb0c29).** The RTL was frozen at commit 41d2c80, and the outline, derived from that netlist in `doc/specification.rst` (Floorplan), stays as it was: core 322.38 x 161.19 um, die 326.70 x 165.51 um (54,072.1 um2). After release 1.1 three faults against the interface were found, each shown by a bench case that fails on the RTL of release 1.1 (design review R29 to R31): `+case=free_way` in `test=replacement` (a fill evicted a valid line while the invalidating store directly ahead of its beat 0 had freed a way of the set), `+case=inv_at_beats` in `test=directed` (13 of 16 invalidations to no permission taken with beat 1 let the fill become valid), and `+case=reset_access` in `test=reset` (a register access offered in the cycle after `rst_n` rose was acknowledged and performed, for every reset length from 1 to 4). Commit 6d2fbb2 mends the three, and 4f8852c computes the victim correction from a registered flag, for timing (run signoff-27). Commit 1f4f094 gave the downgrade unit's range compares their own copies of the store's and the fill's page, for timing too (run signoff-28), and 6bb0c29 takes them back, since its run (signoff-29) ended the global route further from closure. At 6bb0c29 the bench passes all 12 runs, coverage is 100% of 670 lines and 245 branches, and 29 of 30 and 19 of 20 mutants are caught (run ci-dry-24). Every later RTL change needs a reason from a report, a review row or a failing test.
+**RTL: commit 4f8852c.** The RTL was frozen at commit 41d2c80, and the outline, derived from that netlist in `doc/specification.rst` (Floorplan), stays as it was: core 322.38 x 161.19 um, die 326.70 x 165.51 um (54,072.1 um2). Release 1.2 mends three faults of release 1.1 against the interface (design review R29 to R31), and each has a bench case that fails on release 1.1's RTL: `+case=free_way` in `test=replacement`, `+case=inv_at_beats` in `test=directed` and `+case=reset_access` in `test=reset`. The bench passes all 12 runs, coverage is 100% of 670 lines and 245 branches, and 29 of 30 and 19 of 20 mutants are caught. Every later RTL change needs a reason from a report, a review row or a failing test.
 
 ## Targets and results
 
-Figures are the sign-off command's (`build/signoff/full/report.json`) of run signoff-32 (commit eb8e38a, release 1.2), unless the row says otherwise. Signoff-25 (release 1.1, the RTL before the three mends) gave the figures in brackets.
+Figures are the sign-off command's (`build/signoff/full/report.json`) of run signoff-33 (commit eb8e38a, release 1.2), unless the row says otherwise. Signoff-25 (release 1.1, the RTL before the three mends) gave the figures in brackets.
 
 | Target | Specification | Measured | Met |
 |---|---|---|---|
@@ -38,7 +38,7 @@ Figures are the sign-off command's (`build/signoff/full/report.json`) of run sig
 | Routing | no violation | none: detailed routing converged in its seventh pass | yes |
 | DRC, LVS | no error beyond a stock block's | drc: 0 judged violations (55,577 markers in 16 rules that stock blocks break too are not judged); lvs: no short or open | yes |
 
-Closed for release 1.2's layout: function and throughput, latency, coverage and mutants, equivalence, constraints, outline and pins, scan, reset, IR drop, setup and hold, the clock tree's slew and port skew, data slew and port buffers, routing, DRC and LVS. The sign-off command's `lock` check reports itself not applicable in a clone that has no locked copy beside it, as in signoff-20 to -32; `signoff run --only lock` in the repository passed 2 of 2 items at d28a077, b06ec7d, fa761a5 and e94e88c.
+Every target of the specification is met by release 1.2's layout. The sign-off command's `lock` check reports itself not applicable in a clone that has no locked copy beside it, and `signoff run --only lock` in the repository passes 2 of 2 items.
 
 ## Using it
 
@@ -50,20 +50,20 @@ The test command, which CI runs, is:
 make test
 ```
 
-It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` on the RTL, the flow through placement (`make place`), `signoff run --early` on the placed database, the floorplan and scan check, and the ECO's proof on the placed database. Each step logs to `build/ci/`, and the last line counts the steps that passed and failed. It took 977 s (16.3 minutes) on 8 threads on a fresh clone of b06ec7d with an empty HOME, with nothing else running, 704 s of it in placement (run ci-dry-26 in `runs/`); beside the last stages of a layout run it took 1,175 s at 613bfca (ci-dry-25), 1,126 s at 925353e beside a clock tree and a global route (ci-dry-27), 1,313 s at f2545d3 (ci-dry-28), 1,444 s at d2d6435 beside a global route (ci-dry-29), and 914 s at df6437e with nothing beside it (ci-dry-30).
+It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` on the RTL, the flow through placement (`make place`), `signoff run --early` on the placed database, the floorplan and scan check, and the ECO's proof on the placed database. Each step logs to `build/ci/`, and the last line counts the steps that passed and failed. It took 914 s (15.2 minutes) on 8 threads on a fresh clone with an empty HOME and nothing else running, 663 s of it in placement (run ci-dry-30 at df6437e in `runs/`), and 1,114 s beside a global route (ci-dry-31, at a72930e).
 
 | Target | What it does |
 |---|---|
 | `make bench` | sign-off's `lock`, `design` and `bench` checks on the RTL |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow in `build/flow` on 8 threads (detailed routing and its repair stage on 14; routing to iteration 16 at most, the repair to iteration 3 and only for 50 violations or fewer), each stage redone when the content of its inputs changes; about 2 hours 20 minutes from an empty folder (signoff-22: 17 minutes to the clock tree, 32 for the global route, 84 for detailed routing) |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow in `build/flow` on 8 threads (detailed routing and its repair stage on 14; routing to iteration 16 at most, the repair to iteration 3 and only for 50 violations or fewer), each stage redone when the content of its inputs changes; about 2 hours 20 minutes from an empty folder (signoff-33: 20 minutes to the clock tree, 31 for the global route, 80 for detailed routing) |
 | `make views` (also `make`) | GDS, LEF abstract, netlist, SPEF at SS, TT and FF, SDC of both modes and Liberty of both modes at SS, TT and FF in `build/views` (integration notes, Views) |
 | `make eco` | timing ECO on the final database with its extracted parasitics (`flow/eco.tcl`): cells on the failing setup paths and the drivers of pins over the slew limit are swapped from LVT to their SLVT twin, which has the same outline, pins and routing blockages; where no LVT cell is left between a failing path's ends, its launching register and then its capturing register or clock gate are swapped one at a time, each kept only if setup improves and hold at the slow and fast corners stays at or above zero; swaps that break hold are taken back; where the base itself misses hold at either corner, SLVT cells on the failing hold paths (data cells and registers, never clock buffers, clock gates or lockup latches) go to their LVT twin one at a time, each kept only if hold improves and setup stays at or above zero; where a hold miss has no SLVT cell left on its path, a buffer of the clock path into the capturing register (from the one that drives its clock pin upward, at most three, never across a clock gate) goes to its SLVT twin, so that the capture clock arrives earlier, kept only if hold improves and setup stays at or above 1 ps; the log names every swap at a path end, for hold and on a clock path; no cell moves and no wire changes, which the stage proves cell by cell and wire by wire before it writes the `eco` variant; `make signoff` runs it, and `scripts/eco_choice.py` then names the variant that the views, sign-off and the own checks read: the ECO's only if its log holds that proof and its final setup at the slow corner and hold at the slower of the slow and fast corners, extracted again, are no worse than the base's |
 | `make check-eco-proof` | runs the ECO's proof (`flow/eco_proof.tcl`) on the placed database: it must pass one swap to a twin, of a logic cell, a register and a clock gate, and refuse a moved, added or removed cell, a swap to another cell and a changed wire (`tests/cases/eco_proof/check.tcl`) |
 | `make check-floorplan` | holds the placed design and the flow settings to the floorplan and scan targets |
 | `make check-floorplan-bad`, `check-floorplan-routed-bad` | run the floorplan check on its bad inputs, placed and routed, and fail unless it fails on each |
 | `make model` | the protocol models (about nine minutes, outside CI) |
-| `make signoff` | the flow, the views, the whole sign-off on the routed design (recorded in `runs/signoff.csv`) and the project's own checks; it fails unless the command's last line is SIGNOFF PASS (the command itself exits 0 on SIGNOFF OPEN) and every own check passes; 3 hours 10 minutes from an empty build folder in signoff-25 (global route and its repair 31 minutes, detailed routing 1 hour 14 minutes, peak 40.8 GB; the ECO and the eco variant's final report 20 minutes, the views 10, the sign-off command 25, the own checks 5), outside CI |
-| `make handoff` | reads `build/views` as integration would, against `build/signoff/full/report.json`: the netlist, SPEF and SDC timed flat in OpenSTA at SS, TT and FF in both modes and compared with sign-off's setup and hold (within 0.5 ps), each timing model in a one-instance wrapper with the model's clock insertion and the mode's budgets, and the GDS pins against the LEF; logs in `build/handoff` (`runs/handoff-25.rst`, `runs/handoff-32.rst`) |
+| `make signoff` | the flow, the views, the whole sign-off on the routed design (recorded in `runs/signoff.csv`) and the project's own checks; it fails unless the command's last line is SIGNOFF PASS (the command itself exits 0 on SIGNOFF OPEN) and every own check passes; 3 hours 20 minutes from an empty build folder in signoff-33 (global route and its repair 31 minutes, detailed routing 1 hour 20 minutes, peak 41.0 GB; the ECO and the eco variant's final report 13 minutes, the views 11, the sign-off command 29, the own checks 7), outside CI |
+| `make handoff` | reads `build/views` as integration would, against `build/signoff/full/report.json`: the netlist, SPEF and SDC timed flat in OpenSTA at SS, TT and FF in both modes and compared with sign-off's setup and hold (within 0.5 ps), each timing model in a one-instance wrapper with the model's clock insertion and the mode's budgets, and the GDS pins against the LEF; logs in `build/handoff` (`runs/handoff-25.rst`, `runs/handoff-33.rst`) |
 | `make clock-swaps` | the clock buffers that the ECO swapped, checked against its log, with the sinks behind each and their arrival shift at SS, TT and FF, in `build/clock_swaps/summary.txt` |
 | `make layer-rc` | a diagnostic of the final database: the global route's wire estimate against the extraction, net by net, and per-layer values scaled to it, in `build/flow/layer_rc/`; the flow does not read them (signoff-17 did, and ended 38.7 ps further from setup closure, `runs/signoff-17.rst`) |
 | `scripts/own_checks.sh DB [SPEF]` | the project's own checks of a database, listed below |
@@ -78,9 +78,9 @@ The project's own checks, each seen to fail on the bad inputs under `tests/cases
 | Utilization | `scripts/core_util.py` | the frozen netlist fills 48% of the core within 1 point, and the database at most 70% |
 | Floorplan and scan | `scripts/check_floorplan.py` | outline, pins, macros, layers, chains and lockup latches are as planned; the database is near 48% before the clock tree and within 40% of the free core after it |
 | Scan shift | `scripts/scan_shift.sh DB` | a pattern shifts through all 16 chains of the netlist, lockup latches included |
-| Floorplan note | `scripts/bank_note.tcl` | every bank has its distance from the read crossbar and its worst read-path setup slack; the note of signoff-32 is `doc/floorplan_note.rst` |
+| Floorplan note | `scripts/bank_note.tcl` | every bank has its distance from the read crossbar and its worst read-path setup slack; the note of signoff-33 is `doc/floorplan_note.rst` |
 
-On the final database of signoff-32 all eight own checks pass, as they did on signoff-25's. The block is flat, so no timing script across levels is needed.
+On the final database of release 1.2 (run signoff-33) all eight own checks pass. The block is flat, so no timing script across levels is needed.
 
 `build/` holds every result and is not kept in git.
 
@@ -103,14 +103,13 @@ On the final database of signoff-32 all eight own checks pass, as they did on si
 
 `signoff/pending` is empty. What follows is what a receiving team should know about the layout of release 1.2, the margins, the flow, the views and the verification.
 
-- Layout of release 1.2: signoff-32 is not one `make signoff` from an empty build folder (see Status), and no such run has been made at eb8e38a. Three earlier runs of the mended RTL ended in global routing 54.3 to 128.7 ps short on the S2 compare paths (signoff-27 to -29, trial-28); resistance-aware layers for the 30% of nets with the least slack and a setup margin of 30 ps in the global route's repair closed that (`runs/trial-30.rst`). Signoff-30 then routed and met timing but failed `clocks` and two own checks, which the clock tree and scan fixes of `runs/trial-31.rst` closed in signoff-31; signoff-31 failed `electrical` on one output port's net, which signoff-32 closed. No ECO script or patch outside the flow exists for any of these layouts: the timing ECO is a stage of `make signoff`.
-- Output port nets: the global route's repair puts every port buffer on its pin, and then sizes up, a step a round to x8, the inverter or buffer that drives each output port buffer's net whose worst pin reads over 150 ps on the repair's estimate, or puts a BUFx4 beside any other driver (`flow/port_net_drive.tcl`, design review R35). In signoff-32 it sized up 241 drivers and added 6 buffers; five of those stand behind the last register of a scan chain, so they also drive that register's logic loads. The bar of 150 ps rests on one probe of one layout (slew32: the extracted slew up to 1.82 times the estimate on those nets); the step looks at no other net, and the worst data slew at SS (303.7 ps) is on a 182 um net of the ordinary repair. The step names each added buffer and its input net alike (`port_drive_N`), and only the final stage renames such nets (R36), so the databases of the global and detailed routes still hold the shared names.
-- Clock tree and scan: the clock tree stage feeds a leaf of port registers that is over 25 ps late against the mean arrival, on the stage's estimates, from an earlier tap with BUFx4 stages in front where that makes it early (in signoff-31 and -32, which share the clock tree, the leaf of `u_pipe.p_valid` from the root net through two stages), cuts a leaf at its widest gap, and adds a lockup latch at each scan chain step that the tree builder's copy of a clock gate splits (one, at `u_pipe.fill_keep_read_q`). The scan chains end on flops that reset sets, found by structure: the D gate reads the registered reset and, behind a clock gate, so does the gate's enable. Structure does not prove that reset controls those gates; the reset check of the final netlist, which now counts each `scan_out` bit, judges it, and it passed in signoff-31 and -32. The tap choice rests on an assumed 0.5 ps of wire delay a micron and on the stage's placement estimates, which put that leaf's registers 67 ps late on trial-31c's tree where sign-off had read 59.5 ps on signoff-30's. The chains' last steps run up to 215 um, to flops near the north edge.
-- Margins: in release 1.2, setup at SS passes by 8.9 ps, hold at FF by 3.3 ps, and the worst data slew at SS is 303.7 ps against 320 (signoff-32). The routed base met setup and hold before the ECO, which swapped one driver for slew. The extraction lost 9.7 ps of setup against the global route's estimate (11.0 ps in signoff-31). The margins that the repair before routing and the ECO would need are derived in `doc/specification.rst` (Timing closure): the global route repairs setup to 30 ps against the derived 45 ps, and the ECO's derived hold floor of 2 ps and slew ceiling of 310 ps are not used; one attempt at them was made for release 1.1 (`runs/signoff-26.rst`, trial eco-25), and no whole run has been made with them.
-- The ECO changes only masters: LVT to SLVT on failing setup paths, at their ends and at drivers of pins over the slew limit, SLVT to LVT on failing hold paths, and, where a hold miss has no SLVT cell left, a clock buffer above the capturing register to SLVT. It needs no routing, but it can reach only what a twin of a cell on the path gives. In signoff-25 it swapped 70 cells, two of them clock buffers (`make clock-swaps`; the shift of each sink is in the specification's clock plan); in signoff-32 it swapped one data driver, for slew. Its two forerunners, which inserted buffers, had to route again and lost 45.5 ps (eco-16) or stopped in the router with DRT-1231 (signoff-17, eco-17). Why the router found no access point at pins that it had routed before is not known. The drift seen in the ECO's session between a swap and a fresh read of the parasitics is handled by reading them again after each step, and its cause is not traced.
-- Scan mode: `scan_en` is timed in scan mode (+1,301.2 ps at SS in signoff-32). The flow false-paths its setup and repairs its buffer tree for slew only, so it reaches the scan enables nanoseconds after the pin at SS (3.6 ns in signoff-25). A scan clock faster than 10 ns is not supported.
-- Views: the hand-off reading of release 1.2 (`runs/handoff-32.rst`) timed the netlist, SPEF and SDC flat at every corner and mode. Paths between registers agree exactly with sign-off; setup in scan mode at SS, on a path from `scan_en`, reads 0.7 ps worse in the views, over the check's tolerance of 0.5 ps, so `make handoff` fails on one of six corner and mode pairs (in release 1.1, four pairs, up to 1.2 ps on port paths, traced to the views' SDC, which names one reference register for all corners where sign-off chooses one at each; the release 1.2 difference was not traced). The timing models met every port budget in a one-instance wrapper with their own clock insertion, but they carry no derates and only the latest path of each arc; in release 1.1 they read inputs 26 to 36 ps better in setup and 64 to 75 ps better in hold than the block at SS, and release 1.2's models were not compared with the block group by group. Every GDS pin matches the LEF. The abstract obstructs M1 to M8, because the block's grid has straps on M8. The TT and FF SPEF files repeat the SS extraction, because the kit has one set of extraction rules.
-- CI: in the dry run at 57f5869 (ci-dry-19), beside a sign-off run, the sign-off command's `mutants` check stopped with `Text file busy` before its first bench, a fault of the command's own start of the bench. The project does not retry the step. The next dry runs with nothing beside them passed.
+- Output port nets: the global route's repair puts every port buffer on its pin, and then sizes up, a step a round to x8, the inverter or buffer that drives each output port buffer's net whose worst pin reads over 150 ps on the repair's estimate, or puts a BUFx4 beside any other driver (`flow/port_net_drive.tcl`, design review R35). In release 1.2 it sized up 241 drivers and added 6 buffers. Five of those stand behind the last register of a scan chain, so they also drive that register's logic loads. The bar of 150 ps rests on one probe of one layout (slew32 in `runs/signoff-32.rst`: the extracted slew up to 1.82 times the estimate on those nets). The step looks at no other net, and the worst data slew at SS (303.7 ps) is on a 182 um net of the ordinary repair. The step names each added buffer and its input net alike (`port_drive_N`), and only the final stage renames such nets (R36), so the databases of the global and detailed routes still hold the shared names.
+- Clock tree and scan: the clock tree stage feeds a leaf of port registers that is over 25 ps late against the mean arrival, on the stage's estimates, from an earlier tap with BUFx4 stages in front where that makes it early (in release 1.2, the leaf of `u_pipe.p_valid` from the root net through two stages). It also cuts a leaf at its widest gap, and adds a lockup latch at each scan chain step that the tree builder's copy of a clock gate splits (one, at `u_pipe.fill_keep_read_q`). The tap choice rests on an assumed 0.5 ps of wire delay a micron and on the stage's placement estimates. The scan chains end on flops that reset sets, found by structure: the D gate reads the registered reset and, behind a clock gate, so does the gate's enable. Structure does not prove that reset controls those gates. The reset check of the final netlist, which counts each `scan_out` bit, judges it, and it passes on release 1.2. The chains' last steps run up to 215 um, to flops near the north edge.
+- Margins: setup at SS passes by 8.9 ps, hold at FF by 3.3 ps, and the worst data slew at SS is 303.7 ps against 320. The routed base meets setup and hold before the ECO, which swaps one driver for slew. The extraction loses 9.7 ps of setup against the global route's estimate. The margins that the repair before routing and the ECO would need are derived in `doc/specification.rst` (Timing closure). The global route repairs setup to 30 ps against the derived 45 ps, and the ECO's derived hold floor of 2 ps and slew ceiling of 310 ps are not used. One attempt at them was made for release 1.1 (`runs/signoff-26.rst`), and no whole run has been made with them.
+- The ECO changes only masters: LVT to SLVT on failing setup paths, at their ends and at drivers of pins over the slew limit, SLVT to LVT on failing hold paths, and, where a hold miss has no SLVT cell left, a clock buffer above the capturing register to SLVT. It needs no routing, but it can reach only what a twin of a cell on the path gives. In release 1.2 it swaps one data driver, for slew, and in release 1.1 it swapped 70 cells, two of them clock buffers (`make clock-swaps`; the shift of each sink is in the specification's clock plan). ECOs that insert buffers would have to route again, which lost 45.5 ps (`runs/eco-16.rst`) or stopped in the router with DRT-1231 (`runs/eco-17.rst`). Why the router found no access point at pins that it had routed before is not known. The drift seen in the ECO's session between a swap and a fresh read of the parasitics is handled by reading them again after each step, and its cause is not traced. No ECO script or patch exists outside the flow: the timing ECO is a stage of `make signoff`.
+- Scan mode: `scan_en` is timed in scan mode (+1,301.2 ps at SS). The flow false-paths its setup and repairs its buffer tree for slew only, so it reaches the scan enables nanoseconds after the pin at SS (3.6 ns in release 1.1). A scan clock faster than 10 ns is not supported.
+- Views: the hand-off reading of release 1.2 (`runs/handoff-33.rst`) timed the netlist, SPEF and SDC flat at every corner and mode. Paths between registers agree exactly with sign-off. Setup in scan mode at SS, on a path from `scan_en`, reads 0.7 ps worse in the views, over the check's tolerance of 0.5 ps, so `make handoff` fails on one of six corner and mode pairs. The cause is the views' SDC, which counts the port budgets from one reference register for all corners, chosen over the slow and fast corners together, where sign-off chooses one at each corner: at SS the two registers' clock arrivals differ by 0.733 ps at the late edge. The timing models met every port budget in a one-instance wrapper with their own clock insertion, but they carry no derates and only the latest path of each arc. In release 1.1 they read inputs 26 to 36 ps better in setup and 64 to 75 ps better in hold than the block at SS. Release 1.2's models were not compared with the block group by group, because the sign-off command's timing tables hold no slack per port. Every GDS pin matches the LEF. The abstract obstructs M1 to M8, because the block's grid has straps on M8. The TT and FF SPEF files repeat the SS extraction, because the kit has one set of extraction rules.
+- CI: beside a sign-off run, the sign-off command's `mutants` check once stopped with `Text file busy` before its first bench (`runs/index.rst`, ci-dry-19), a fault of the command's own start of the bench. The project does not retry the step.
 - Fill cap: the bench's read-only cases of `+case=inv_at_beats` (an invalidation to read-only taken with beat 1) pass on release 1.1's RTL too, because a pending range already keeps stores from fast permission and the walk clears write permission after the install, so they show nothing about the mend. Only the cases to no permission fail on release 1.1.
 - Mutants: the two survivors force one line-state clock gate open (its scan enable inverted, or its update enable stuck at 1), which changes power and no output that the testbench can see. Sign-off's proof of that did not finish.
 - The testbench's reference model judges the victim rule after every store, and it accepts these outcomes loosely (each within what it can tell from the ports):
