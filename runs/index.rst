@@ -949,6 +949,16 @@ Each row is one run of the flow. WNS and TNS are setup slack at the slow corner 
      - -
      - -
      - -
+   * - ci-dry-32
+     - 7ef5051 (signoff-33's records), fresh clone, empty HOME, nothing else running
+     - CI 5 of 5 steps passed in 1,141 s (function step 162 s with coverage 100% of lines and branches and 29 of 30 and 19 of 20 mutants caught, placement 859 s, early 100 s)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Records
 -------

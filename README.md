@@ -50,7 +50,7 @@ The test command, which CI runs, is:
 make test
 ```
 
-It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` on the RTL, the flow through placement (`make place`), `signoff run --early` on the placed database, the floorplan and scan check, and the ECO's proof on the placed database. Each step logs to `build/ci/`, and the last line counts the steps that passed and failed. It took 914 s (15.2 minutes) on 8 threads on a fresh clone with an empty HOME and nothing else running, 663 s of it in placement (run ci-dry-30 at df6437e in `runs/`), and 1,114 s beside a global route (ci-dry-31, at a72930e).
+It runs the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants` on the RTL, the flow through placement (`make place`), `signoff run --early` on the placed database, the floorplan and scan check, and the ECO's proof on the placed database. Each step logs to `build/ci/`, and the last line counts the steps that passed and failed. On 8 threads, on a fresh clone with an empty HOME and nothing else running, it took 914 s at df6437e and 1,141 s at 7ef5051, 663 s and 859 s of it in placement (runs ci-dry-30 and ci-dry-32 in `runs/`), and 1,114 s at a72930e beside a global route (ci-dry-31).
 
 | Target | What it does |
 |---|---|
